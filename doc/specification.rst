@@ -1,0 +1,992 @@
+Brail-IFU specification
+=======================
+
+Brail-IFU fetches clauses for one shader core of a mobile GPU and feeds the
+core's eight execution engines. It is built from eight identical slices
+(``ifu_slice``) and a top level (``brail_ifu``). Each slice holds the state
+of up to eight warps, a 2-way 8 KB L0 instruction cache, a successor
+prefetcher and the clause buffers, and it issues one 128-bit instruction
+quadword a cycle to its engine. The top level shares the core's fill port
+among the slices, assigns launched warps to slices and holds the register
+port. The design is built on ASAP7 at 900 MHz. The slice is hardened once and
+placed eight times.
+
+What you see at the ports and registers (the header format, the issue
+contract, the fill protocol, the register map and the reset behaviour at the
+pins) is fixed in the Brail-IFU interface and is not repeated here.
+
+Units
+-----
+
+.. list-table:: Slice units
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - unit
+     - module
+     - contents
+   * - clause sequencer
+     - ``slice_sequencer``
+     - warp state, dependency scoreboard, ready flags, the pick and the
+       clause buffer read address
+   * - clause buffers
+     - ``slice_clause_buffer``
+     - four ``fakeregfile_128x64`` macros in two banks
+   * - issue stage
+     - ``slice_issue``
+     - issue register and a 2-entry skid buffer
+   * - successor prefetcher
+     - ``slice_prefetch``
+     - clause loader, fetch pipeline, 8-entry miss queue, miss request port
+   * - header decoder
+     - ``slice_header_decode``
+     - fields and next address of each loaded clause
+   * - L0 instruction cache
+     - ``slice_l0``
+     - data and tag RAMs, valid bits and LRU in flops, fill writes,
+       invalidate
+   * - clock control
+     - ``slice_clock_ctrl``
+     - the slice's root clock gate and its enable
+
+.. list-table:: Top-level units
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - unit
+     - module
+     - contents
+   * - fill hub
+     - ``ifu_fill_hub``
+     - fill port, root of the request tree, return register, slice decode,
+       credits
+   * - request node
+     - ``ifu_request_node``
+     - registered 2-input arbiter of the request tree
+   * - warp dispatcher
+     - ``ifu_launch``
+     - slice choice, per-slice free-slot masks, the launch offer
+   * - register block
+     - ``ifu_csr``
+     - register port on ``clk_reg``, registers, core-side counters,
+       crossings
+
+SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers: ``ram_l0_data``, ``ram_l0_tag``, ``ram_clause``,
+``ifu_clock_gate``, ``ifu_sync`` and ``ifu_reset_sync``. The kit's behavioral
+models of these macros are wrong or missing, so the project keeps its own models
+with the LEF's pin names.
+
+Sizes
+~~~~~
+
+The parameter ``WARPS`` sets the warp contexts per slice. It is 8 by default
+and may be set from 6 to 8 once the first synthesis has given the real cell
+area. Warp ids stay 3 bits wide and the issue rate does not depend on it. The
+plan counts 24,000 instances per slice and 14,000 at the top, about 206,000
+in all with 64 SRAM macros. These are estimates until the first synthesis.
+
+Operation
+---------
+
+A warp's life
+~~~~~~~~~~~~~
+
+The dispatcher offers a free slot, and the launch reaches the chosen slice as
+``launch_valid``, ``launch_warp`` and ``launch_pc``. The sequencer marks the
+warp resident, advances its generation, empties both of its clause slots and
+sends a start event to the prefetcher. The prefetcher loads the clause at
+``launch_pc`` into slot 0, decodes its header, and reports it back with a
+clause-loaded event. The warp then competes for the issue port. While the
+current clause issues, the prefetcher loads the successor into the other
+slot, so that a warp with a resident successor moves from one clause to the
+next without a gap.
+
+When the last quadword of a clause is picked, the sequencer frees the slot
+and makes the other slot current, and the prefetcher may load the next
+successor into the freed slot. Loading stops once a clause of kind 2 or 3 has
+been loaded. The warp stays resident until the engine sends
+``release_end``, after which the slice reports the slot on ``warp_free``.
+
+Dependency slots
+~~~~~~~~~~~~~~~~
+
+Each warp has 8 dependency slots, each with one busy bit. These rules hold:
+
+- A clause is ready to start only when neither its ``wait`` mask nor its
+  ``set`` mask meets a busy slot of its warp. A marker quadword checks only
+  ``wait``, because its ``set`` is dropped.
+- The ``set`` slots go busy in the cycle in which the clause's first quadword
+  is picked, and that change feeds the ready flags of the next cycle.
+- Once its first quadword has been picked, a clause stays ready until its
+  last quadword is picked, whatever its own ``set`` slots show.
+- A release clears the named slots. A set and a release of one slot in one
+  cycle leave it busy.
+- A redirect keeps the busy bits, because the quadwords already picked still
+  reach the engine, which releases them. A launch starts with every slot
+  clear.
+
+Because a clause never starts while one of its ``set`` slots is busy, every
+slot has at most one setter outstanding, and one busy bit per slot is enough.
+
+Redirects
+~~~~~~~~~
+
+A redirect advances the warp's generation, empties both clause slots and
+sends a start event with the redirect flag. Quadwords of the warp that were
+already picked drain through the issue register and the skid buffer
+unchanged. The redirect sets the warp's redirected flag, and the first
+quadword picked for the warp after that carries ``issue_redirected`` and
+clears the flag. In the cycle in which a redirect or a ``release_end`` sits
+in its pin register, its warp is masked from the pick, because the ready
+flags of that cycle were formed before it arrived.
+
+A redirect of a warp that is not resident is ignored. Redirects and releases
+that arrive during a core reset are ignored as well.
+
+Slice unit interfaces
+---------------------
+
+Every unit of the slice runs on the root-gated clock, apart from the launch
+and invalidate pin registers, the reset pin register and the gate's enable
+register, which run on the ungated clock. Reset is synchronous and is
+registered once at the slice pin. Every input passes through a pin register
+and every output leaves from a register. The one exception is ``issue_ready``
+(and ``miss_ready`` on the miss port), which drives only the load enables of
+the registers next to its pin, because a valid/ready transfer is decided by
+the same cycle's ready.
+
+The units talk through these events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 26 22
+
+   * - event
+     - from
+     - to
+     - fields
+     - when
+   * - start
+     - sequencer
+     - prefetcher
+     - warp, pc, redirect flag
+     - a launch or redirect is taken
+   * - slot freed
+     - sequencer
+     - prefetcher
+     - warp
+     - the last quadword or the marker of a clause that is not an end
+       clause is picked
+   * - clause loaded
+     - prefetcher
+     - sequencer
+     - warp, generation, slot, count, wait, set, end
+     - the cycle after the clause's last pair is written
+   * - read
+     - sequencer
+     - clause buffer
+     - address, bank
+     - the pick cycle
+   * - write
+     - prefetcher
+     - clause buffer
+     - address, quadword pair
+     - the write stage, only if the generation matches
+   * - credit
+     - issue stage
+     - sequencer
+     - one credit
+     - the cycle after a transfer at the issue pins
+   * - lookup
+     - prefetcher
+     - L0
+     - set, tag, way for data reads
+     - select and hit stages
+   * - wake
+     - prefetcher's miss queue
+     - fetch pipeline
+     - entry
+     - the cycle after a line's tag and valid bit are written
+   * - busy terms
+     - every unit
+     - clock control
+     - one level per term
+     - every cycle
+
+Sequencer
+~~~~~~~~~
+
+For each warp the sequencer keeps the resident bit, a 2-bit generation, 8
+busy bits, the current clause slot, the issue index and the redirected flag.
+Each of the two clause slots holds full, ``count``, ``wait``, ``set`` and
+end.
+
+A clause-loaded event marks its slot full only if its generation equals the
+warp's. The ready flag of each warp is a register. The flags for cycle
+``t + 1`` are formed in cycle ``t`` for both outcomes of that warp's pick,
+and the pick result selects between them, so a warp keeps issuing
+back-to-back and a resident successor can be picked in the cycle after its
+predecessor's last quadword. The pick is a round-robin choice over the ready
+warps, allowed only while the issue stage holds a credit. The winner's
+address goes straight to the clause buffer's read pins in the same cycle.
+
+Clause buffers
+~~~~~~~~~~~~~~
+
+Each warp has two clause slots of 16 quadwords. The header is kept at index
+0 and the instruction quadwords at indexes 1 to ``count``. Bank 0 holds the
+even indexes and bank 1 the odd ones. Each bank is two macros wide (128 data
+bits) and is addressed by {warp, slot, index bits 3:1}, 128 rows. The loader
+writes a pair of quadwords into both banks in one cycle, so the write masks
+are tied high. The issue side reads one quadword a cycle, and only the
+addressed bank's read enable is raised. The bank select is registered into
+the read cycle, and the read data goes through the bank mux into the issue
+register without a register of its own.
+
+Issue stage
+~~~~~~~~~~~
+
+The issue register drives the issue pins. A 2-entry skid buffer behind it
+catches the quadwords that are already on their way when ``issue_ready``
+falls. The issue register and the skid together hold three quadwords, and
+the sequencer holds one credit for each. A pick spends a credit, and a
+transfer at the pins returns one in the next cycle. The credit loop is three
+cycles long (pick, read, transfer), so three credits sustain one quadword a
+cycle and no picked quadword is ever dropped. Any register added between the
+pick and the issue register lengthens that loop and needs one more skid
+entry, or the rate falls to two quadwords in three cycles.
+
+A marker quadword raises no read enable, and the issue stage drives zero
+data with it.
+
+Prefetcher
+~~~~~~~~~~
+
+For each warp the prefetcher keeps the next clause address, the number of
+free clause slots, the slot to write next, a done flag and any parked load.
+A start event sets the next address to the event's pc, gives the warp two
+free slots, points the write slot at slot 0, clears the done flag and drops
+the warp's parked load. It also clears any load of that warp in the fetch
+pipeline's stages. Together these mean that no load can meet more than one
+start event of its warp, so two bits of generation are enough, and the
+generation compare on writes and on the loaded event catches the load that
+is being written in the same cycle as the start.
+
+The loader takes one load at a time, from its first line to its last, unless
+the load parks. When the loader is free it chooses in this order:
+
+#. a woken replay
+#. a redirect
+#. a launch
+#. a successor (a resident warp with a free slot that is not done)
+#. a next-line prefetch lookup
+
+A clause touches up to three lines, and each line is looked up once. The
+loader reads aligned pairs from the L0. A clause that starts on an odd
+quadword is realigned by holding back one half of each pair, which costs one
+extra cycle at the end of the clause.
+
+On a miss the load compares the miss queue. A matching entry takes the load
+as another waiter (a merge), so no line is requested twice while it is
+outstanding. Otherwise the load allocates a free entry. Either way the load
+parks with its progress, and the loader goes on with other warps. A miss
+that finds the queue full returns to select and tries again. While
+``prefetch_enable`` is high, a demand miss on a line also queues a lookup of
+the next line. If that lookup misses it allocates an entry with
+``miss_prefetch`` set and parks no load.
+
+The miss request port offers one entry at a time on ``miss_valid`` with its
+line address, entry number and prefetch flag.
+
+Header decoder
+~~~~~~~~~~~~~~
+
+The decoder takes the header quadword and its address in the write stage of
+the clause's first pair, and it gives ``count``, ``wait``, ``set``, kind,
+end, error and the next clause address. Kinds 2 and 3 both end the program.
+Kind 3 also raises ``error_kind`` for one cycle. The loader holds the fields
+until the clause's last pair is written and then sends the clause-loaded
+event.
+
+L0 instruction cache
+~~~~~~~~~~~~~~~~~~~~
+
+The L0 has 32 sets of two ways with 128-byte lines. The data RAMs are
+interleaved by quadword and the tags are one RAM per way. Valid bits and LRU
+are flops, so an invalidate clears the whole cache in one cycle and a hit
+needs no RAM write. A tag with a parity error drops its way's valid bit and
+counts as a miss. An invalidate clears every valid bit in the cycle after its
+pin register rises, marks every outstanding miss queue entry so that its
+fill leaves the line invalid, and holds ``invalidate_ack`` high until the
+request falls.
+
+Fill beats are registered at the slice pins and written into the data RAMs
+ahead of loader reads, so the slice never refuses a beat. The fill's way is
+chosen at its first beat and is never the way that the data-read stage holds
+for that set. Its valid bit drops at the same beat. The tag, its parity and
+the valid bit are written with the last beat, and the miss queue entry then
+wakes its parked loads.
+
+Fill rules
+~~~~~~~~~~
+
+These rules hold between the loader, the miss queue and the fills, and the
+protocol models check them.
+
+#. A lookup that meets an outstanding miss for its line merges with it.
+#. A fill never overwrites a line that a load is reading. In the cycle of a
+   first beat, a registered hit on the chosen way and a tag read of that set
+   both replay. Woken replays go ahead of every new selection.
+#. An invalidate clears every valid bit. A fill that is outstanding at that
+   moment still writes its data but leaves its line invalid, and its parked
+   loads replay.
+#. A start event clears the warp's parked load and its loads in the
+   pipeline. The generation is compared when a load wakes and on every write
+   enable of the clause buffers and of the sequencer's slot fields.
+
+Pipelines
+---------
+
+Issue pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - cycle
+     - stage
+     - work
+   * - ``t``
+     - pick
+     - The registered ready flags go through the round-robin choice, gated by
+       credit. The winner's address {warp, slot, index bits 3:1} and the bank
+       read enable reach the clause buffer pins. The sequencer advances the
+       issue index, sets the busy bits on a first quadword and raises slot
+       freed on a last one.
+   * - ``t + 1``
+     - read
+     - The addressed bank returns its quadword (about 0.24 ns at SS with
+       derate). The registered bank select picks it, and it enters the issue
+       register or a skid entry with warp, first, last, end, empty,
+       ``set`` and the redirected bit.
+   * - ``t + 2``
+     - issue
+     - The quadword is on the issue pins and transfers when ``issue_ready``
+       is high.
+
+A successor clause that is resident and ready is picked in the cycle after
+its predecessor's last quadword, so it leaves one cycle after it. The
+statement of work allows 4.
+
+Fetch pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - cycle
+     - stage
+     - work
+   * - ``f``
+     - select
+     - The loader chooses a load and drives the line's set to both tag RAMs.
+   * - ``f + 1``
+     - tag read
+     - Both tags are compared with parity and valid. The line address is
+       compared with every miss queue entry.
+   * - ``f + 2``
+     - hit
+     - Hit, way and miss are registered. On a hit the data RAM address
+       {way, set, pair} is driven and LRU is updated. On a miss the queue
+       entry is allocated or merged and the load parks.
+   * - ``f + 3``
+     - data read
+     - Both data RAMs return an aligned pair, which is registered. The next
+       pair's address is driven in the same cycle.
+   * - ``f + 4``
+     - write
+     - The pair, realigned if needed, is written to both clause buffer banks
+       if the generation matches. On the clause's first pair the header
+       decoder runs.
+
+After the first pair, the loader reads one pair a cycle to the end of the
+line, and the next line's select overlaps the last reads of the line before.
+A fill beat takes the data RAMs for its cycle, and the data-read stage waits
+for it.
+
+Fill sequence
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - ``b``
+     - Beat 0 is in the slice's pin register.
+   * - ``b + 1``
+     - Beat 0 is written at pair 0 of the chosen way. The way is chosen by
+       LRU unless the data-read stage holds the other way of that set, and
+       its valid bit drops. Hits and tag reads that meet it replay.
+   * - ``b + 2``, ``b + 3``
+     - Beats 1 and 2 are written at pairs 1 and 2.
+   * - ``b + 4``
+     - Beat 3 is written at pair 3. The tag RAM of the way takes the tag and
+       parity, and the valid bit is set unless an invalidate came while the
+       line was outstanding.
+   * - ``b + 5``
+     - The entry wakes its parked loads, ``fill_done`` pulses and the entry
+       is freed.
+
+Bits 127:0 of a beat (the lower quadword) go to data RAM 0 and bits 255:128
+to data RAM 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 22 34
+
+   * - memory
+     - macro
+     - per slice
+     - address
+     - contents
+   * - L0 data
+     - ``fakeram_256x128``
+     - 2
+     - {way, set, pair}
+     - RAM 0 the even quadwords of every line, RAM 1 the odd ones
+   * - L0 tags
+     - ``fakeram_32x46``
+     - 2
+     - {set}
+     - one way each, 36-bit tag (byte address bits 47 to 12) and parity
+   * - clause buffers
+     - ``fakeregfile_128x64``
+     - 4
+     - {warp, slot, index bits 3:1}
+     - bank 0 even indexes, bank 1 odd indexes, two macros per bank
+
+The set index is byte address bits 11 to 7. Every macro's enables are low
+whenever its unit has nothing to do, so no SRAM enable is active at idle.
+
+Top level
+---------
+
+Miss requests reach the hub through a tree of registered 2-input nodes that
+runs in the outer strips. The south subtree joins S0 to S4 along the south
+strip and rises to the hub over S3 on M7. The north subtree joins S5 to S7
+along the north strip and comes down the column east of S7. Each node adds
+slice index bits to the tag and weighs its inputs by the number of slices
+behind them, so the tree is fair among slices. Links between nodes carry a
+request in two beats.
+
+The hub registers the fill return at the inner corner and broadcasts it on
+one bus, west along the spine and east along the inner strip, with one
+``fill_valid`` per slice decoded from the tag. It holds four credits (a
+line's credit loop is about 8 cycles, and two credits are the least that
+sustain one line every 4 cycles). It returns a credit when a line's last beat
+has gone to its slice.
+
+The dispatcher keeps a mask of free slots for each slice, cleared at launch
+and set by ``warp_free``. It registers two offers in each cycle, the best
+slot and the slot that would be best once the first is taken, and
+``launch_valid`` only chooses between them. Its slot choice then follows the
+launch in the next cycle without a long path from the pin.
+
+The register block runs the register port on ``clk_reg``. Control values
+cross into ``clk_core`` by a four-phase handshake with held data, and the
+counters cross back by a snapshot handshake. The core's held snapshot data
+has no reset, so a copy that the register side takes while the core enters
+reset is still whole.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - clock
+     - func and capture
+     - shift
+   * - ``clk_core``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``clk_reg``
+     - 5.0 ns (200 MHz), asynchronous to ``clk_core``
+     - 10 ns
+
+Both resets are active low and asynchronous at the pins. Each is
+synchronized by two stages in its own domain and then acts synchronously,
+because the ASAP7 scan flops have no asynchronous reset. The core reset is
+registered once more on its way to each slice, on the ungated clock, and
+once again at the slice pin. ``test_mode`` bypasses the synchronizers so
+that the tester controls reset.
+
+A core reset clears every slice, the hub, the request tree, the dispatcher,
+the core side of the register block and the counters. The engines and the
+memory side are reset by the same pin. While it lasts no port accepts a
+transfer, ``launch_ready`` is low, and redirects, releases and fill beats are
+ignored. The register side keeps running. It sees the core's reset state
+through its own synchronizer, sets ``STATUS`` bit 8, completes writes in
+``clk_reg``, and sends the whole control set once the core is out of reset.
+
+A register reset alone returns ``CONTROL`` and the register side's
+handshakes to their reset state. The core keeps working with its copy until
+the register side sends the control set after the reset, so the core then
+takes the reset values. ``launch_ready`` is low from the end of either reset
+until that control set has arrived. Both resets together behave as both of
+these at once.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The core reset must reach every flop (gated ones included), must be seen by
+the register side as a level, and must last until any handshake that was
+open across the crossing has closed, so that neither side resumes a transfer
+from before the reset.
+
+.. list-table:: ``rst_core_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - length
+   * - two synchronizer stages and up to one cycle of phase
+     - 3 cycles
+   * - the register side sees the reset: two ``clk_reg`` stages and phase
+     - 15 ns, 14 cycles
+   * - the open handshake closes: the register side's request falls and the
+       core's acknowledge is seen low, within three ``clk_reg`` cycles
+     - 15 ns, 14 cycles
+   * - total, rounded up
+     - 31, so 32 cycles (35.5 ns)
+
+Inside the core, the reset reaches a slice's gated flops after the
+re-register (1), the slice pin register (1), the gate's enable register and
+the gate (2) and one edge of the gated clock, 8 cycles from the pin, well
+inside the crossing's 31. The slice's ``rst_n`` follows the pin 3 cycles
+late, so it is asserted for at least 29 cycles.
+
+.. list-table:: ``rst_reg_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - length
+   * - two synchronizer stages and up to one ``clk_reg`` cycle of phase
+     - 3 cycles
+   * - the core sees the register side's handshake outputs low (two
+       ``clk_core`` stages and phase, 3.3 ns)
+     - 1 cycle
+   * - the core drops its acknowledge and the register side sees it low
+     - 3 cycles
+   * - total, rounded up
+     - 7, so 8 cycles (40 ns)
+
+After the core reset rises at the pin, the internal reset ends 3 cycles later
+and the first credit pulse leaves 16 cycles after that, 19 cycles after the
+pin. The memory side is out of reset by cycle 12 at the latest, so the first
+credit has 7 cycles of margin.
+
+Clock gating
+------------
+
+Each slice has its own root clock gate (``ifu_clock_gate``, an ASAP7 ICG) at
+its clock pin. Its enable register runs on the ungated clock. The enable is
+raised while any of these busy terms is high:
+
+- a resident warp
+- an outstanding miss queue entry
+- a load in the loader or parked
+- a launch waiting in its pin register
+- ``invalidate_req`` or ``invalidate_ack`` high
+- the slice reset active
+
+The enable stays high for a fixed 4 cycles after the last busy term falls.
+The outputs that follow the last term (``warp_free``, ``fill_done``,
+``invalidate_ack``, the count and error pulses) reach their pin registers
+within those cycles and return to 0 before the clock stops.
+
+The launch and invalidate pin registers run on the ungated clock behind a
+small gate opened by their valid, so a gated slice captures a command and
+opens its own clock. The gated logic takes its first edge two cycles after
+the capture, and the dispatcher can launch into the same idle slice in the
+next cycle, so the launch pin stage holds two entries. The invalidate is a
+level held until its acknowledge, so one register is enough for it.
+
+Top registers sit behind gates driven by their own enables (the hub by a
+beat, a request or a credit to grant, each request node by a held request,
+the dispatcher by a launch or a ``warp_free``, the counters by their
+increments). Always-on logic (the enable registers, the reset registers and
+the synchronizers) uses no SLVT cells. The test enable of every gate is
+``scan_en``.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline is sized for 52% starting utilization, which this project
+defines as standard-cell area over core area less macro footprints. The
+tools' own figure counts the macros, so every report prints both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - item
+     - value
+   * - ``fakeram_256x128``, 2 at 16.72 x 84.0 um
+     - 2,809.0 um2
+   * - ``fakeregfile_128x64``, 4 at 8.36 x 33.6 um
+     - 1,123.6 um2
+   * - ``fakeram_32x46``, 2 at 6.08 x 11.2 um
+     - 136.2 um2
+   * - macro footprints
+     - 4,068.7 um2
+   * - outline (core), 105 wide by 100 tall
+     - 10,500 um2
+   * - area left for cells
+     - 6,431 um2
+   * - cells at 52%
+     - 3,344 um2
+   * - plan's cell estimate (24,000 instances at 0.11 to 0.15 um2)
+     - 2,640 to 3,600 um2
+   * - tools' figure at 52% (macros counted)
+     - 70.6%
+
+The outline snaps to the 0.27 um rows and 0.054 um sites. After the first
+synthesis the width is changed to bring the cell area back to 52%, and the
+height stays at 100 um, because the top's rows and strips are built on it.
+
+The data RAMs stand against the west edge (MY, pins east) and the east edge
+(R0, pins west), with their tops at the north edge. The tags and the L0
+control sit at the north centre, and the loader and header decoder in the
+middle. Every pin of ``fakeregfile_128x64`` is on its west edge, on M4, so
+the clause buffers stand in the south half as two back-to-back pairs (R0 and
+MY), each pin edge facing a logic channel. From west to east the south half
+holds data RAM 0, a channel, pair A, a channel, pair B, a channel and data
+RAM 1. The four macros' widths (66.9 um) leave about 12.7 um for each of the
+three channels. The sequencer and the issue stage lie along the south edge.
+Leave room at the SRAM pins for hold buffers.
+
+.. list-table:: Slice pin sides
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - pins
+   * - south
+     - issue, redirect, release and the miss port
+   * - north
+     - fill, launch, ``warp_free``, ``resident``, ``busy``, status and
+       count outputs, configuration, clock, reset and scan
+
+Top outline
+~~~~~~~~~~~
+
+The top is an L around the core's texture unit, which owns the notch. The
+long leg is the row S0 to S4, and its end is the east edge. The short leg is
+the west part (S0 to S2 and S5 to S7), and its end is the north edge. The
+notch lies east of S7 and above the inner strip.
+
+.. list-table:: Bands of the short leg
+   :header-rows: 1
+   :widths: 70 30
+
+   * - band, south to north
+     - height
+   * - south strip (S0 to S4 engine ports, south request subtree)
+     - 12 um
+   * - row 0, S0 to S4, placed R0
+     - 100 um
+   * - spine (fill bus, clock trunk)
+     - 12 um
+   * - row 1, S5 to S7, placed MX
+     - 100 um
+   * - north strip (launch, register, ``clk_reg``, resets, scan, S5 to S7
+       engine ports, north request subtree)
+     - 12 um
+   * - total
+     - 236 um
+
+East of the short leg, above S3 and S4, the inner strip (hub and request
+root) takes the spine's place and is 24 um tall, and the notch fills the
+remaining 100 um.
+
+The long leg is 560 um wide (five slices of 105 um, four channels of 4 um and
+about 10 um at each end). The short leg is 340 um wide and the notch 220 by
+100 um, so the outline is about 0.11 mm2.
+A column about 10 um wide east of S7 carries the north wires to the hub.
+Slices in row 1 are mirrored (MX) so that every slice's engine ports face
+its outer edge and its fill side faces the spine. No slice is rotated by 90
+degrees, because the ASAP7 metals are unidirectional.
+
+Slices route on M1 to M6 and the top on M1 to M7. Over a slice the top has
+only M7, which is vertical, so every east-west wire runs in the spine or the
+strips. Launch and control wires of S0 to S2 and S5 to S7 run down on M7
+from the north strip, and those of S3 and S4 come down the column east of
+S7.
+
+Spine tracks
+~~~~~~~~~~~~
+
+The pitches come from the ASAP7 technology LEF. The spine is 12 um tall, and
+every layer may be filled to at most 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - layer
+     - pitch
+     - tracks in 12 um
+     - at 70%
+     - planned
+   * - M2
+     - 0.036 um
+     - 333
+     - 233
+     - reserve
+   * - M4
+     - 0.048 um
+     - 250
+     - 175
+     - 160
+   * - M6
+     - 0.064 um
+     - 187
+     - 131
+     - 120
+
+The spine carries only the fill bus (256 data wires, the 3-bit entry and
+``fill_valid`` for the six slices along it, 265 wires) and the clock trunk,
+counted as 15 tracks with its shields. That is 280 tracks, 64% of M4 and M6
+together. M2 holds a rail on every row, so a band of the spine is kept free
+of rows and its M2 is left as reserve. Check this at global routing.
+
+Clocking
+~~~~~~~~
+
+``clk_core`` enters at the inner corner beside the fill port. Its trunk runs
+west along the spine and east along the inner strip, with a branch up to the
+north strip through a vertical channel of row 1. ``clk_reg`` stays local to
+the register block in the north strip.
+
+.. list-table:: Insertion delay of ``clk_core`` at SS
+   :header-rows: 1
+   :widths: 64 36
+
+   * - segment
+     - budget
+   * - trunk, clock pin to the farthest slice's clock pin
+     - 150 ps
+   * - slice root gate
+     - 50 ps
+   * - slice tree
+     - 200 ps
+   * - planned at a slice register
+     - 400 ps
+   * - limit
+     - 600 ps
+
+The 200 ps left covers the 5% OCV derate and the trunk's growth across the
+L. Top registers are padded to the slices' 400 ps. The skew between any two
+``clk_core`` registers of the flat design is at most 100 ps. Give 50 ps of it
+to the slice, between its gated and ungated branches included, because the
+ungated branch skips the root gate and must be padded by the gate's delay.
+The other 50 ps is between slice clock pins and top registers.
+
+Port budgets
+------------
+
+A port budget is the part of the clock cycle spent outside the block, counted
+between balanced clock edges. The engines' clock has the IFU's insertion
+delay, which is why the 600 ps cap exists. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps.
+
+.. list-table:: Top budgets (func and capture)
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - ports
+     - budget
+     - left inside, after uncertainty
+   * - issue outputs
+     - 450 ps
+     - 631 ps
+   * - ``issue_ready``, redirect and release inputs
+     - 500 ps
+     - 581 ps
+   * - fill port, each way
+     - 600 ps
+     - 481 ps
+   * - launch port, each way
+     - 550 ps
+     - 531 ps
+   * - register port, each way, on ``clk_reg``
+     - 2.0 ns
+     - 2.97 ns
+   * - scan in and out, shift at 10 ns
+     - 2.0 ns
+     - 7.97 ns
+
+Every slice port is registered next to its pin, so the slice's budgets follow
+from the top's by the top's own wire delay between the two pins. Where a
+slice port meets a top register rather than a top pin, the budget is the
+top's share of that register-to-register path.
+
+.. list-table:: Slice budgets (func and capture)
+   :header-rows: 1
+   :widths: 38 34 14 14
+
+   * - slice ports
+     - meet at the top
+     - top share
+     - slice budget
+   * - ``issue_*`` outputs
+     - issue pins, across a 12 um strip
+     - 450 + 50 ps
+     - 500 ps
+   * - ``issue_ready``, ``redirect_*``, ``release_*``
+     - engine pins, across a 12 um strip
+     - 500 + 50 ps
+     - 550 ps
+   * - ``miss_*``, each way
+     - request node in the adjacent strip
+     - 400 ps
+     - 400 ps
+   * - ``fill_valid``, ``fill_entry``, ``fill_data``, ``fill_done``
+     - hub register at the inner corner, up to 300 um of spine
+     - 600 ps
+     - 600 ps
+   * - launch inputs, ``warp_free``, ``resident``, ``busy``
+     - dispatcher in the north strip, up to 450 um away
+     - 650 ps
+     - 650 ps
+   * - ``prefetch_enable``, ``invalidate_*``, count and error outputs,
+       ``rst_n``
+     - register block's core side and the reset register in the north strip
+     - 650 ps
+     - 650 ps
+   * - ``scan_in``, ``scan_out`` in shift
+     - top scan pins
+     - 2.0 + 0.5 ns
+     - 2.5 ns
+
+Power and IR drop
+-----------------
+
+Every target holds at SS, 0.63 V and 100 C, so power and drop are analysed
+there. Standard-cell power comes from the netlist activity of the bench runs
+``full_load``, ``idle`` and ``partial_load``, leakage included. Idle must be
+at most 15% of full load and partial load at most 40%, at least 90% of flops
+must sit behind clock gates (each level and flat), and at most 35% of cells
+may be SLVT.
+
+For IR analysis each macro draws its figure for access every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - macro
+     - per slice
+     - each
+     - per slice
+   * - ``fakeram_256x128``
+     - 2
+     - 4.0 mW
+     - 8.0 mW
+   * - ``fakeregfile_128x64``
+     - 4
+     - 2.5 mW
+     - 10.0 mW
+   * - ``fakeram_32x46``
+     - 2
+     - 1.0 mW
+     - 2.0 mW
+   * - slice
+     -
+     -
+     - 20.0 mW
+   * - eight slices
+     -
+     -
+     - 160 mW
+
+At 0.63 V the SRAMs alone draw 254 mA at full load. The limit is 3% at 1.25
+times full-load power. Static drop is linear in current, so this is 2.4% at
+full-load power, shared between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - at full load
+     - at 0.63 V
+     - at 1.25 times
+   * - slice
+     - 0.4%
+     - 2.5 mV
+     - 0.5%
+   * - top
+     - 2.0%
+     - 12.6 mV
+     - 2.5%
+   * - together
+     - 2.4%
+     - 15.1 mV
+     - 3.0%
+
+The slice grid runs on M1 to M6 with its pins on M6. The top adds M7 straps
+over the slices, joined to the slice pins, and an M8 and M9 mesh fed from
+bumps on a 50 um pitch for each rail, with the VDD and VSS grids offset by
+25 um. Each bump feeds the M9 straps over its whole pad footprint, and these
+points are the top's sources, so the M8 and M9 straps are wide.
+
+Scan
+----
+
+Scan is muxed-D with the kit's inverting scan flops (``SDFH`` and ``SDFL``,
+which have only a QN output), so the data inverts at every flop and a shift
+test must expect the chain's parity. Each slice has 4 chains, balanced by
+stitching. The top adds one chain for its ``clk_core`` flops and one for its
+``clk_reg`` flops. Every chain has its own pair of pins, 34 pairs in all, in
+the order that the Brail-IFU interface gives.
+
+In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at
+10 ns. In capture, ``scan_en`` is low, ``test_mode`` is high, and the clocks
+run at their functional periods. ``scan_en`` is also the test enable of every
+clock gate, so gated flops shift. No chain ends on a synchronizer's first
+stage, because that flop can capture a changing asynchronous input, and at a
+chain end it would set the first bit shifted out. The scan ports are declared
+in the RTL with the outputs tied low and are listed as inserted.
+
+Protocol models
+---------------
+
+Two small Murphi models check the fill rules before the L0 and prefetcher RTL
+is written. The first covers the fill and miss messages, and the second the
+fetch pipeline cycle by cycle with the tag stage, first-beat timing, two
+loads in flight and back-to-back fills to one set. They check ownership,
+data, order and deadlock. Their results are not yet in.
+
+Second review
+-------------
+
+A second review of the plan fixed four rules, which are stated in place: the
+ready rule under Dependency slots, the drain of picked quadwords under
+Redirects, the reset of the engines and the memory side with the core under
+Clocks and resets, and the 4-cycle hold of the gate enable under Clock
+gating.
