@@ -1,0 +1,220 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work,
+and again after it was corrected. Every finding below has been fixed in the
+plan and in the specification. DR-1 to DR-13 come from the first review and
+DR-14 to DR-17 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The top raises an idle slice's gate enable for one cycle, then its
+       choice moves on before the slice reports busy. The clock stops with
+       the launch in the pin register and the warp slot is lost. An
+       invalidate pulse to a gated slice is missed the same way.
+     - high
+     - The root gate is inside the slice. The launch and invalidate pin
+       registers run on the ungated clock and hold the enable up while a
+       command waits. The invalidate is a level with an acknowledge.
+     - ``launch_gated`` (launches into each gated slice, back-to-back
+       launches to idle slices, an assertion that no gate closes on a waiting
+       command), ``invalidate`` with every slice gated
+   * - DR-2
+     - A clause with no instruction quadwords issues nothing. An empty end
+       clause never raises ``issue_end``, no ``release_end`` follows, and
+       after 8 x ``WARPS`` such warps no slot is left. An empty clause in
+       mid-chain never releases its ``set`` slots.
+     - high
+     - An empty clause issues one marker with ``issue_empty``, first, last
+       and (for kind 2 or 3) end. It waits on ``wait`` and drops ``set``.
+     - ``empty_clause`` (empty end clause first and after a full clause,
+       empty mid-chain clause with a wait mask, more than 8 x ``WARPS``
+       such warps)
+   * - DR-3
+     - After a reset of one domain alone, ``CONTROL`` and the core's copy
+       disagree, and whether a write is taken again depends on the handshake
+       phase. A counter read during a held core reset gets no acknowledge.
+     - high
+     - The core's reset state is synchronized into ``clk_reg``. After either
+       reset the register side sends the whole control set, and
+       ``launch_ready`` stays low until it arrives. During a core reset,
+       writes complete in ``clk_reg`` and reads return the last snapshot
+       with a status bit.
+     - ``reset`` (each reset stepped across every cycle of a transfer, then
+       readback and launch), ``register``
+   * - DR-4
+     - The hub and the memory side leave reset through separate
+       synchronizers and can be cycles apart. Credit pulses sent before the
+       memory side counts are lost, halving fill bandwidth or hanging every
+       miss.
+     - medium
+     - The hub holds four credits and starts granting 16 cycles after its
+       internal reset ends. The memory side must count credits no later than
+       12 cycles after the pin rises.
+     - ``reset`` (memory model leaving reset 0 to 3 cycles after the IFU,
+       credit counts compared, full load after a core reset alone), the fill
+       and miss model
+   * - DR-5
+     - A tag read hits a way in the same cycle that a fill's first beat for
+       that set arrives, LRU gives the fill the same way, and the loader
+       copies the new line as the old one. Two loads in flight in one set
+       leave a first beat no legal way.
+     - high
+     - The fill's way avoids the way in the data-read stage. A registered
+       hit on the chosen way and a same-cycle tag read of the set replay,
+       and woken replays go ahead of new selections.
+     - the fetch-pipeline model, ``same_set_fill`` (three warps in one set
+       and a fill to that set)
+   * - DR-6
+     - A clause of one instruction sets slot 0 and its successor waits on
+       slot 0. The set took effect only when the quadword left, so the
+       successor was picked a cycle later and issued before the release.
+     - high
+     - The ``set`` slots go busy in the cycle of the first quadword's pick,
+       and that feeds the next cycle's ready flags.
+     - ``successor`` (predecessors of 1 to 5 instructions, release held back
+       20 cycles, with and without ``issue_ready`` stalls,
+       ``successor_gap_cycles`` at most 4)
+   * - DR-7
+     - A warp's successor misses and parks, a redirect hits and fills both
+       slots, and the old load replays on its fill and writes the clause
+       buffer, so the new path issues the old bytes.
+     - high
+     - A start event clears the warp's parked loads, and the generation is
+       compared on wake and on every clause buffer and slot-field write.
+     - ``redirect`` (slow fill for the old successor, redirect target that
+       hits, checked quadword by quadword), the fetch-pipeline model
+   * - DR-8
+     - With the bank mux in its own stage three quadwords are in flight but
+       the skid holds two, and the credit count then allows two picks in
+       three cycles (67% against 98%).
+     - medium
+     - The bank mux is in the read cycle, and the skid holds as many entries
+       as quadwords in flight between the pick and the issue register.
+     - ``full_load`` (``issue_rate_pct``), ``backpressure`` (``issue_ready``
+       toggled every cycle, nothing lost or repeated)
+   * - DR-9
+     - The SRAMs alone draw 160 mW. With one source point per bump the top
+       drops 2.6 to 3.2% at full load against its share.
+     - high
+     - Each bump feeds the M9 straps over its pad, the M8 and M9 straps are
+       wide, drop is analysed at SS, and the 2.4% at full load is shared as
+       0.4% in the slice and 2.0% at the top.
+     - signoff ``ir`` at both levels, an early drop run on the placed top
+       with its grid and bump sources
+   * - DR-10
+     - At SS and 100 C leakage is several times the typical figure, and with
+       ungated top registers idle reaches 16 to 19% of full load against
+       15%. The slice's own netlist had no clock gate.
+     - high
+     - Ratios are measured at SS with leakage. Top registers sit behind
+       gates, the root gate is inside the slice, and always-on logic uses no
+       SLVT cells. The gated-flop share is reported for each level and flat.
+     - ``scripts/power_ratios.tcl`` on ``full_load``, ``idle`` and
+       ``partial_load``
+   * - DR-11
+     - The plan's 52% leaves macros out, the tools count them and read the
+       same slice as about 71%, and 52% by their measure would move every
+       outline figure.
+     - medium
+     - Utilization is standard-cell area over core area less macro
+       footprints, and every report prints both figures.
+     - ``scripts/check_floorplan.tcl`` in CI on the placed slice
+   * - DR-12
+     - Over a slice the top routes only on vertical M7. The fill bus,
+       two-beat request links and clock took 78% of the spine's M4 and M6
+       tracks before straps and vias.
+     - medium
+     - The request tree moved to the outer strips and the column east of
+       S7. The spine carries only the fill bus and the clock trunk (64%),
+       at most 70% per layer, with a band free of rows.
+     - global routing of the top floorplan with slice abstracts, spine usage
+       on M2, M4 and M6 from the congestion report
+   * - DR-13
+     - Every ``fakeregfile_128x64`` pin is on its west edge on M4, so the
+       pins can face only west or east. Four macros side by side leave about
+       38 um for 840 pins and their hold buffers.
+     - medium
+     - The clause buffers stand in two back-to-back pairs (R0 and MY), each
+       pin edge facing a logic channel, with the write masks tied.
+     - ``scripts/check_floorplan.tcl`` (orientation and clearance), channel
+       density after hold repair
+   * - DR-14
+     - A redirect empties the warp's slots while some of its quadwords are
+       already picked. They leave after the redirect, and the engine cannot
+       tell them from the new path.
+     - high
+     - Picked quadwords drain. The first quadword issued for the warp after
+       the redirect carries ``issue_redirected``, and the engine discards
+       until it but still releases their ``set`` slots.
+     - ``redirect`` (redirects with the skid full and ``issue_ready`` low)
+   * - DR-15
+     - Two clauses of one warp set the same slot. The first release clears
+       the single busy bit while the second setter's work is still out, and
+       a waiter slips past it.
+     - high
+     - A clause is ready only when its ``set`` mask as well as its ``wait``
+       mask meets no busy slot, so every slot has at most one setter.
+     - ``successor`` (a successor that sets the slot that its predecessor
+       set)
+   * - DR-16
+     - After a core reset alone, an engine that kept running sends releases
+       and redirects for warps from before the reset, which clear slots of
+       new warps.
+     - high
+     - ``rst_core_n`` also resets the engines and the memory side, and
+       releases and redirects are ignored during reset.
+     - ``reset`` (core reset alone in mid-traffic, a release in the first
+       cycle after it)
+   * - DR-17
+     - The gate closes as soon as the last warp leaves, while ``warp_free``
+       is still high in its register. It stays high with the clock stopped,
+       and the dispatcher keeps setting the slot free, also after launching
+       a new warp into it, so the slot is offered twice.
+     - high
+     - The gate enable stays high for a fixed 4 cycles after the last busy
+       term falls, so every event and acknowledge returns to 0 first.
+     - ``launch_gated`` (an assertion that every slice output is 0 when its
+       gate closes)
+
+Changes after the reviews
+-------------------------
+
+Two changes were made while writing the specification. They have not had the
+same review yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CH-1
+     - A gated slice opens its clock two edges after capturing a launch. If
+       every other slice is busier, the dispatcher can launch into the same
+       idle slice in the next cycle, and a single pin register loses the
+       first launch.
+     - high
+     - The ungated launch pin stage holds two entries.
+     - ``launch_gated`` (two launches in consecutive cycles into one gated
+       slice)
+   * - CH-2
+     - The generation is 2 bits. If a warp is restarted four times while one
+       of its loads is still in the fetch pipeline, the generation wraps and
+       the stale load writes.
+     - medium
+     - A start event also clears the warp's loads in the fetch stages, so no
+       load meets more than one start.
+     - ``redirect`` (four redirects of one warp while its load waits on fill
+       beats)
