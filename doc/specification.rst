@@ -141,7 +141,10 @@ clears the flag. In the cycle in which a redirect or a ``release_end`` sits
 in its pin register, its warp is masked from the pick, because the ready
 flags of that cycle were formed before it arrived.
 
-A redirect of a warp that is not resident is ignored. Redirects and releases
+The prefetcher takes one start event a cycle. A launch that meets a
+redirect in the same cycle waits in a two-entry launch queue in the
+sequencer and starts in a later cycle. A redirect of a warp that is not
+resident is ignored. Redirects and releases
 that arrive during a core reset are ignored as well.
 
 Slice unit interfaces
@@ -182,7 +185,7 @@ The units talk through these events.
      - prefetcher
      - sequencer
      - warp, generation, slot, count, wait, set, end
-     - the cycle after the clause's last pair is written
+     - with the write of the clause's last pair
    * - read
      - sequencer
      - clause buffer
@@ -196,8 +199,8 @@ The units talk through these events.
    * - credit
      - issue stage
      - sequencer
-     - one credit
-     - the cycle after a transfer at the issue pins
+     - a level
+     - while at most two quadwords are held or in the read stage
    * - lookup
      - prefetcher
      - L0
@@ -234,9 +237,10 @@ address goes straight to the clause buffer's read pins in the same cycle.
 Clause buffers
 ~~~~~~~~~~~~~~
 
-Each warp has two clause slots of 16 quadwords. The header is kept at index
-0 and the instruction quadwords at indexes 1 to ``count``. Bank 0 holds the
-even indexes and bank 1 the odd ones. Each bank is two macros wide (128 data
+Each warp has two clause slots of 16 quadwords. Only instruction quadwords
+are stored: instruction ``i`` of a clause (1 to ``count``) is at index
+``i - 1``, and the header is not written. Bank 0 holds the even indexes and
+bank 1 the odd ones. Each bank is two macros wide (128 data
 bits) and is addressed by {warp, slot, index bits 3:1}, 128 rows. The loader
 writes a pair of quadwords into both banks in one cycle, so the write masks
 are tied high. The issue side reads one quadword a cycle, and only the
@@ -249,11 +253,12 @@ Issue stage
 
 The issue register drives the issue pins. A 2-entry skid buffer behind it
 catches the quadwords that are already on their way when ``issue_ready``
-falls. The issue register and the skid together hold three quadwords, and
-the sequencer holds one credit for each. A pick spends a credit, and a
-transfer at the pins returns one in the next cycle. The credit loop is three
-cycles long (pick, read, transfer), so three credits sustain one quadword a
-cycle and no picked quadword is ever dropped. Any register added between the
+falls. The issue register and the skid together hold three quadwords. The
+issue stage grants the sequencer a credit while the quadwords that it holds,
+plus the one in the read stage, number at most two, so a picked quadword
+always finds a place. The loop from a pick to the credit that it frees is
+three cycles long (pick, read, transfer), so three places sustain one
+quadword a cycle. Any register added between the
 pick and the issue register lengthens that loop and needs one more skid
 entry, or the rate falls to two quadwords in three cycles.
 
@@ -273,28 +278,35 @@ start event of its warp, so two bits of generation are enough, and the
 generation compare on writes and on the loaded event catches the load that
 is being written in the same cycle as the start.
 
-The loader takes one load at a time, from its first line to its last, unless
-the load parks. When the loader is free it chooses in this order:
+The fetch pipeline holds loads of several warps at once, but never two of
+one warp. A clause touches up to three lines, and each line is looked up
+once. A load that continues into its next line takes the select stage ahead
+of everything else. Otherwise the select stage chooses in this order, round
+robin within each class:
 
 #. a woken replay
 #. a redirect
 #. a launch
 #. a successor (a resident warp with a free slot that is not done)
-#. a next-line prefetch lookup
+#. a next-line prefetch probe
 
-A clause touches up to three lines, and each line is looked up once. The
-loader reads aligned pairs from the L0. A clause that starts on an odd
-quadword is realigned by holding back one half of each pair, which costs one
-extra cycle at the end of the clause.
+The loader reads aligned pairs from the L0. A clause whose header sits on an
+even address has its first instruction on an odd one, so every pair is split
+across two L0 pairs. The loader realigns such a clause by holding the odd
+quadword of each pair until the even one of the next pair arrives, which
+costs one extra cycle at the end of the clause.
 
 On a miss the load compares the miss queue. A matching entry takes the load
 as another waiter (a merge), so no line is requested twice while it is
 outstanding. Otherwise the load allocates a free entry. Either way the load
 parks with its progress, and the loader goes on with other warps. A miss
-that finds the queue full returns to select and tries again. While
-``prefetch_enable`` is high, a demand miss on a line also queues a lookup of
-the next line. If that lookup misses it allocates an entry with
-``miss_prefetch`` set and parks no load.
+that finds the queue full parks until any entry frees and then replays. A
+miss that meets an entry whose last beat is being written replays instead of
+parking, because that entry will not wake it. While ``prefetch_enable`` is
+high, a demand miss that allocates an entry also queues a probe of the next
+line. A probe that misses allocates an entry with ``miss_prefetch`` set, but
+only while two entries are free, so that the last entry stays for demand
+misses. A probe parks no load.
 
 The miss request port offers one entry at a time on ``miss_valid`` with its
 line address, entry number and prefetch flag.
@@ -302,12 +314,11 @@ line address, entry number and prefetch flag.
 Header decoder
 ~~~~~~~~~~~~~~
 
-The decoder takes the header quadword and its address in the write stage of
-the clause's first pair, and it gives ``count``, ``wait``, ``set``, kind,
+The decoder takes the header quadword and its address in the cycle after the
+pair that holds the header is read, and it gives ``count``, ``wait``, ``set``, kind,
 end, error and the next clause address. Kinds 2 and 3 both end the program.
 Kind 3 also raises ``error_kind`` for one cycle. The loader holds the fields
-until the clause's last pair is written and then sends the clause-loaded
-event.
+and sends the clause-loaded event with the write of the clause's last pair.
 
 L0 instruction cache
 ~~~~~~~~~~~~~~~~~~~~
@@ -408,14 +419,15 @@ Fetch pipeline
        pair's address is driven in the same cycle.
    * - ``f + 4``
      - write
-     - The pair, realigned if needed, is written to both clause buffer banks
-       if the generation matches. On the clause's first pair the header
-       decoder runs.
+     - The header decoder runs on the pair that holds the header. The
+       pair, realigned if needed, is registered and written to both clause
+       buffer banks in the next cycle if the generation matches.
 
 After the first pair, the loader reads one pair a cycle to the end of the
 line, and the next line's select overlaps the last reads of the line before.
 A fill beat takes the data RAMs for its cycle, and the data-read stage waits
-for it.
+for it. The tag RAMs have one port, so the select stage skips the cycle in
+which a last beat writes a tag.
 
 Fill sequence
 ~~~~~~~~~~~~~
@@ -429,9 +441,10 @@ Fill sequence
    * - ``b``
      - Beat 0 is in the slice's pin register.
    * - ``b + 1``
-     - Beat 0 is written at pair 0 of the chosen way. The way is chosen by
-       LRU unless the data-read stage holds the other way of that set, and
-       its valid bit drops. Hits and tag reads that meet it replay.
+     - Beat 0 is written at pair 0 of the chosen way. That is the set's LRU
+       way, or the other way if the data-read stage is reading the LRU way
+       of that set. The chosen way's valid bit drops, and a registered hit
+       or a tag read that meets it replays.
    * - ``b + 2``, ``b + 3``
      - Beats 1 and 2 are written at pairs 1 and 2.
    * - ``b + 4``
@@ -606,6 +619,7 @@ raised while any of these busy terms is high:
 - a resident warp
 - an outstanding miss queue entry
 - a load in the loader or parked
+- a quadword in the read stage or the issue stage
 - a launch waiting in its pin register
 - ``invalidate_req`` or ``invalidate_ack`` high
 - the slice reset active
@@ -809,9 +823,10 @@ The other 50 ps is between slice clock pins and top registers.
 Port budgets
 ------------
 
-A port budget is the part of the clock cycle spent outside the block, counted
-between balanced clock edges. The engines' clock has the IFU's insertion
-delay, which is why the 600 ps cap exists. Setup uncertainty is 30 ps and hold
+A port budget is the part of the clock cycle spent outside the block,
+counted from the mean arrival of the clock at the block's registers. The
+engines' clock has the IFU's insertion delay, which is why the 600 ps cap
+exists. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps.
 
 .. list-table:: Top budgets (func and capture)
