@@ -75,8 +75,8 @@ DR-14 to DR-17 from the second.
        and a fill to that set)
    * - DR-6
      - A clause of one instruction sets slot 0 and its successor waits on
-       slot 0. The set took effect only when the quadword left, so the
-       successor was picked a cycle later and issued before the release.
+       slot 0. The set took effect only when the quadword left, and the
+       successor, picked a cycle later, issued before the release.
      - high
      - The ``set`` slots go busy in the cycle of the first quadword's pick,
        and that feeds the next cycle's ready flags.
@@ -86,7 +86,7 @@ DR-14 to DR-17 from the second.
    * - DR-7
      - A warp's successor misses and parks, a redirect hits and fills both
        slots, and the old load replays on its fill and writes the clause
-       buffer, so the new path issues the old bytes.
+       buffer. The new path then issues the old bytes.
      - high
      - A start event clears the warp's parked loads, and the generation is
        compared on wake and on every clause buffer and slot-field write.
@@ -162,7 +162,7 @@ DR-14 to DR-17 from the second.
        a waiter slips past it.
      - high
      - A clause is ready only when its ``set`` mask as well as its ``wait``
-       mask meets no busy slot, so every slot has at most one setter.
+       mask meets no busy slot. Every slot then has at most one setter.
      - ``successor`` (a successor that sets the slot that its predecessor
        set)
    * - DR-16
@@ -181,7 +181,7 @@ DR-14 to DR-17 from the second.
        a new warp into it, so the slot is offered twice.
      - high
      - The gate enable stays high for a fixed 4 cycles after the last busy
-       term falls, so every event and acknowledge returns to 0 first.
+       term falls. Every event and acknowledge returns to 0 first.
      - ``launch_gated`` (an assertion that every slice output is 0 when its
        gate closes)
 

@@ -74,8 +74,8 @@ Units
 SRAMs, clock gates and synchronizers are instantiated only through their
 wrappers: ``ram_l0_data``, ``ram_l0_tag``, ``ram_clause``,
 ``ifu_clock_gate``, ``ifu_sync`` and ``ifu_reset_sync``. The kit's behavioral
-models of these macros are wrong or missing, so the project keeps its own models
-with the LEF's pin names.
+models of these macros are wrong or missing, and the project keeps its own
+models with the LEF's pin names.
 
 Sizes
 ~~~~~
@@ -99,8 +99,8 @@ sends a start event to the prefetcher. The prefetcher loads the clause at
 ``launch_pc`` into slot 0, decodes its header, and reports it back with a
 clause-loaded event. The warp then competes for the issue port. While the
 current clause issues, the prefetcher loads the successor into the other
-slot, so that a warp with a resident successor moves from one clause to the
-next without a gap.
+slot. A warp with a resident successor moves from one clause to the next
+without a gap.
 
 When the last quadword of a clause is picked, the sequencer frees the slot
 and makes the other slot current, and the prefetcher may load the next
@@ -228,8 +228,8 @@ end.
 A clause-loaded event marks its slot full only if its generation equals the
 warp's. The ready flag of each warp is a register. The flags for cycle
 ``t + 1`` are formed in cycle ``t`` for both outcomes of that warp's pick,
-and the pick result selects between them, so a warp keeps issuing
-back-to-back and a resident successor can be picked in the cycle after its
+and the pick result selects between them. A warp keeps issuing
+back-to-back, and a resident successor can be picked in the cycle after its
 predecessor's last quadword. The pick is a round-robin choice over the ready
 warps, allowed only while the issue stage holds a credit. The winner's
 address goes straight to the clause buffer's read pins in the same cycle.
@@ -242,8 +242,8 @@ are stored: instruction ``i`` of a clause (1 to ``count``) is at index
 ``i - 1``, and the header is not written. Bank 0 holds the even indexes and
 bank 1 the odd ones. Each bank is two macros wide (128 data
 bits) and is addressed by {warp, slot, index bits 3:1}, 128 rows. The loader
-writes a pair of quadwords into both banks in one cycle, so the write masks
-are tied high. The issue side reads one quadword a cycle, and only the
+writes a pair of quadwords into both banks in one cycle, and the write
+masks are tied high. The issue side reads one quadword a cycle, and only the
 addressed bank's read enable is raised. The bank select is registered into
 the read cycle, and the read data goes through the bank mux into the issue
 register without a register of its own.
@@ -255,12 +255,12 @@ The issue register drives the issue pins. A 2-entry skid buffer behind it
 catches the quadwords that are already on their way when ``issue_ready``
 falls. The issue register and the skid together hold three quadwords. The
 issue stage grants the sequencer a credit while the quadwords that it holds,
-plus the one in the read stage, number at most two, so a picked quadword
-always finds a place. The loop from a pick to the credit that it frees is
-three cycles long (pick, read, transfer), so three places sustain one
-quadword a cycle. Any register added between the
-pick and the issue register lengthens that loop and needs one more skid
-entry, or the rate falls to two quadwords in three cycles.
+plus the one in the read stage, number at most two. A picked quadword
+therefore always finds a place. The loop from a pick to the credit that it
+frees is three cycles long (pick, read, transfer), and three places sustain
+one quadword a cycle. Any register added between the pick and the issue
+register lengthens that loop and needs one more skid entry, or the rate
+falls to two quadwords in three cycles.
 
 A marker quadword raises no read enable, and the issue stage drives zero
 data with it.
@@ -274,7 +274,7 @@ A start event sets the next address to the event's pc, gives the warp two
 free slots, points the write slot at slot 0, clears the done flag and drops
 the warp's parked load. It also clears any load of that warp in the fetch
 pipeline's stages. Together these mean that no load can meet more than one
-start event of its warp, so two bits of generation are enough, and the
+start event of its warp. Two bits of generation are then enough, and the
 generation compare on writes and on the loaded event catches the load that
 is being written in the same cycle as the start.
 
@@ -291,13 +291,13 @@ robin within each class:
 #. a next-line prefetch probe
 
 The loader reads aligned pairs from the L0. A clause whose header sits on an
-even address has its first instruction on an odd one, so every pair is split
-across two L0 pairs. The loader realigns such a clause by holding the odd
+even address has its first instruction on an odd one, and every pair of it
+is split across two L0 pairs. The loader realigns such a clause by holding the odd
 quadword of each pair until the even one of the next pair arrives, which
 costs one extra cycle at the end of the clause.
 
 On a miss the load compares the miss queue. A matching entry takes the load
-as another waiter (a merge), so no line is requested twice while it is
+as another waiter (a merge). No line is requested twice while it is
 outstanding. Otherwise the load allocates a free entry. Either way the load
 parks with its progress, and the loader goes on with other warps. A miss
 that finds the queue full parks until any entry frees and then replays. A
@@ -305,7 +305,7 @@ miss that meets an entry whose last beat is being written replays instead of
 parking, because that entry will not wake it. While ``prefetch_enable`` is
 high, a demand miss that allocates an entry also queues a probe of the next
 line. A probe that misses allocates an entry with ``miss_prefetch`` set, but
-only while two entries are free, so that the last entry stays for demand
+only while two entries are free, to keep the last entry for demand
 misses. A probe parks no load.
 
 The miss request port offers one entry at a time on ``miss_valid`` with its
@@ -325,7 +325,7 @@ L0 instruction cache
 
 The L0 has 32 sets of two ways with 128-byte lines. The data RAMs are
 interleaved by quadword and the tags are one RAM per way. Valid bits and LRU
-are flops, so an invalidate clears the whole cache in one cycle and a hit
+are flops. An invalidate clears the whole cache in one cycle, and a hit
 needs no RAM write. A tag with a parity error drops its way's valid bit and
 counts as a miss. An invalidate clears every valid bit in the cycle after its
 pin register rises, marks every outstanding miss queue entry so that its
@@ -333,7 +333,7 @@ fill leaves the line invalid, and holds ``invalidate_ack`` high until the
 request falls.
 
 Fill beats are registered at the slice pins and written into the data RAMs
-ahead of loader reads, so the slice never refuses a beat. The fill's way is
+ahead of loader reads, and the slice never refuses a beat. The fill's way is
 chosen at its first beat and is never the way that the data-read stage holds
 for that set. Its valid bit drops at the same beat. The tag, its parity and
 the valid bit are written with the last beat, and the miss queue entry then
@@ -388,7 +388,7 @@ Issue pipeline
        is high.
 
 A successor clause that is resident and ready is picked in the cycle after
-its predecessor's last quadword, so it leaves one cycle after it. The
+its predecessor's last quadword and leaves one cycle after it. The
 statement of work allows 4.
 
 Fetch pipeline
@@ -426,8 +426,8 @@ Fetch pipeline
 After the first pair, the loader reads one pair a cycle to the end of the
 line, and the next line's select overlaps the last reads of the line before.
 A fill beat takes the data RAMs for its cycle, and the data-read stage waits
-for it. The tag RAMs have one port, so the select stage skips the cycle in
-which a last beat writes a tag.
+for it. The select stage skips the cycle in which a last beat writes a tag,
+because the tag RAMs have one port.
 
 Fill sequence
 ~~~~~~~~~~~~~
@@ -487,7 +487,7 @@ Memories
      - bank 0 even indexes, bank 1 odd indexes, two macros per bank
 
 The set index is byte address bits 11 to 7. Every macro's enables are low
-whenever its unit has nothing to do, so no SRAM enable is active at idle.
+whenever its unit has nothing to do. No SRAM enable is active at idle.
 
 Top level
 ---------
@@ -497,7 +497,7 @@ runs in the outer strips. The south subtree joins S0 to S4 along the south
 strip and rises to the hub over S3 on M7. The north subtree joins S5 to S7
 along the north strip and comes down the column east of S7. Each node adds
 slice index bits to the tag and weighs its inputs by the number of slices
-behind them, so the tree is fair among slices. Links between nodes carry a
+behind them, which makes the tree fair among slices. Links between nodes carry a
 request in two beats.
 
 The hub registers the fill return at the inner corner and broadcasts it on
@@ -516,8 +516,8 @@ launch in the next cycle without a long path from the pin.
 The register block runs the register port on ``clk_reg``. Control values
 cross into ``clk_core`` by a four-phase handshake with held data, and the
 counters cross back by a snapshot handshake. The core's held snapshot data
-has no reset, so a copy that the register side takes while the core enters
-reset is still whole.
+has no reset. A copy that the register side takes while the core enters
+reset is then still whole.
 
 Clocks and resets
 -----------------
@@ -553,7 +553,7 @@ through its own synchronizer, sets ``STATUS`` bit 8, completes writes in
 
 A register reset alone returns ``CONTROL`` and the register side's
 handshakes to their reset state. The core keeps working with its copy until
-the register side sends the control set after the reset, so the core then
+the register side sends the control set after the reset, and the core then
 takes the reset values. ``launch_ready`` is low from the end of either reset
 until that control set has arrived. Both resets together behave as both of
 these at once.
@@ -563,7 +563,7 @@ Minimum reset lengths
 
 The core reset must reach every flop (gated ones included), must be seen by
 the register side as a level, and must last until any handshake that was
-open across the crossing has closed, so that neither side resumes a transfer
+open across the crossing has closed. Neither side may resume a transfer
 from before the reset.
 
 .. list-table:: ``rst_core_n``
@@ -586,7 +586,7 @@ Inside the core, the reset reaches a slice's gated flops after the
 re-register (1), the slice pin register (1), the gate's enable register and
 the gate (2) and one edge of the gated clock, 8 cycles from the pin, well
 inside the crossing's 31. The slice's ``rst_n`` follows the pin 3 cycles
-late, so it is asserted for at least 29 cycles.
+late and is asserted for at least 29 cycles.
 
 .. list-table:: ``rst_reg_n``
    :header-rows: 1
@@ -606,8 +606,8 @@ late, so it is asserted for at least 29 cycles.
 
 After the core reset rises at the pin, the internal reset ends 3 cycles later
 and the first credit pulse leaves 16 cycles after that, 19 cycles after the
-pin. The memory side is out of reset by cycle 12 at the latest, so the first
-credit has 7 cycles of margin.
+pin. The memory side is out of reset by cycle 12 at the latest, which leaves
+the first credit 7 cycles of margin.
 
 Clock gating
 ------------
@@ -630,11 +630,12 @@ The outputs that follow the last term (``warp_free``, ``fill_done``,
 within those cycles and return to 0 before the clock stops.
 
 The launch and invalidate pin registers run on the ungated clock behind a
-small gate opened by their valid, so a gated slice captures a command and
+small gate opened by their valid. A gated slice captures a command and
 opens its own clock. The gated logic takes its first edge two cycles after
 the capture, and the dispatcher can launch into the same idle slice in the
-next cycle, so the launch pin stage holds two entries. The invalidate is a
-level held until its acknowledge, so one register is enough for it.
+next cycle. The launch pin stage therefore holds two entries. The
+invalidate is a level held until its acknowledge, and one register is
+enough for it.
 
 Top registers sit behind gates driven by their own enables (the hub by a
 beat, a request or a credit to grant, each request node by a held request,
@@ -651,7 +652,7 @@ Slice outline
 
 The slice outline is sized for 52% starting utilization, which this project
 defines as standard-cell area over core area less macro footprints. The
-tools' own figure counts the macros, so every report prints both.
+tools' own figure counts the macros, and every report prints both.
 
 .. list-table::
    :header-rows: 1
@@ -739,14 +740,14 @@ remaining 100 um.
 
 The long leg is 560 um wide (five slices of 105 um, four channels of 4 um and
 about 10 um at each end). The short leg is 340 um wide and the notch 220 by
-100 um, so the outline is about 0.11 mm2.
+100 um. The outline is about 0.11 mm2.
 A column about 10 um wide east of S7 carries the north wires to the hub.
 Slices in row 1 are mirrored (MX) so that every slice's engine ports face
 its outer edge and its fill side faces the spine. No slice is rotated by 90
 degrees, because the ASAP7 metals are unidirectional.
 
 Slices route on M1 to M6 and the top on M1 to M7. Over a slice the top has
-only M7, which is vertical, so every east-west wire runs in the spine or the
+only M7, which is vertical. Every east-west wire runs in the spine or the
 strips. Launch and control wires of S0 to S2 and S5 to S7 run down on M7
 from the north strip, and those of S3 and S4 come down the column east of
 S7.
@@ -785,8 +786,8 @@ every layer may be filled to at most 70%.
 The spine carries only the fill bus (256 data wires, the 3-bit entry and
 ``fill_valid`` for the six slices along it, 265 wires) and the clock trunk,
 counted as 15 tracks with its shields. That is 280 tracks, 64% of M4 and M6
-together. M2 holds a rail on every row, so a band of the spine is kept free
-of rows and its M2 is left as reserve. Check this at global routing.
+together. M2 holds a rail on every row, and a band of the spine is kept
+free of rows, with its M2 left as reserve. Check this at global routing.
 
 Clocking
 ~~~~~~~~
@@ -855,7 +856,7 @@ uncertainty 8 ps.
      - 2.0 ns
      - 7.97 ns
 
-Every slice port is registered next to its pin, so the slice's budgets follow
+Every slice port is registered next to its pin. The slice's budgets follow
 from the top's by the top's own wire delay between the two pins. Where a
 slice port meets a top register rather than a top pin, the budget is the
 top's share of that register-to-register path.
@@ -901,8 +902,8 @@ top's share of that register-to-register path.
 Power and IR drop
 -----------------
 
-Every target holds at SS, 0.63 V and 100 C, so power and drop are analysed
-there. Standard-cell power comes from the netlist activity of the bench runs
+Power and drop are analysed at SS, 0.63 V and 100 C, where every target
+holds. Standard-cell power comes from the netlist activity of the bench runs
 ``full_load``, ``idle`` and ``partial_load``, leakage included. Idle must be
 at most 15% of full load and partial load at most 40%, at least 90% of flops
 must sit behind clock gates (each level and flat), and at most 35% of cells
@@ -968,13 +969,13 @@ The slice grid runs on M1 to M6 with its pins on M6. The top adds M7 straps
 over the slices, joined to the slice pins, and an M8 and M9 mesh fed from
 bumps on a 50 um pitch for each rail, with the VDD and VSS grids offset by
 25 um. Each bump feeds the M9 straps over its whole pad footprint, and these
-points are the top's sources, so the M8 and M9 straps are wide.
+points are the top's sources. The M8 and M9 straps are wide.
 
 Scan
 ----
 
 Scan is muxed-D with the kit's inverting scan flops (``SDFH`` and ``SDFL``,
-which have only a QN output), so the data inverts at every flop and a shift
+which have only a QN output). The data inverts at every flop, and a shift
 test must expect the chain's parity. Each slice has 4 chains, balanced by
 stitching. The top adds one chain for its ``clk_core`` flops and one for its
 ``clk_reg`` flops. Every chain has its own pair of pins, 34 pairs in all, in
@@ -983,7 +984,7 @@ the order that the Brail-IFU interface gives.
 In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at
 10 ns. In capture, ``scan_en`` is low, ``test_mode`` is high, and the clocks
 run at their functional periods. ``scan_en`` is also the test enable of every
-clock gate, so gated flops shift. No chain ends on a synchronizer's first
+clock gate, and gated flops shift. No chain ends on a synchronizer's first
 stage, because that flop can capture a changing asynchronous input, and at a
 chain end it would set the first bit shifted out. The scan ports are declared
 in the RTL with the outputs tied low and are listed as inserted.
