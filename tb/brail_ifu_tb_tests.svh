@@ -1,0 +1,814 @@
+// Brail-IFU bench runs
+
+  // ------------------------------------------------------------------
+  // Program shapes
+
+  function automatic Shape shape_hot();
+    Shape shape;
+    shape = new();
+    shape.clauses_min = 3;
+    shape.clauses_max = 5;
+    shape.count_min = 8;
+    shape.count_max = 15;
+    shape.branch_percent = 15;
+    shape.set_percent = 25;
+    shape.wait_percent = 25;
+    shape.gap_max = 2;
+    shape.backward = 0;
+    return shape;
+  endfunction
+
+  function automatic Shape shape_cold();
+    Shape shape;
+    shape = new();
+    shape.clauses_min = 2;
+    shape.clauses_max = 4;
+    shape.count_min = 4;
+    shape.count_max = 12;
+    shape.branch_percent = 30;
+    return shape;
+  endfunction
+
+  function automatic Shape shape_short();
+    Shape shape;
+    shape = new();
+    shape.clauses_min = 2;
+    shape.clauses_max = 3;
+    shape.count_min = 8;
+    shape.count_max = 15;
+    shape.branch_percent = 20;
+    shape.set_percent = 20;
+    shape.wait_percent = 20;
+    return shape;
+  endfunction
+
+  function automatic Shape shape_mixed();
+    Shape shape;
+    shape = new();
+    shape.clauses_min = 1;
+    shape.clauses_max = 8;
+    shape.count_min = 1;
+    shape.count_max = 15;
+    shape.empty_percent = 10;
+    shape.branch_percent = 30;
+    shape.set_percent = 40;
+    shape.wait_percent = 40;
+    shape.reserved_percent = 5;
+    return shape;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Directed launches and redirects
+
+  task automatic launch_single(input quad_address_t entry, input string what);
+    quad_address_t programs[$];
+    programs.push_back(entry);
+    launch_burst(programs, what);
+  endtask
+
+  function automatic void queue_redirect(int slice, int slot, quad_address_t pc);
+    redirect_t request;
+    request.slot = slot;
+    request.pc = pc;
+    redirect_queue[slice].push_back(request);
+  endfunction
+
+  task automatic wait_request();
+    while (!csr_req) @(posedge clk_core);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Launch feeder for steady traffic
+
+  bit feeding = 0;
+  quad_address_t hot_programs[$];
+  int cold_every = 0;
+  Shape feed_shape;
+
+  task automatic build_hot_pool(input int programs);
+    quad_address_t saved_upper;
+    quad_address_t saved_lower;
+    saved_upper = upper_free;
+    saved_lower = lower_free;
+    place_code(upper_free + 44'h10000);
+    hot_programs.delete();
+    for (int index = 0; index < programs; index++) hot_programs.push_back(make_program(shape_hot()));
+    $display("cycle %0d: hot code spans %0d quadwords", cycle, int'(upper_free - lower_free));
+    place_code(upper_free + 44'h10000);
+  endtask
+
+  // Keep the launch queue topped up until feeding stops
+  task automatic start_feeder(input int every_cold, input Shape shape);
+    cold_every = every_cold;
+    feed_shape = shape;
+    feeding = 1;
+    fork
+      begin
+        int launched;
+        launched = 0;
+        while (feeding) begin
+          @(posedge clk_core);
+          while (feeding && launch_queue.size() < 4) begin
+            launched++;
+            if (hot_programs.size() != 0 && (cold_every == 0 || launched % cold_every != 0)) begin
+              launch_queue.push_back(hot_programs[random_source.below(hot_programs.size())]);
+            end else begin
+              launch_queue.push_back(make_program(feed_shape));
+            end
+          end
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_feeder();
+    feeding = 0;
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  task automatic engines_plain();
+    for (int slice = 0; slice < SLICES; slice++) ready_mode[slice] = READY_ALWAYS;
+    release_min = 1;
+    release_max = 8;
+    redirect_permille = 0;
+    release_hold_slice = -1;
+  endtask
+
+  task automatic engines_random(input int percent);
+    for (int slice = 0; slice < SLICES; slice++) ready_mode[slice] = READY_RANDOM;
+    ready_percent = percent;
+  endtask
+
+  function automatic logic [8:0] random_control();
+    logic [8:0] value;
+    value = 9'(random_source.next());
+    if (value[7:0] == 0) value[random_source.below(8)] = 1;
+    return value;
+  endfunction
+
+  function automatic int enabled_count(logic [8:0] value);
+    int total;
+    total = 0;
+    for (int slice = 0; slice < SLICES; slice++) total += value[slice];
+    return total;
+  endfunction
+
+  // Launch two warps into each enabled slice from a quiet block, then drain
+  task automatic burst_and_drain(input string what);
+    quad_address_t programs[$];
+    for (int index = 0; index < 2 * enabled_count(control_stable); index++) programs.push_back(make_program(shape_short()));
+    launch_burst(programs, what);
+    wait_quiet(4000, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Power workloads
+
+  task automatic run_loaded(input int warm_cycles, input int window_cycles, input logic [8:0] enables, output int quads, output int slices);
+    engines_plain();
+    release_max = 6;
+    latency_min = 8;
+    latency_max = 24;
+    request_ready_percent = 90;
+    build_hot_pool(4);
+    slices = enabled_count(enables);
+    start_feeder(4, shape_cold());
+    wait_cycles(warm_cycles);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      measure_taken[slice] = 0;
+      window_requests[slice] = 0;
+    end
+    measure_rate = 1;
+    count_window = 1;
+    $display("cycle %0d: measuring %0d cycles", cycle, window_cycles);
+    wait_cycles(window_cycles);
+    measure_rate = 0;
+    count_window = 0;
+    quads = sum(measure_taken);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("slice %0d: %0d instruction quadwords, %0d line requests in the window", slice, measure_taken[slice], window_requests[slice]);
+      if (enables[slice] && window_requests[slice] * 32 > window_cycles) begin
+        fail($sformatf("slice %0d: the workload asked %0d lines in %0d cycles, above one per 32", slice, window_requests[slice], window_cycles));
+      end
+      if (enables[slice] && window_requests[slice] == 0) fail($sformatf("slice %0d: the workload had no miss stream", slice));
+      if (!enables[slice] && measure_taken[slice] != 0) fail($sformatf("slice %0d issued while disabled", slice));
+    end
+    stop_feeder();
+    wait_quiet(20000, "drain after load");
+  endtask
+
+  task automatic run_full_load();
+    int quads;
+    int slices;
+    int window;
+    real rate;
+    window = 4000;
+    run_loaded(1500, window, 9'h1FF, quads, slices);
+    rate = 100.0 * quads / (real'(window) * slices);
+    $display("FIGURE issue_rate_pct %0.2f", rate);
+    if (rate < 98.0) fail($sformatf("issue rate %0.2f%% is below 98%%", rate));
+    check_counters("full load");
+  endtask
+
+  task automatic run_partial_load();
+    int quads;
+    int slices;
+    real rate;
+    write_control(9'h103);
+    settle_control();
+    run_loaded(1000, 3000, 9'h103, quads, slices);
+    rate = 100.0 * quads / (3000.0 * slices);
+    $display("cycle %0d: two slices issued in %0.2f%% of their cycles", cycle, rate);
+    for (int slice = 2; slice < SLICES; slice++) begin
+      if (launches_to[slice] != 0) fail($sformatf("slice %0d received launches while disabled", slice));
+    end
+    check_counters("partial load");
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] value;
+    csr_expect(REG_ID, '1, ID_VALUE, "ID");
+    wait_cycles(4000);
+    if (sum(taken_count) != 0 || sum(requests_from) != 0) fail("the idle block issued or fetched");
+    csr_read_register(REG_STATUS, value);
+    $display("cycle %0d: idle STATUS %h", cycle, value);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Successor latency
+
+  task automatic run_successor();
+    Shape shape;
+    quad_address_t entry;
+    engines_plain();
+    shape = new();
+    shape.clauses_min = 10;
+    shape.clauses_max = 12;
+    shape.count_min = 12;
+    shape.count_max = 15;
+    shape.branch_percent = 25;
+    shape.set_percent = 0;
+    shape.wait_percent = 0;
+    shape.gap_max = 9;
+    shape.backward = 1;
+    entry = make_program(shape);
+
+    // Fill the slice's L0 first, so that every successor can be resident
+    launch_single(entry, "successor warm-up");
+    wait_quiet(4000, "successor warm-up");
+    measure_gap = 1;
+    for (int round = 0; round < 3; round++) begin
+      launch_single(entry, "successor");
+      wait_quiet(4000, "successor");
+    end
+    measure_gap = 0;
+    $display("cycle %0d: %0d clause boundaries measured", cycle, gap_samples);
+    $display("FIGURE successor_gap_cycles %0d", largest_gap);
+    if (gap_samples == 0) fail("no clause boundary was measured");
+    if (largest_gap > 4) fail($sformatf("a resident successor left %0d cycles after its predecessor", largest_gap));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Gated slices, misses, merges and the L0
+
+  task automatic run_gated();
+    quad_address_t programs[$];
+    quad_address_t warm;
+    quad_address_t shared;
+    quad_address_t base;
+    Shape shape;
+    int demands;
+    engines_plain();
+
+    $display("cycle %0d: launches into gated slices", cycle);
+    for (int index = 0; index < SLICES; index++) programs.push_back(make_program(shape_short()));
+    launch_burst(programs, "launch into each gated slice");
+    wait_quiet(4000, "gated launches");
+    wait_cycles(50);
+    programs.delete();
+    programs.push_back(make_program(shape_short()));
+    programs.push_back(make_program(shape_short()));
+    launch_burst(programs, "back-to-back launches to two idle slices");
+    wait_quiet(4000, "two idle slices");
+    wait_cycles(50);
+
+    $display("cycle %0d: hits and an invalidate with every slice gated", cycle);
+    shape = shape_short();
+    shape.branch_percent = 0;
+    warm = make_program(shape);
+    launch_single(warm, "first run of a program");
+    wait_quiet(4000, "first run");
+    demands = demand_from[0];
+    launch_single(warm, "second run of a program");
+    wait_quiet(4000, "second run");
+    if (demand_from[0] != demands) fail("a program already in the L0 sent demand requests");
+    wait_cycles(50);
+    invalidate_all();
+    launch_single(warm, "run after an invalidate");
+    wait_quiet(4000, "run after an invalidate");
+    if (demand_from[0] == demands) fail("a program sent no request after the L0 was invalidated");
+
+    $display("cycle %0d: warps of one slice missing on one line", cycle);
+    shared = make_program(shape_cold());
+    for (int index = 0; index < 2 * SLICES; index++) launch_queue.push_back(shared);
+    wait_quiet(6000, "merged misses");
+
+    $display("cycle %0d: three warps and fills in one L0 set", cycle);
+    write_control(9'h101);
+    settle_control();
+    base = upper_free + 44'h1000;
+    base[7:0] = 8'h3B;
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int clause = 0; clause < 3; clause++) begin
+        quad_address_t at;
+        quad_address_t next;
+        at = base + quad_address_t'(256 * (4 * clause + entry));
+        next = base + quad_address_t'(256 * (4 * (clause + 1) + entry));
+        write_clause(at, 12, 8'h0, 8'h0, clause == 2 ? 2 : 1, 32'(next - at));
+      end
+    end
+    upper_free = base + 44'h4000;
+    for (int round = 0; round < 2; round++) begin
+      for (int entry = 0; entry < 4; entry++) launch_queue.push_back(base + quad_address_t'(256 * entry));
+      if (round == 0) launch_queue.push_back(base);
+      wait_cycles(30);
+    end
+    wait_quiet(6000, "one L0 set");
+
+    $display("cycle %0d: clauses across three lines and across the top of memory", cycle);
+    base = upper_free + 44'h100;
+    base[2:0] = 3'd7;
+    write_clause(base, 15, 8'h0, 8'h01, 0, 32'h0);
+    write_clause(base + 44'd16, 0, 8'h01, 8'h00, 0, 32'h0);
+    write_clause(base + 44'd17, 15, 8'h01, 8'h02, 2, 32'h0);
+    upper_free = base + 44'h40;
+    launch_queue.push_back(base);
+    write_clause(44'hFFF_FFFF_FFFA, 12, 8'h0, 8'h10, 0, 32'h0);
+    write_clause(44'h000_0000_0007, 5, 8'h10, 8'h0, 1, 32'h20);
+    write_clause(44'h000_0000_0027, 3, 8'h0, 8'h0, 2, 32'h0);
+    launch_queue.push_back(44'hFFF_FFFF_FFFA);
+    wait_quiet(4000, "line crossing");
+    write_control(9'h1FF);
+    settle_control();
+
+    $display("cycle %0d: invalidates in mid-traffic", cycle);
+    build_hot_pool(4);
+    engines_random(80);
+    start_feeder(3, shape_cold());
+    wait_cycles(400);
+    invalidate_all();
+    wait_cycles(400);
+    invalidate_all();
+    wait_cycles(300);
+    stop_feeder();
+    wait_quiet(20000, "invalidate traffic");
+    check_counters("gated");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Empty clauses
+
+  task automatic run_empty();
+    quad_address_t alone;
+    quad_address_t after_full;
+    quad_address_t middle;
+    quad_address_t at;
+    Shape shape;
+    engines_plain();
+
+    alone = allocate(4, 4, 0);
+    write_clause(alone, 0, 8'h0, 8'h81, 2, 32'h0);
+    after_full = allocate(12, 4, 0);
+    write_clause(after_full, 6, 8'h0, 8'h04, 0, 32'h0);
+    write_clause(after_full + 44'd7, 0, 8'h04, 8'h0, 2, 32'h0);
+
+    // An empty clause between full ones, waiting on the first and setting a slot the next waits on
+    middle = allocate(20, 4, 0);
+    at = middle;
+    write_clause(at, 4, 8'h0, 8'h02, 0, 32'h0);
+    at += 44'd5;
+    write_clause(at, 0, 8'h02, 8'h20, 0, 32'h0);
+    at += 44'd1;
+    write_clause(at, 3, 8'h20, 8'h20, 0, 32'h0);
+    at += 44'd4;
+    write_clause(at, 0, 8'h0, 8'h0, 0, 32'h0);
+    at += 44'd1;
+    write_clause(at, 2, 8'h20, 8'h0, 3, 32'h0);
+
+    $display("cycle %0d: %0d warps of one empty end clause", cycle, 10 * SLICES);
+    for (int index = 0; index < 10 * SLICES; index++) launch_queue.push_back(alone);
+    wait_quiet(20000, "empty first clauses");
+
+    $display("cycle %0d: empty clauses after full ones and in mid-chain", cycle);
+    engines_random(70);
+    for (int index = 0; index < 24; index++) begin
+      launch_queue.push_back(after_full);
+      launch_queue.push_back(middle);
+    end
+    wait_quiet(20000, "empty clauses in chains");
+
+    shape = shape_mixed();
+    shape.empty_percent = 40;
+    for (int index = 0; index < 48; index++) launch_queue.push_back(make_program(shape));
+    wait_quiet(20000, "random empty clauses");
+    check_counters("empty");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Dependency slots
+
+  function automatic quad_address_t dependency_program(int predecessor, int slot);
+    quad_address_t start;
+    quad_address_t at;
+    logic [7:0] mask;
+    mask = 8'(1 << slot);
+    start = allocate(80, 9, 1);
+    at = start;
+    write_clause(at, predecessor, 8'h0, mask, 0, 32'h0);
+    at += quad_address_t'(1 + predecessor);
+    write_clause(at, 5, mask, 8'h0, 0, 32'h0);
+    at += 44'd6;
+
+    // Two clauses in a row setting one slot
+    write_clause(at, predecessor, 8'h0, mask, 0, 32'h0);
+    at += quad_address_t'(1 + predecessor);
+    write_clause(at, 2, 8'h0, mask, 0, 32'h0);
+    at += 44'd3;
+    write_clause(at, 1, mask, 8'h0, 0, 32'h0);
+    at += 44'd2;
+    write_clause(at, predecessor, 8'h0, mask | 8'h01, 0, 32'h0);
+    at += quad_address_t'(1 + predecessor);
+    write_clause(at, 4, mask | 8'h01, 8'h0, 2, 32'h0);
+    return start;
+  endfunction
+
+  task automatic run_dependency();
+    quad_address_t programs[$];
+    engines_plain();
+    release_min = 20;
+    release_max = 20;
+    for (int predecessor = 1; predecessor <= 5; predecessor++) programs.push_back(dependency_program(predecessor, predecessor + 1));
+
+    $display("cycle %0d: successors waiting on held releases, no stalls", cycle);
+    foreach (programs[index]) begin
+      launch_queue.push_back(programs[index]);
+      wait_quiet(4000, "held release");
+    end
+    $display("cycle %0d: the same with issue_ready stalls", cycle);
+    engines_random(50);
+    foreach (programs[index]) begin
+      launch_queue.push_back(programs[index]);
+      wait_quiet(4000, "held release with stalls");
+    end
+    foreach (programs[index]) launch_queue.push_back(programs[index]);
+    foreach (programs[index]) launch_queue.push_back(programs[index]);
+    wait_quiet(8000, "held releases together");
+
+    $display("cycle %0d: issue_ready toggling every cycle", cycle);
+    for (int slice = 0; slice < SLICES; slice++) ready_mode[slice] = READY_TOGGLE;
+    release_min = 1;
+    release_max = 12;
+    start_feeder(0, shape_mixed());
+    wait_cycles(2500);
+    stop_feeder();
+    wait_quiet(20000, "toggling ready");
+    check_counters("dependency");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Redirects
+
+  task automatic wait_demand(input int slice, input line_address_t line, input int since, input string what);
+    for (int count = 0; count < 600; count++) begin
+      @(posedge clk_core);
+      if (last_demand_cycle[slice] > since && last_demand_line[slice] == line) return;
+    end
+    fail($sformatf("%s: slice %0d never asked for line %h", what, slice, line));
+  endtask
+
+  task automatic run_redirect();
+    quad_address_t target;
+    quad_address_t cold_target;
+    quad_address_t waiting;
+    quad_address_t successor;
+    quad_address_t saved;
+    int since;
+    int stale_before;
+    engines_plain();
+
+    $display("cycle %0d: redirect during a parked successor miss", cycle);
+    target = make_program(shape_short());
+    launch_single(target, "warm the redirect target");
+    wait_quiet(4000, "warm target");
+    for (int variant = 0; variant < 2; variant++) begin
+      cold_target = make_program(shape_short());
+      waiting = allocate(20, 0, 0);
+      saved = upper_free;
+      upper_free = upper_free + 44'h2000;
+      successor = make_program(shape_short());
+      upper_free = saved + 44'h4000;
+      write_clause(waiting, 15, 8'h0, 8'h08, 1, 32'(successor - waiting));
+      slow_line_cycles[successor[43:3]] = 300;
+      since = cycle;
+      launch_single(waiting, "warp with a slow successor");
+      wait_demand(0, successor[43:3], since, "successor miss");
+      queue_redirect(0, last_launch_slot, variant == 0 ? target : cold_target);
+      wait_quiet(4000, "redirect over a parked miss");
+    end
+
+    $display("cycle %0d: redirect while quadwords wait in the skid buffer", cycle);
+    for (int round = 0; round < 3; round++) begin
+      quad_address_t long_program;
+      Shape shape;
+      shape = shape_short();
+      shape.clauses_min = 5;
+      shape.clauses_max = 6;
+      long_program = make_program(shape);
+      launch_single(long_program, "long warp");
+      while (warps[0][last_launch_slot].taken < 3 + round) @(posedge clk_core);
+      ready_mode[0] = READY_HOLD;
+      wait_cycles(10);
+      stale_before = stale_seen;
+      queue_redirect(0, last_launch_slot, target);
+      wait_cycles(2 + round);
+      ready_mode[0] = READY_ALWAYS;
+      wait_quiet(4000, "skid redirect");
+      if (stale_seen == stale_before) fail("no picked quadword drained after a redirect with issue_ready low");
+    end
+
+    $display("cycle %0d: redirects of slots with no warp", cycle);
+    for (int slice = 0; slice < SLICES; slice++) queue_redirect(slice, SLOTS - 1, target);
+    wait_cycles(200);
+    burst_and_drain("launches after empty redirects");
+
+    $display("cycle %0d: redirects and releases in traffic", cycle);
+    build_hot_pool(4);
+    redirect_targets = clause_headers;
+    redirect_permille = 15;
+    release_max = 20;
+    engines_random(75);
+    start_feeder(3, shape_mixed());
+    wait_cycles(3000);
+    stop_feeder();
+    wait_quiet(20000, "redirect traffic");
+    $display("cycle %0d: %0d redirects sent, %0d quadwords drained", cycle, redirects_sent, stale_seen);
+    redirect_permille = 0;
+    check_counters("redirect");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [8:0] enables;
+    logic [7:0] unused_addresses[6];
+    quad_address_t holder;
+    Shape shape;
+    unused_addresses = '{8'h06, 8'h0E, 8'h0F, 8'h30, 8'h7F, 8'hFF};
+    engines_plain();
+
+    $display("cycle %0d: register map", cycle);
+    csr_expect(REG_ID, '1, ID_VALUE, "ID");
+    csr_write_register(REG_ID, 32'h0);
+    csr_expect(REG_ID, '1, ID_VALUE, "ID after a write");
+    csr_expect(REG_CONTROL, '1, CONTROL_RESET, "CONTROL after reset");
+    csr_expect(REG_INVALIDATE, '1, 32'h0, "INVALIDATE at rest");
+    csr_expect(REG_STATUS, 32'h300, 32'h200, "STATUS before any snapshot");
+    write_control(9'h155);
+    csr_expect(REG_CONTROL, '1, 32'h155, "CONTROL");
+    foreach (unused_addresses[index]) begin
+      logic [7:0] unused_address;
+      unused_address = unused_addresses[index];
+      csr_write_register(unused_address, 32'hFFFF_FFFF);
+      csr_expect(unused_address, '1, 32'h0, "unused register");
+    end
+    csr_write_register(REG_ISSUED, 32'h1234_5678);
+    csr_expect(REG_ISSUED, '1, 32'h0, "ISSUED after a write");
+    take_snapshot();
+    csr_expect(REG_STATUS, 32'h300, 32'h000, "STATUS after a snapshot");
+    write_control(9'h1FF);
+
+    $display("cycle %0d: counters and error flags after traffic", cycle);
+    shape = shape_mixed();
+    shape.reserved_percent = 40;
+    engines_random(60);
+    start_feeder(0, shape);
+    wait_cycles(1500);
+    stop_feeder();
+    wait_quiet(20000, "counted traffic");
+    check_counters("registers");
+    csr_write_register(REG_ERROR, 32'hFF);
+    csr_expect(REG_ERROR, 32'hFF, 32'h0, "ERROR after writing ones");
+
+    $display("cycle %0d: prefetch disabled", cycle);
+    write_control(9'h0FF);
+    settle_control();
+    engines_plain();
+    start_feeder(0, shape_cold());
+    wait_cycles(1000);
+    stop_feeder();
+    wait_quiet(20000, "prefetch disabled");
+    write_control(9'h1FF);
+    settle_control();
+
+    $display("cycle %0d: CONTROL writes in traffic", cycle);
+    build_hot_pool(3);
+    start_feeder(5, shape_cold());
+    wait_cycles(300);
+    write_control(9'h101);
+    wait_cycles(400);
+    write_control(9'h1F0);
+    write_control(9'h10F);
+    wait_cycles(400);
+    enables = control_stable;
+    if (enables !== 9'h10F) fail($sformatf("CONTROL model holds %h after two writes", enables));
+    write_control(9'h1FF);
+    wait_cycles(200);
+    stop_feeder();
+    wait_quiet(20000, "CONTROL writes");
+
+    $display("cycle %0d: busy bit of a waiting warp", cycle);
+    holder = allocate(16, 0, 0);
+    write_clause(holder, 4, 8'h0, 8'h40, 0, 32'h0);
+    write_clause(holder + 44'd5, 4, 8'h40, 8'h0, 2, 32'h0);
+    release_hold_slice = 0;
+    launch_single(holder, "held warp");
+    wait_cycles(200);
+    take_snapshot();
+    csr_expect(REG_STATUS, 32'hFF, 32'h01, "STATUS with a warp held on slice 0");
+    release_hold_slice = -1;
+    foreach (release_queue[0][index]) release_queue[0][index].due = cycle + 1;
+    wait_quiet(4000, "held warp");
+
+    $display("cycle %0d: register port while the core is held in reset", cycle);
+    fork
+      pulse_core_reset(300);
+      begin
+        wait_cycles(8);
+        repeat (STATUS_RESET_REG_CYCLES + 1) @(posedge clk_reg);
+        csr_expect(REG_STATUS, 32'h100, 32'h100, "STATUS during a core reset");
+        csr_read_register(REG_ISSUED, value);
+        write_control(9'h10C);
+        csr_expect(REG_CONTROL, '1, 32'h10C, "CONTROL written during a core reset");
+      end
+    join
+    recover("after a held core reset");
+    csr_expect(REG_STATUS, 32'h300, 32'h200, "STATUS after a core reset");
+    burst_and_drain("launches after a held core reset");
+    check_counters("after a held core reset");
+    $display("cycle %0d: longest csr_ack wait %0d clk_reg cycles", cycle, ack_waits_longest);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset
+
+  task automatic run_reset_core();
+    logic [8:0] value;
+    garbage_in_reset = 1;
+    engines_plain();
+    for (int offset = 0; offset < 48; offset++) begin
+      bit snapshot;
+      snapshot = offset % 6 == 5;
+      value = random_control();
+      if (offset % 8 == 0) $display("cycle %0d: core reset at cycle %0d of a transfer", cycle, offset);
+      fork
+        begin
+          if (snapshot) csr_write_register(REG_SNAPSHOT, 32'h1);
+          else write_control(value);
+        end
+        begin
+          wait_request();
+          repeat (offset) @(posedge clk_core);
+          memory_late = offset % 4;
+          pulse_core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      recover("core reset in a transfer");
+      if (snapshot) csr_wait_done(REG_SNAPSHOT, "snapshot cut by a core reset");
+      else csr_expect(REG_CONTROL, '1, {23'b0, value}, "CONTROL after a core reset in its transfer");
+      burst_and_drain("launches after a core reset");
+    end
+
+    $display("cycle %0d: core reset in mid-traffic", cycle);
+    build_hot_pool(4);
+    engines_random(70);
+    redirect_targets = clause_headers;
+    redirect_permille = 10;
+    release_min = 5;
+    release_max = 30;
+    for (int round = 0; round < 3; round++) begin
+      start_feeder(3, shape_cold());
+      wait_cycles(random_source.range(300, 600));
+      memory_late = round + 1;
+      fork
+        pulse_core_reset(CORE_RESET_CYCLES);
+        begin
+          @(posedge rst_core_n);
+          csr_expect(REG_STATUS, 32'h0, 32'h0, "access right after a core reset");
+        end
+      join
+      wait_cycles(600);
+      stop_feeder();
+      wait_quiet(20000, "traffic after a core reset");
+    end
+
+    $display("cycle %0d: full load after a core reset alone", cycle);
+    engines_plain();
+    start_feeder(4, shape_cold());
+    wait_cycles(1500);
+    stop_feeder();
+    wait_quiet(20000, "full load after a core reset");
+    check_counters("core reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register reset, and both together
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit completed;
+    engines_plain();
+    garbage_in_reset = 1;
+    for (int offset = 0; offset < 64; offset++) begin
+      bit both;
+      both = offset >= 48;
+      if (offset % 8 == 0) $display("cycle %0d: %s at cycle %0d of a transfer", cycle, both ? "both resets" : "register reset", offset);
+      write_control(9'h00F);
+      settle_control();
+      fork
+        csr_access(1, REG_CONTROL, {23'b0, random_control()}, unused, completed);
+        begin
+          wait_request();
+          repeat (both ? 3 * (offset - 48) : offset) @(posedge clk_core);
+          memory_late = offset % 4;
+          if (both) pulse_both_resets();
+          else pulse_reg_reset(REG_RESET_CYCLES);
+        end
+      join
+      settle_control();
+      recover("register reset in a transfer");
+      csr_expect(REG_CONTROL, '1, CONTROL_RESET, "CONTROL after a register reset");
+      burst_and_drain("launches after a register reset");
+    end
+
+    $display("cycle %0d: access right after a register reset", cycle);
+    pulse_reg_reset(REG_RESET_CYCLES);
+    csr_expect(REG_ID, '1, ID_VALUE, "ID right after a register reset");
+    settle_control();
+
+    $display("cycle %0d: register reset in mid-traffic", cycle);
+    build_hot_pool(3);
+    engines_random(70);
+    start_feeder(3, shape_cold());
+    wait_cycles(300);
+    write_control(9'h1F3);
+    pulse_reg_reset(REG_RESET_CYCLES);
+    wait_cycles(500);
+    stop_feeder();
+    wait_quiet(20000, "traffic over a register reset");
+    settle_control();
+    csr_expect(REG_CONTROL, '1, CONTROL_RESET, "CONTROL after a register reset in traffic");
+    check_counters("register reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Mixed traffic
+
+  task automatic run_traffic();
+    quad_address_t single;
+    build_hot_pool(3);
+    engines_random(70);
+    redirect_targets = clause_headers;
+    redirect_permille = 8;
+    release_min = 1;
+    release_max = 25;
+    start_feeder(2, shape_mixed());
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("cycle %0d: traffic phase %0d", cycle, phase);
+      wait_cycles(700);
+      if (phase == 1 || phase == 3) invalidate_all();
+      else write_control(random_control());
+    end
+    write_control(9'h1FF);
+    stop_feeder();
+    wait_quiet(20000, "mixed traffic");
+    redirect_permille = 0;
+    check_counters("traffic");
+
+    // A gated slice must still free its slot after its last release_end
+    $display("cycle %0d: one slice, one warp at a time, clock stopping between", cycle);
+    engines_plain();
+    write_control(9'h101);
+    settle_control();
+    single = make_program(shape_short());
+    for (int round = 0; round < 12; round++) begin
+      launch_single(single, "relaunch into a stopped slice");
+      wait_quiet(4000, "single warp");
+      wait_cycles(20);
+    end
+    write_control(9'h1FF);
+    settle_control();
+  endtask
