@@ -1,0 +1,414 @@
+// Clause sequencer
+
+module slice_sequencer #(
+  parameter int WARPS = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Commands from the pin registers
+  input  logic               launch_valid,
+  input  logic [2:0]         launch_warp,
+  input  logic [43:0]        launch_pc,
+  input  logic               redirect_valid,
+  input  logic [2:0]         redirect_warp,
+  input  logic [43:0]        redirect_pc,
+  input  logic               release_valid,
+  input  logic [2:0]         release_warp,
+  input  logic [7:0]         release_dep,
+  input  logic               release_end,
+
+  // Warp starts and clause slots towards the prefetcher
+  output logic               start_valid,
+  output logic [2:0]         start_warp,
+  output logic [43:0]        start_pc,
+  output logic               start_redirect,
+  output logic [WARPS*2-1:0] warp_gen,
+  output logic [WARPS-1:0]   warp_resident,
+  output logic               freed_valid,
+  output logic [2:0]         freed_warp,
+  input  logic               loaded_valid,
+  input  logic [2:0]         loaded_warp,
+  input  logic [1:0]         loaded_gen,
+  input  logic               loaded_slot,
+  input  logic [3:0]         loaded_count,
+  input  logic [7:0]         loaded_wait,
+  input  logic [7:0]         loaded_set,
+  input  logic               loaded_end,
+
+  // Clause buffer read address
+  output logic               rd_en,
+  output logic [2:0]         rd_warp,
+  output logic               rd_slot,
+  output logic [3:0]         rd_index,
+
+  // Picked quadword in its read cycle
+  input  logic               issue_credit,
+  output logic               pick_valid,
+  output logic [2:0]         pick_warp,
+  output logic               pick_first,
+  output logic               pick_last,
+  output logic               pick_end,
+  output logic               pick_empty,
+  output logic [7:0]         pick_dep_set,
+  output logic               pick_redirected,
+
+  // Warp slots
+  output logic [WARPS-1:0]   warp_free,
+  output logic               busy
+);
+
+  // Warp state
+  logic [WARPS-1:0]       resident_q;
+  logic [WARPS-1:0][1:0]  gen_q;
+  logic [WARPS-1:0][7:0]  busy_q;
+  logic [WARPS-1:0]       cur_q;
+  logic [WARPS-1:0][3:0]  index_q;
+  logic [WARPS-1:0]       ended_q;
+  logic [WARPS-1:0]       redirected_q;
+  logic [WARPS-1:0]       ready_q;
+
+  // Clause slots
+  logic [WARPS-1:0][1:0]       full_q;
+  logic [WARPS-1:0][1:0]       end_q;
+  logic [WARPS-1:0][1:0][3:0]  count_q;
+  logic [WARPS-1:0][1:0][7:0]  wait_q;
+  logic [WARPS-1:0][1:0][7:0]  set_q;
+
+  // Launch queue
+  logic [1:0]        queue_valid_q;
+  logic [1:0][2:0]   queue_warp_q;
+  logic [1:0][43:0]  queue_pc_q;
+  logic [1:0]        queue_valid_next;
+  logic [1:0][2:0]   queue_warp_next;
+  logic [1:0][43:0]  queue_pc_next;
+  logic              redirect_taken;
+  logic              queue_taken;
+  logic              launch_held;
+
+  // Round-robin pick
+  logic [WARPS-1:0]  priority_q;
+  logic [WARPS-1:0]  masked_ready;
+  logic [WARPS-1:0]  candidates;
+  logic [WARPS-1:0]  pick_onehot;
+  logic [WARPS-1:0]  seen;
+  logic              pick_now;
+
+  // Per-warp decode
+  logic [WARPS-1:0]       start_hit;
+  logic [WARPS-1:0]       launch_hit;
+  logic [WARPS-1:0]       end_hit;
+  logic [WARPS-1:0]       load_hit;
+  logic [WARPS-1:0]       picked;
+  logic [WARPS-1:0]       stay;
+  logic [WARPS-1:0]       first_cur;
+  logic [WARPS-1:0]       last_cur;
+  logic [WARPS-1:0]       empty_cur;
+  logic [WARPS-1:0]       end_cur;
+  logic [WARPS-1:0]       full_cur;
+  logic [WARPS-1:0]       full_other;
+  logic [WARPS-1:0][7:0]  set_cur;
+  logic [WARPS-1:0][7:0]  mask_cur;
+  logic [WARPS-1:0][7:0]  mask_other;
+  logic [WARPS-1:0][7:0]  busy_kept;
+  logic [WARPS-1:0][7:0]  busy_picked;
+  logic [WARPS-1:0]       ready_idle;
+  logic [WARPS-1:0]       ready_more;
+  logic [WARPS-1:0]       ready_successor;
+  logic [WARPS-1:0]       ready_next;
+  logic [7:0]             loaded_set_kept;
+  logic [7:0]             loaded_mask;
+  logic [7:0]             resident_all;
+
+  // Picked quadword fields
+  logic        pick_end_clause;
+  logic        pick_last_now;
+  logic        pick_first_now;
+  logic        pick_empty_now;
+  logic        pick_redirected_now;
+  logic [7:0]  pick_set_now;
+  logic        freed_q;
+
+  assign resident_all = 8'(resident_q);
+
+  // Choose the start event
+  // A launch that meets a redirect waits in the launch queue, because the
+  // prefetcher takes one start a cycle and a redirect pin register holds its
+  // command for one cycle only.
+  assign redirect_taken = redirect_valid & resident_all[redirect_warp] & ~(release_valid & release_end & release_warp == redirect_warp);
+  assign queue_taken = ~redirect_taken & queue_valid_q[0];
+  assign launch_held = launch_valid & (redirect_taken | queue_valid_q[0]);
+
+  always_comb begin
+    start_valid = redirect_taken | queue_valid_q[0] | launch_valid;
+    start_redirect = redirect_taken;
+    if (redirect_taken) begin
+      start_warp = redirect_warp;
+      start_pc = redirect_pc;
+    end else if (queue_valid_q[0]) begin
+      start_warp = queue_warp_q[0];
+      start_pc = queue_pc_q[0];
+    end else begin
+      start_warp = launch_warp;
+      start_pc = launch_pc;
+    end
+  end
+
+  // Update the launch queue
+  always_comb begin
+    queue_valid_next = queue_valid_q;
+    queue_warp_next = queue_warp_q;
+    queue_pc_next = queue_pc_q;
+    if (queue_taken) begin
+      queue_valid_next = {1'b0, queue_valid_q[1]};
+      queue_warp_next[0] = queue_warp_q[1];
+      queue_pc_next[0] = queue_pc_q[1];
+    end
+    if (launch_held && !queue_valid_next[0]) begin
+      queue_valid_next[0] = 1'b1;
+      queue_warp_next[0] = launch_warp;
+      queue_pc_next[0] = launch_pc;
+    end else if (launch_held) begin
+      queue_valid_next[1] = 1'b1;
+      queue_warp_next[1] = launch_warp;
+      queue_pc_next[1] = launch_pc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid_q <= 2'b00;
+    end else begin
+      queue_valid_q <= queue_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_warp_q <= queue_warp_next;
+    queue_pc_q <= queue_pc_next;
+  end
+
+  // Pick the next ready warp after the last one picked
+  assign masked_ready = ready_q & priority_q;
+  assign candidates = (|masked_ready) ? masked_ready : ready_q;
+  assign pick_now = (|ready_q) & issue_credit;
+
+  always_comb begin
+    seen = '0;
+    for (int w = 0; w < WARPS; w++) begin
+      pick_onehot[w] = candidates[w] & ~seen[w];
+      if (w + 1 < WARPS) begin
+        seen[w+1] = seen[w] | candidates[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_q <= '0;
+    end else if (pick_now) begin
+      for (int w = 0; w < WARPS; w++) begin
+        priority_q[w] <= |(pick_onehot & ((WARPS)'(1) << w) - (WARPS)'(1));
+      end
+    end
+  end
+
+  // Decode each warp's current clause
+  assign loaded_set_kept = (loaded_count == 4'd0) ? 8'h00 : loaded_set;
+  assign loaded_mask = loaded_wait | loaded_set_kept;
+
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      start_hit[w] = start_valid & (start_warp == 3'(w));
+      launch_hit[w] = start_hit[w] & ~start_redirect;
+      end_hit[w] = release_valid & release_end & resident_q[w] & (release_warp == 3'(w));
+      load_hit[w] = loaded_valid & resident_q[w] & (loaded_warp == 3'(w)) & (loaded_gen == gen_q[w]);
+      picked[w] = pick_now & pick_onehot[w];
+      stay[w] = resident_q[w] & ~start_hit[w] & ~end_hit[w];
+
+      first_cur[w] = index_q[w] == 4'd0;
+      empty_cur[w] = count_q[w][cur_q[w]] == 4'd0;
+      last_cur[w] = empty_cur[w] | (index_q[w] == count_q[w][cur_q[w]] - 4'd1);
+      end_cur[w] = end_q[w][cur_q[w]];
+      set_cur[w] = set_q[w][cur_q[w]];
+
+      full_cur[w] = full_q[w][cur_q[w]] | (load_hit[w] & (loaded_slot == cur_q[w]));
+      full_other[w] = full_q[w][~cur_q[w]] | (load_hit[w] & (loaded_slot != cur_q[w]));
+      mask_cur[w] = wait_q[w][cur_q[w]] | set_q[w][cur_q[w]];
+      mask_other[w] = wait_q[w][~cur_q[w]] | set_q[w][~cur_q[w]];
+      if (load_hit[w] && loaded_slot == cur_q[w]) begin
+        mask_cur[w] = loaded_mask;
+      end
+      if (load_hit[w] && loaded_slot != cur_q[w]) begin
+        mask_other[w] = loaded_mask;
+      end
+
+      busy_kept[w] = busy_q[w];
+      if (release_valid && release_warp == 3'(w)) begin
+        busy_kept[w] = busy_q[w] & ~release_dep;
+      end
+      busy_picked[w] = busy_kept[w];
+      if (first_cur[w] && !empty_cur[w]) begin
+        busy_picked[w] = busy_kept[w] | set_cur[w];
+      end
+    end
+  end
+
+  // Form next cycle's ready flags
+  // Every term but the pick is ready before the pick settles, so the pick
+  // only steers the last mux. A clause that has started runs on whatever
+  // its own set mask made busy.
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      ready_idle[w] = stay[w] & full_cur[w] & ~ended_q[w] & (~first_cur[w] | ((mask_cur[w] & busy_kept[w]) == 8'h00));
+      ready_more[w] = stay[w];
+      ready_successor[w] = stay[w] & ~end_cur[w] & full_other[w] & ((mask_other[w] & busy_picked[w]) == 8'h00);
+      if (!picked[w]) begin
+        ready_next[w] = ready_idle[w];
+      end else if (last_cur[w]) begin
+        ready_next[w] = ready_successor[w];
+      end else begin
+        ready_next[w] = ready_more[w];
+      end
+    end
+  end
+
+  // Update the warp state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resident_q <= '0;
+      gen_q <= '0;
+      busy_q <= '0;
+      cur_q <= '0;
+      index_q <= '0;
+      ended_q <= '0;
+      redirected_q <= '0;
+      ready_q <= '0;
+      full_q <= '0;
+    end else begin
+      ready_q <= ready_next;
+      for (int w = 0; w < WARPS; w++) begin
+        resident_q[w] <= launch_hit[w] | (resident_q[w] & ~end_hit[w]);
+
+        if (launch_hit[w]) begin
+          busy_q[w] <= 8'h00;
+        end else if (picked[w]) begin
+          busy_q[w] <= busy_picked[w];
+        end else begin
+          busy_q[w] <= busy_kept[w];
+        end
+
+        if (start_hit[w]) begin
+          gen_q[w] <= gen_q[w] + 2'd1;
+          redirected_q[w] <= start_redirect;
+        end else if (picked[w]) begin
+          redirected_q[w] <= 1'b0;
+        end
+
+        if (start_hit[w] || end_hit[w]) begin
+          full_q[w] <= 2'b00;
+          cur_q[w] <= 1'b0;
+          index_q[w] <= 4'd0;
+          ended_q[w] <= 1'b0;
+        end else begin
+          if (load_hit[w]) begin
+            full_q[w][loaded_slot] <= 1'b1;
+          end
+          if (picked[w] && last_cur[w]) begin
+            full_q[w][cur_q[w]] <= 1'b0;
+            cur_q[w] <= cur_q[w] ^ ~end_cur[w];
+            index_q[w] <= 4'd0;
+            ended_q[w] <= end_cur[w];
+          end else if (picked[w]) begin
+            index_q[w] <= index_q[w] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Record each loaded clause header
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WARPS; w++) begin
+      if (load_hit[w]) begin
+        count_q[w][loaded_slot] <= loaded_count;
+        wait_q[w][loaded_slot] <= loaded_wait;
+        set_q[w][loaded_slot] <= loaded_set_kept;
+        end_q[w][loaded_slot] <= loaded_end;
+      end
+    end
+  end
+
+  // Drive the clause buffer address straight from the pick
+  always_comb begin
+    rd_warp = 3'd0;
+    rd_slot = 1'b0;
+    rd_index = 4'd0;
+    pick_first_now = 1'b0;
+    pick_last_now = 1'b0;
+    pick_empty_now = 1'b0;
+    pick_end_clause = 1'b0;
+    pick_redirected_now = 1'b0;
+    pick_set_now = 8'h00;
+    for (int w = 0; w < WARPS; w++) begin
+      rd_warp = rd_warp | ({3{pick_onehot[w]}} & 3'(w));
+      rd_slot = rd_slot | (pick_onehot[w] & cur_q[w]);
+      rd_index = rd_index | ({4{pick_onehot[w]}} & index_q[w]);
+      pick_first_now = pick_first_now | (pick_onehot[w] & first_cur[w]);
+      pick_last_now = pick_last_now | (pick_onehot[w] & last_cur[w]);
+      pick_empty_now = pick_empty_now | (pick_onehot[w] & empty_cur[w]);
+      pick_end_clause = pick_end_clause | (pick_onehot[w] & end_cur[w]);
+      pick_redirected_now = pick_redirected_now | (pick_onehot[w] & redirected_q[w]);
+      pick_set_now = pick_set_now | ({8{pick_onehot[w]}} & set_cur[w]);
+    end
+  end
+
+  assign rd_en = pick_now & ~pick_empty_now;
+
+  // Carry the pick into the read cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_now) begin
+      pick_warp <= rd_warp;
+      pick_first <= pick_first_now;
+      pick_last <= pick_last_now;
+      pick_end <= pick_last_now & pick_end_clause;
+      pick_empty <= pick_empty_now;
+      pick_dep_set <= pick_set_now;
+      pick_redirected <= pick_redirected_now;
+    end
+  end
+
+  // Report a freed clause slot
+  // The event leaves one cycle after the pick. A start of the same warp in
+  // that cycle refills both slots anyway, so it drops the event.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_q <= 1'b0;
+    end else begin
+      freed_q <= pick_now & pick_last_now & ~pick_end_clause & ~(start_valid & start_warp == rd_warp);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_now) begin
+      freed_warp <= rd_warp;
+    end
+  end
+
+  assign freed_valid = freed_q & ~(start_valid & start_warp == freed_warp);
+
+  // Report warp slots
+  assign warp_free = end_hit;
+  assign warp_gen = gen_q;
+  assign warp_resident = resident_q;
+  assign busy = (|resident_q) | queue_valid_q[0];
+
+endmodule
