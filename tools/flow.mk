@@ -1,0 +1,8 @@
+# Tool commands of the flow
+
+export THREADS ?= 4
+export SYNTH_EFFORT ?= medium
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIMULATE = poppy sim
