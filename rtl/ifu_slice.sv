@@ -65,14 +65,18 @@ module ifu_slice #(
 );
 
   logic               gclk;
+  logic               gclk_enable;
   logic               pin_gclk;
   logic               pin_enable;
   logic               rst_q;
 
   // Pin registers
-  logic               launch_valid_q;
-  logic [2:0]         launch_warp_q;
-  logic [43:0]        launch_pc_q;
+  logic [1:0]         launch_valid_q;
+  logic [1:0][2:0]    launch_warp_q;
+  logic [1:0][43:0]   launch_pc_q;
+  logic               launch_pop;
+  logic               launch_push_head;
+  logic               launch_push_tail;
   logic               invalidate_req_q;
   logic               redirect_valid_q;
   logic [2:0]         redirect_warp_q;
@@ -137,8 +141,10 @@ module ifu_slice #(
 
   // Launch and invalidate pin registers
   // These run while the slice clock is stopped, behind their own gate, so a
-  // command that reaches a gated slice is held and wakes it.
-  assign pin_enable = ~rst_q | launch_valid | launch_valid_q | (invalidate_req ^ invalidate_req_q);
+  // command that reaches a gated slice is held and wakes it. The gated logic
+  // takes its first edge two cycles after a capture, and a second launch can
+  // arrive meanwhile, so the launch stage holds two entries.
+  assign pin_enable = ~rst_q | launch_valid | launch_valid_q[0] | (invalidate_req ^ invalidate_req_q);
 
   ifu_clock_gate u_pin_gate (
     .clk         (clk_core),
@@ -147,19 +153,34 @@ module ifu_slice #(
     .gclk        (pin_gclk)
   );
 
+  // Pop the head when the slice clock takes it
+  assign launch_pop = launch_valid_q[0] & gclk_enable;
+  assign launch_push_head = launch_valid & (launch_pop ? ~launch_valid_q[1] : ~launch_valid_q[0]);
+  assign launch_push_tail = launch_valid & ~launch_push_head;
+
   always_ff @(posedge pin_gclk) begin
     if (!rst_q) begin
-      launch_valid_q <= 1'b0;
+      launch_valid_q <= 2'b00;
       invalidate_req_q <= 1'b0;
     end else begin
-      launch_valid_q <= launch_valid;
+      launch_valid_q[0] <= launch_push_head | (launch_pop ? launch_valid_q[1] : launch_valid_q[0]);
+      launch_valid_q[1] <= launch_push_tail | (launch_valid_q[1] & ~launch_pop);
       invalidate_req_q <= invalidate_req;
     end
   end
 
   always_ff @(posedge pin_gclk) begin
-    launch_warp_q <= launch_warp;
-    launch_pc_q <= launch_pc;
+    if (launch_push_head) begin
+      launch_warp_q[0] <= launch_warp;
+      launch_pc_q[0] <= launch_pc;
+    end else if (launch_pop) begin
+      launch_warp_q[0] <= launch_warp_q[1];
+      launch_pc_q[0] <= launch_pc_q[1];
+    end
+    if (launch_push_tail) begin
+      launch_warp_q[1] <= launch_warp;
+      launch_pc_q[1] <= launch_pc;
+    end
   end
 
   // Root clock gate
@@ -170,8 +191,9 @@ module ifu_slice #(
     .warp_busy       (warp_busy),
     .fetch_busy      (fetch_busy),
     .issue_busy      (issue_busy),
-    .command_waiting (launch_valid | launch_valid_q | redirect_valid_q | release_valid_q),
+    .command_waiting (launch_valid_q[0] | redirect_valid_q | release_valid_q),
     .invalidate_busy (invalidate_req_q | invalidate_done | invalidate_ack),
+    .enable          (gclk_enable),
     .gclk            (gclk)
   );
 
@@ -218,9 +240,9 @@ module ifu_slice #(
   ) u_sequencer (
     .clk             (gclk),
     .rst_n           (rst_q),
-    .launch_valid    (launch_valid_q),
-    .launch_warp     (launch_warp_q),
-    .launch_pc       (launch_pc_q),
+    .launch_valid    (launch_valid_q[0]),
+    .launch_warp     (launch_warp_q[0]),
+    .launch_pc       (launch_pc_q[0]),
     .redirect_valid  (redirect_valid_q),
     .redirect_warp   (redirect_warp_q),
     .redirect_pc     (redirect_pc_q),

@@ -12,6 +12,7 @@ module slice_clock_ctrl (
   input  logic command_waiting,
   input  logic invalidate_busy,
 
+  output logic enable,
   output logic gclk
 );
 
@@ -21,6 +22,7 @@ module slice_clock_ctrl (
   logic [2:0] hold_q;
   logic       enable_q;
 
+  assign enable = enable_q;
   assign any_busy = reset_active | warp_busy | fetch_busy | issue_busy | command_waiting | invalidate_busy;
 
   // Keep the clock for a few cycles after the last busy term falls

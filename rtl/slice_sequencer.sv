@@ -88,6 +88,8 @@ module slice_sequencer #(
 
   // Round-robin pick
   logic [WARPS-1:0]  priority_q;
+  logic [WARPS-1:0]  held_back;
+  logic [WARPS-1:0]  eligible;
   logic [WARPS-1:0]  masked_ready;
   logic [WARPS-1:0]  candidates;
   logic [WARPS-1:0]  pick_onehot;
@@ -188,10 +190,19 @@ module slice_sequencer #(
     queue_pc_q <= queue_pc_next;
   end
 
+  // Hold back a warp whose redirect or release_end is being taken
+  // Its ready flag was formed before the command arrived.
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      held_back[w] = (redirect_valid & (redirect_warp == 3'(w))) | (release_valid & release_end & (release_warp == 3'(w)));
+    end
+  end
+
   // Pick the next ready warp after the last one picked
-  assign masked_ready = ready_q & priority_q;
-  assign candidates = (|masked_ready) ? masked_ready : ready_q;
-  assign pick_now = (|ready_q) & issue_credit;
+  assign eligible = ready_q & ~held_back;
+  assign masked_ready = eligible & priority_q;
+  assign candidates = (|masked_ready) ? masked_ready : eligible;
+  assign pick_now = (|eligible) & issue_credit;
 
   always_comb begin
     seen = '0;
@@ -388,12 +399,12 @@ module slice_sequencer #(
 
   // Report a freed clause slot
   // The event leaves one cycle after the pick. A start of the same warp in
-  // that cycle refills both slots anyway, so it drops the event.
+  // that cycle gives the prefetcher both slots anyway, so it drops the event.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       freed_q <= 1'b0;
     end else begin
-      freed_q <= pick_now & pick_last_now & ~pick_end_clause & ~(start_valid & start_warp == rd_warp);
+      freed_q <= pick_now & pick_last_now & ~pick_end_clause;
     end
   end
 
