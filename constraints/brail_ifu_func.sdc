@@ -1,0 +1,82 @@
+# Brail-IFU top, functional mode
+
+# Clocks
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_reg -period 5000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the test controls for functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Budgets count from the mean register arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set reg_edge [at_mean_arrival clk_reg]
+
+# Issue, redirect and release ports of the eight engines
+set engine_inputs [get_ports {issue_ready* redirect_* release_*}]
+set_input_delay {*}$core_edge -max 500 $engine_inputs
+set_input_delay {*}$core_edge -min 0 $engine_inputs
+set issue_outputs [get_ports {issue_valid* issue_data* issue_warp* issue_first* issue_last* issue_end* issue_empty* issue_dep_set* issue_redirected*}]
+set_output_delay {*}$core_edge -max 450 $issue_outputs
+set_output_delay {*}$core_edge -min 0 $issue_outputs
+
+# Fill port
+set fill_inputs [get_ports {fill_req_ready fill_rsp_valid fill_rsp_tag* fill_rsp_data*}]
+set_input_delay {*}$core_edge -max 600 $fill_inputs
+set_input_delay {*}$core_edge -min 0 $fill_inputs
+set fill_outputs [get_ports {fill_req_valid fill_req_addr* fill_req_tag* fill_req_prefetch fill_rsp_credit}]
+set_output_delay {*}$core_edge -max 600 $fill_outputs
+set_output_delay {*}$core_edge -min 0 $fill_outputs
+
+# Warp launch
+set launch_inputs [get_ports {launch_valid launch_pc*}]
+set_input_delay {*}$core_edge -max 550 $launch_inputs
+set_input_delay {*}$core_edge -min 0 $launch_inputs
+set launch_outputs [get_ports {launch_ready launch_slice* launch_slot*}]
+set_output_delay {*}$core_edge -max 550 $launch_outputs
+set_output_delay {*}$core_edge -min 0 $launch_outputs
+
+# Register port
+set csr_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+set_input_delay {*}$reg_edge -max 2000 $csr_inputs
+set_input_delay {*}$reg_edge -min 0 $csr_inputs
+set csr_outputs [get_ports {csr_ack csr_rdata*}]
+set_output_delay {*}$reg_edge -max 2000 $csr_outputs
+set_output_delay {*}$reg_edge -min 0 $csr_outputs
+
+# Scan ports keep the shift budget's fifth of the period, so that they stay timed while the chains rest
+set core_scan_in [get_ports {scan_in[*]} -filter {name != "scan_in[33]"}]
+set core_scan_out [get_ports {scan_out[*]} -filter {name != "scan_out[33]"}]
+set_input_delay {*}$core_edge -max 222 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 222 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$reg_edge -max 1000 [get_ports {scan_in[33]}]
+set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$reg_edge -max 1000 [get_ports {scan_out[33]}]
+set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[33]}]
+
+# Resets
+# Both resets are asynchronous at the pins and meet only their synchronizers, so they are bounded to one period of their own clock instead of timed against an edge.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# Crossings between clk_core and clk_reg
+# The clocks are asynchronous. Control and snapshot data are held while a synchronized handshake moves, so each direction is bounded to one core period and has no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,0 +1,64 @@
+# Brail-IFU top, scan shift mode
+
+# Clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Shift with the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Budgets count from the mean register arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set reg_edge [at_mean_arrival clk_reg]
+
+# Scan chains, one on clk_reg
+set core_scan_in [get_ports {scan_in[*]} -filter {name != "scan_in[33]"}]
+set core_scan_out [get_ports {scan_out[*]} -filter {name != "scan_out[33]"}]
+set_input_delay {*}$core_edge -max 2000 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 2000 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$reg_edge -max 2000 [get_ports {scan_in[33]}]
+set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$reg_edge -max 2000 [get_ports {scan_out[33]}]
+set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[33]}]
+
+# Functional ports take the same 2.0 ns while the tester shifts
+set core_inputs [get_ports {issue_ready* redirect_* release_* fill_req_ready fill_rsp_valid fill_rsp_tag* fill_rsp_data* launch_valid launch_pc*}]
+set_input_delay {*}$core_edge -max 2000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set core_outputs [get_ports {issue_valid* issue_data* issue_warp* issue_first* issue_last* issue_end* issue_empty* issue_dep_set* issue_redirected* fill_req_valid fill_req_addr* fill_req_tag* fill_req_prefetch fill_rsp_credit launch_ready launch_slice* launch_slot*}]
+set_output_delay {*}$core_edge -max 2000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+set csr_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+set_input_delay {*}$reg_edge -max 2000 $csr_inputs
+set_input_delay {*}$reg_edge -min 0 $csr_inputs
+set csr_outputs [get_ports {csr_ack csr_rdata*}]
+set_output_delay {*}$reg_edge -max 2000 $csr_outputs
+set_output_delay {*}$reg_edge -min 0 $csr_outputs
+
+# Resets
+# Both resets are asynchronous at the pins, so they are bounded to one shift period instead of timed against an edge.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# Crossings between clk_core and clk_reg
+# The clocks stay asynchronous in shift, and each domain has a chain of its own, so the crossings keep a bound of one shift period and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,0 +1,118 @@
+# Brail-IFU top floorplan
+
+# Read the kit, the slice abstract and the netlist
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) { read_lef $lef }
+read_lef $::env(SLICE_LEF)
+foreach lib [concat $::env(LIB_FILES) $::env(SLICE_LIBS)] { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design brail_ifu
+read_sdc $::env(SDC_FILE)
+
+# Find the slices in index order
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ifu_slice"} {
+    regexp {(\d+)} [$inst getName] -> index
+    lappend slices [list $index $inst]
+  }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] { lindex $entry 1 }]
+if {[llength $slices] != 8} { error "expected 8 ifu_slice instances, found [llength $slices]" }
+set master [[lindex $slices 0] getMaster]
+set slice_width [expr {[$master getWidth] / double($dbu)}]
+set slice_height [expr {[$master getHeight] / double($dbu)}]
+puts "Slice outline $slice_width x $slice_height um"
+
+# Derive the outline from the slice
+# Slice origins stay on a 0.432 um grid, the common multiple of the site width and the M5 pitch, so slice pins meet top tracks.
+set site_width 0.054
+set row_height 0.27
+set macro_step 0.432
+proc snap {value step} { expr {round(ceil($value / $step - 1e-6)) * $step} }
+set strip [expr {45 * $row_height}]
+set spine [expr {45 * $row_height}]
+set west_margin [snap 8.0 $macro_step]
+set channel [snap 4.0 $macro_step]
+set column 10.0
+set pitch_x [expr {[snap $slice_width $macro_step] + $channel}]
+set long_leg [expr {$west_margin + 5 * $pitch_x - $channel}]
+set die_width [snap [expr {$long_leg + 9.5}] $site_width]
+set notch_x [snap [expr {$west_margin + 3 * $pitch_x - $channel + $column}] $site_width]
+set south_y $strip
+set north_y [expr {$south_y + [snap $slice_height $row_height] + $spine}]
+set notch_y [expr {$north_y + $strip}]
+set die_height [expr {$north_y + [snap $slice_height $row_height] + $strip}]
+puts [format "Die %.3f x %.3f um less a notch of %.3f x %.3f um at (%.3f %.3f)" \
+  $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $notch_x $notch_y]
+
+# Build the L as a polygon die, with the core one row and four sites inside it
+set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set inset_x [expr {4 * $site_width}]
+set inset_y $row_height
+set core [list $inset_x $inset_y [expr {$die_width - $inset_x}] $inset_y \
+  [expr {$die_width - $inset_x}] [expr {$notch_y - $inset_y}] [expr {$notch_x - $inset_x}] [expr {$notch_y - $inset_y}] \
+  [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}] $inset_x [expr {$die_height - $inset_y}]]
+initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the long leg in R0 and the short leg mirrored
+for {set index 0} {$index < 8} {incr index} {
+  if {$index < 5} {
+    set x [expr {$west_margin + $index * $pitch_x}]
+    set y $south_y
+    set orient R0
+  } else {
+    set x [expr {$west_margin + ($index - 5) * $pitch_x}]
+    set y $north_y
+    set orient MX
+  }
+  set inst [lindex $slices $index]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "S%d %s at (%.3f %.3f) %s" $index [$inst getName] $x $y $orient]
+}
+
+# Rebuild a row over part of its length
+proc keep_row_part {block row x_low x_high} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$row getBBox]
+  set site [$row getSite]
+  set low [expr {max([$box xMin], round($x_low * $dbu))}]
+  set sites [expr {(min([$box xMax], round($x_high * $dbu)) - $low) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $low [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Clear a band of the spine of rows
+# The middle 15 rows of the spine west of the notch lose their rows, so that M2 there has no rails and stays free for the fill bus.
+set band_low [expr {$south_y + [snap $slice_height $row_height] + 15 * $row_height}]
+set band_high [expr {$band_low + 15 * $row_height}]
+foreach row [$block getRows] {
+  set row_y [expr {[[$row getBBox] yMin] / double($dbu)}]
+  if {$row_y > $band_low - 1e-3 && $row_y < $band_high - $row_height + 1e-3} {
+    keep_row_part $block $row $notch_x $die_width
+  }
+}
+
+# Cut rows at the slices and place taps
+# Rows stop 2.16 um from a slice's sides, so the 4.3 um channels in a row carry wires and no cells that would lack a tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x [expr {$channel / 2}] -halo_width_y 0.54
+
+# Save the floorplan figures for the pin and grid stages
+set figures [open $::env(RESULTS_DIR)/floorplan.vars w]
+foreach name {die_width die_height notch_x notch_y south_y north_y west_margin pitch_x slice_width slice_height strip spine inset_x inset_y} {
+  puts $figures [format "set %s %.3f" $name [set $name]]
+}
+close $figures
+
+# Place the top ports
+source [file join [file dirname [info script]] pins.tcl]
+
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def

@@ -1,0 +1,53 @@
+# Brail-IFU top placement
+
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/2_power_grid.odb
+source [file join [file dirname [info script]] load.tcl]
+
+# Buffer every port that switches
+# buffer_ports passes over inputs held by case analysis, so the test controls get their buffers by hand.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] -buffer_name ${port}_port -net_name ${port}_buffered
+}
+
+# Spread the top's cells over the strips
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Repair setup before the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Report placed timing at SS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# Report utilization with and without the slices
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($die_width - 2 * $inset_x) * ($die_height - 2 * $inset_y) - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+puts [format "Core %.0f um2, slices %.0f um2, cells %.0f um2" $core_area $macro_area $cell_area]
+puts [format "Utilization: %.1f%% of the core less the slices, %.1f%% with them" \
+  [expr {100 * $cell_area / ($core_area - $macro_area)}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/placed.def
