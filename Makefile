@@ -1,0 +1,93 @@
+# Brail-IFU build
+
+SHELL := /bin/bash
+
+LEVEL ?= ifu_slice
+EARLY_LEVELS := ifu_slice
+SIGNOFF_LEVELS := ifu_slice
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS ?= 4
+
+include tools/flow.mk
+-include tools/top.mk
+
+# Libraries of every level: the slow corner, RVT and LVT, and the SRAM views
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_LIST ?= RVT LVT
+CELL_GROUPS := INVBUF SIMPLE AO OA SEQ
+MACROS := fakeram_256x128 fakeram_32x46 fakeregfile_128x64
+export LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+export ADDITIONAL_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,$(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(VT_LIST)))),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Flops only with a scan twin, no latches, and the platform's small cells kept out
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+.PHONY: synth floorplan place model bench early ci-flow ci signoff clean check-floorplan
+
+synth: build/$(LEVEL)/synth.v
+floorplan: build/$(LEVEL)/1_floorplan.odb
+place: build/$(LEVEL)/placed.def
+
+# Slice synthesis
+SLICE_RTL ?= $(wildcard rtl/*.sv)
+
+build/ifu_slice/synth.v: $(SLICE_RTL) constraints/ifu_slice_flow.sdc constraints/ifu_slice_common.sdc constraints/ifu_slice_ports.sdc tools/synth.tcl
+	mkdir -p build/ifu_slice
+	DESIGN_NAME=ifu_slice RESULTS_DIR=build/ifu_slice VERILOG_FILES="$(SLICE_RTL)" SDC_FILE=constraints/ifu_slice_flow.sdc \
+	  $(SYNTHESIZE) 2>&1 | tee build/ifu_slice/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Slice layout, one saved database a stage
+SLICE_FLOW = RESULTS_DIR=build/ifu_slice $(LAYOUT)
+SLICE_COMMON = flow/ifu_slice/setup.tcl constraints/ifu_slice_flow.sdc
+
+build/ifu_slice/1_floorplan.odb: build/ifu_slice/synth.v flow/ifu_slice/floorplan.tcl $(SLICE_COMMON)
+	$(SLICE_FLOW) -log build/ifu_slice/1_floorplan.log flow/ifu_slice/floorplan.tcl
+
+build/ifu_slice/2_scan.odb: build/ifu_slice/1_floorplan.odb flow/ifu_slice/scan_swap.tcl $(SLICE_COMMON)
+	$(SLICE_FLOW) -log build/ifu_slice/2_scan.log flow/ifu_slice/scan_swap.tcl
+
+build/ifu_slice/3_grid.odb: build/ifu_slice/2_scan.odb flow/ifu_slice/power_grid.tcl $(SLICE_COMMON)
+	$(SLICE_FLOW) -log build/ifu_slice/3_grid.log flow/ifu_slice/power_grid.tcl
+
+build/ifu_slice/4_global.odb: build/ifu_slice/3_grid.odb flow/ifu_slice/global_place.tcl $(SLICE_COMMON)
+	$(SLICE_FLOW) -log build/ifu_slice/4_global.log flow/ifu_slice/global_place.tcl
+
+build/ifu_slice/5_stitch.odb: build/ifu_slice/4_global.odb flow/ifu_slice/scan_stitch.tcl $(SLICE_COMMON)
+	$(SLICE_FLOW) -log build/ifu_slice/5_stitch.log flow/ifu_slice/scan_stitch.tcl
+
+build/ifu_slice/placed.def: build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tcl $(SLICE_COMMON)
+	$(SLICE_FLOW) -log build/ifu_slice/6_place.log flow/ifu_slice/place.tcl
+
+# Floorplan and scan targets of the placed slice
+check-floorplan: build/ifu_slice/placed.def
+	python3 scripts/check_floorplan.py build/ifu_slice
+
+model:
+	$(MAKE) -C model
+
+BENCH_FILES ?= tb/brail_ifu.f
+BENCH_TOP ?= brail_ifu_tb
+SEED ?= 1
+bench:
+	$(SIMULATE) -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
+
+# Constraints and taps of every level before routing
+early: $(addprefix early-,$(EARLY_LEVELS))
+early-ifu_slice: build/ifu_slice/placed.def
+	signoff run signoff/ifu_slice.toml --early $< --out build/ifu_slice/early
+
+ci-flow: build/ifu_slice/placed.def check-floorplan
+
+ci: ci-flow early
+	signoff run signoff/brail_ifu.toml --only lock,design,bench
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff-ifu_slice:
+	signoff run signoff/ifu_slice.toml
+
+clean:
+	rm -rf build/*

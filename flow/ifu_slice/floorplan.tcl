@@ -1,0 +1,109 @@
+# Slice floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage ""
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the synthesized cell and macro areas
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set data_width 16.72
+set data_height 84.0
+set tag_width 6.08
+set tag_height 11.2
+set clause_width 8.36
+set clause_height 33.6
+
+# Size the core for 52% of the area left beside the macros.
+# It is at least as wide as both data RAMs, both clause-buffer pairs and three 9 um channels, and 4 um taller than a data RAM.
+set utilization 0.52
+set core_area [expr {$macro_area + $cell_area / $utilization}]
+set min_width [expr {2 * $data_width + 4 * $clause_width + 3 * 9.0}]
+set min_height [expr {$data_height + 4.0}]
+set core_height [expr {max($min_height, sqrt($core_area * $min_height / $min_width))}]
+set core_width [expr {max($min_width, $core_area / $core_height)}]
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+# Leave four rows around the core for the pins
+set margin 1.08
+set x0 $margin
+set y0 $margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+  -core_area [list $x0 $y0 $x1 $y1]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set free_area [expr {$core_width * $core_height - $macro_area}]
+puts [format "Utilization %.1f%% of the core less macros, %.1f%% with macros" \
+  [expr {100.0 * $cell_area / $free_area}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Find the macros by master, in name order
+proc macros_of {master} {
+  lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $master"] {get_full_name $cell}]
+}
+set data_rams [macros_of fakeram_256x128]
+set tag_rams [macros_of fakeram_32x46]
+set clause_rams [macros_of fakeregfile_128x64]
+
+# Stand the data RAMs on the west and east edges, tops at the fill side and pins facing inwards.
+# Requests sit one M4 pitch below the top edge, because place_macro snaps the pins to the tracks and may round upwards.
+place_macro -macro_name [lindex $data_rams 0] -location [list $x0 [expr {$y1 - $data_height - 0.048}]] -orientation MY
+place_macro -macro_name [lindex $data_rams 1] -location [list [expr {$x1 - $data_width}] [expr {$y1 - $data_height - 0.048}]] -orientation R0
+
+# Put the tag RAMs at the north centre, pins facing a 10 um channel for the compare
+set middle [expr {($x0 + $x1) / 2}]
+place_macro -macro_name [lindex $tag_rams 0] -location [list [expr {$middle - 5.0 - $tag_width}] [expr {$y1 - $tag_height - 0.048}]] -orientation MY
+place_macro -macro_name [lindex $tag_rams 1] -location [list [expr {$middle + 5.0}] [expr {$y1 - $tag_height - 0.048}]] -orientation R0
+
+# Stand the clause buffers in two back-to-back pairs above the issue stage, pins facing three equal channels
+set inner_west [expr {$x0 + $data_width}]
+set inner_east [expr {$x1 - $data_width}]
+set channel [expr {($inner_east - $inner_west - 4 * $clause_width) / 3}]
+set clause_y [expr {$y0 + 10.0}]
+set pair_x [list [expr {$inner_west + $channel}] [expr {$inner_east - $channel - 2 * $clause_width}]]
+foreach pair {0 1} {
+  set x [lindex $pair_x $pair]
+  place_macro -macro_name [lindex $clause_rams [expr {2 * $pair}]] -location [list $x $clause_y] -orientation R0
+  place_macro -macro_name [lindex $clause_rams [expr {2 * $pair + 1}]] -location [list [expr {$x + $clause_width}] $clause_y] -orientation MY
+}
+puts [format "Clause buffer channels %.2f um wide" $channel]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Put the engine and miss ports on the south edge and the rest on the north edge, away from the data RAMs
+set south [lmap port [get_ports {issue_* redirect_* release_* miss_*}] {get_full_name $port}]
+set north [lmap port [get_ports {fill_* launch_* warp_free* resident* busy count_* error_kind invalidate_* prefetch_enable clk_core rst_n scan_* test_mode}] {get_full_name $port}]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$x0 + 4}]-[expr {$x1 - 4}]
+set_io_pin_constraint -pin_names $north -region top:[expr {$inner_west + 2}]-[expr {$inner_east - 2}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Cut the rows around the macros and place taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 0.54
+
+write_db $results/1_floorplan.odb

@@ -1,0 +1,28 @@
+# Slice placement
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 5_stitch
+
+# Settle the chains' wires and buffers, then repair slew, load and fan-out, scan_en included
+global_placement -incremental -timing_driven -routability_driven -density uniform
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $results/place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $results/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place_electrical.txt
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+check_setup -verbose
+
+# Write the placed database, its DEF and the abstract for the top
+write_db $results/placed.odb
+write_def $results/placed.def
+write_abstract_lef -bloat_occupied_layers $results/ifu_slice.lef

@@ -1,0 +1,32 @@
+# Layout stage setup
+
+set results $::env(RESULTS_DIR)
+
+# Route signals on M2 to M6 and clocks on M4 to M6, so that M7 stays free for the top
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Read the slow corner and the SRAM views
+foreach file [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $file
+}
+
+# Open the previous stage, or the netlist for the first one
+proc open_stage {previous} {
+  if {$previous ne ""} {
+    read_db $::results/$previous.odb
+  } else {
+    read_lef $::env(TECH_LEF)
+    foreach file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+      read_lef $file
+    }
+    read_verilog $::results/synth.v
+    link_design ifu_slice
+  }
+  read_sdc constraints/ifu_slice_flow.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$previous ne ""} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  }
+}
