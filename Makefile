@@ -64,7 +64,7 @@ build/ifu_slice/placed.def: build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tc
 
 # Floorplan and scan targets of the placed slice
 check-floorplan: build/ifu_slice/placed.def
-	python3 scripts/check_floorplan.py build/ifu_slice
+	python3 scripts/check_floorplan.py build/ifu_slice build/ifu_slice/placed.def
 
 model:
 	$(MAKE) -C model
