@@ -24,52 +24,15 @@ module ifu_launch #(
 
   localparam logic [7:0] ALL_FREE = 8'((1 << WARPS) - 1);
 
-  // Register the launch port
-  logic        valid_in;
-  logic [43:0] pc_in;
-  logic        pc_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_in <= 1'b0;
-    end else begin
-      valid_in <= launch_valid;
-    end
-  end
-
-  ifu_clock_gate u_pc_gate (
-    .clk         (clk),
-    .enable      (launch_valid),
-    .test_enable (scan_en),
-    .gclk        (pc_clk)
-  );
-
-  always_ff @(posedge pc_clk) begin
-    pc_in <= launch_pc;
-  end
-
-  // Recall the offer that the registered inputs answer
+  // Take a launch at the pin.
+  // launch_valid only qualifies the registered offer, so the path from the
+  // pin is one gate into the masks, the slice registers and launch_ready.
   logic       ready_q;
   logic [2:0] slice_q;
   logic [2:0] slot_q;
-  logic       offered;
-  logic [2:0] offered_slice;
-  logic [2:0] offered_slot;
   logic       take;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offered <= 1'b0;
-      offered_slice <= 3'd0;
-      offered_slot <= 3'd0;
-    end else begin
-      offered <= ready_q;
-      offered_slice <= slice_q;
-      offered_slot <= slot_q;
-    end
-  end
-
-  assign take = valid_in && offered;
+  assign take = launch_valid && ready_q;
 
   // Register warp_free, clocked only while a pulse is in flight
   logic [63:0] free_in;
@@ -108,7 +71,7 @@ module ifu_launch #(
   for (genvar slice = 0; slice < 8; slice++) begin : g_mask
     logic [7:0] taken;
 
-    assign taken = (take && offered_slice == 3'(slice)) ? 8'(1 << offered_slot) : 8'd0;
+    assign taken = (take && slice_q == 3'(slice)) ? 8'(1 << slot_q) : 8'd0;
 
     always_ff @(posedge mask_clk) begin
       if (!rst_n) begin
@@ -197,9 +160,8 @@ module ifu_launch #(
     end
   end
 
-  // Offer a slot for one cycle, then wait for the answer.
-  // The launch inputs are registered, so an offer is seen as taken only in
-  // the cycle after it. The summary also needs a cycle after a take.
+  // Hold the offer until it is taken. The summary is one cycle behind the
+  // masks, so the offer rests for a cycle after each launch.
   logic settle;
 
   always_ff @(posedge clk) begin
@@ -209,7 +171,7 @@ module ifu_launch #(
       slot_q <= 3'd0;
       settle <= 1'b0;
     end else begin
-      ready_q <= (|eligible) && control_arrived && !ready_q && !take && !settle;
+      ready_q <= (|eligible) && control_arrived && !take && !settle;
       slice_q <= chosen_slice;
       slot_q <= lowest_free[chosen_slice];
       settle <= take;
@@ -231,7 +193,7 @@ module ifu_launch #(
       to_slice_valid <= 8'd0;
     end else begin
       for (int slice = 0; slice < 8; slice++) begin
-        to_slice_valid[slice] <= take && offered_slice == 3'(slice);
+        to_slice_valid[slice] <= take && slice_q == 3'(slice);
       end
     end
   end
@@ -244,8 +206,8 @@ module ifu_launch #(
   );
 
   always_ff @(posedge to_slice_clk) begin
-    to_slice_warp <= offered_slot;
-    to_slice_pc <= pc_in;
+    to_slice_warp <= slot_q;
+    to_slice_pc <= launch_pc;
   end
 
   assign slice_launch_valid = to_slice_valid;
