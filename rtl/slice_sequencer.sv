@@ -136,23 +136,31 @@ module slice_sequencer #(
   // Choose the start event
   // A launch that meets a redirect waits in the launch queue, because the
   // prefetcher takes one start a cycle and a redirect pin register holds its
-  // command for one cycle only.
+  // command for one cycle only. The event is registered and takes effect in
+  // the cycle in which the prefetcher sees it.
   assign redirect_taken = redirect_valid & resident_all[redirect_warp] & ~(release_valid & release_end & release_warp == redirect_warp);
   assign queue_taken = ~redirect_taken & queue_valid_q[0];
   assign launch_held = launch_valid & (redirect_taken | queue_valid_q[0]);
 
-  always_comb begin
-    start_valid = redirect_taken | queue_valid_q[0] | launch_valid;
-    start_redirect = redirect_taken;
-    if (redirect_taken) begin
-      start_warp = redirect_warp;
-      start_pc = redirect_pc;
-    end else if (queue_valid_q[0]) begin
-      start_warp = queue_warp_q[0];
-      start_pc = queue_pc_q[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
     end else begin
-      start_warp = launch_warp;
-      start_pc = launch_pc;
+      start_valid <= redirect_taken | queue_valid_q[0] | launch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_redirect <= redirect_taken;
+    if (redirect_taken) begin
+      start_warp <= redirect_warp;
+      start_pc <= redirect_pc;
+    end else if (queue_valid_q[0]) begin
+      start_warp <= queue_warp_q[0];
+      start_pc <= queue_pc_q[0];
+    end else begin
+      start_warp <= launch_warp;
+      start_pc <= launch_pc;
     end
   end
 
@@ -194,7 +202,7 @@ module slice_sequencer #(
   // Its ready flag was formed before the command arrived.
   always_comb begin
     for (int w = 0; w < WARPS; w++) begin
-      held_back[w] = (redirect_valid & (redirect_warp == 3'(w))) | (release_valid & release_end & (release_warp == 3'(w)));
+      held_back[w] = (redirect_valid & (redirect_warp == 3'(w))) | (start_valid & start_redirect & (start_warp == 3'(w))) | (release_valid & release_end & (release_warp == 3'(w)));
     end
   end
 
