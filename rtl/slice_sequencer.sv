@@ -86,6 +86,16 @@ module slice_sequencer #(
   logic              queue_taken;
   logic              launch_held;
 
+  // Clause-loaded event, registered on arrival
+  logic        load_valid_q;
+  logic [2:0]  load_warp_q;
+  logic [1:0]  load_gen_q;
+  logic        load_slot_q;
+  logic [3:0]  load_count_q;
+  logic [7:0]  load_wait_q;
+  logic [7:0]  load_set_q;
+  logic        load_end_q;
+
   // Round-robin pick
   logic [WARPS-1:0]  priority_q;
   logic [WARPS-1:0]  held_back;
@@ -118,8 +128,8 @@ module slice_sequencer #(
   logic [WARPS-1:0]       ready_more;
   logic [WARPS-1:0]       ready_successor;
   logic [WARPS-1:0]       ready_next;
-  logic [7:0]             loaded_set_kept;
-  logic [7:0]             loaded_mask;
+  logic [7:0]             load_set_kept;
+  logic [7:0]             load_mask;
   logic [7:0]             resident_all;
 
   // Picked quadword fields
@@ -232,16 +242,39 @@ module slice_sequencer #(
     end
   end
 
+  // Take in the clause-loaded event
+  // The register keeps the loader's write address fan-out apart from the
+  // sequencer's slot enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid_q <= 1'b0;
+    end else begin
+      load_valid_q <= loaded_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loaded_valid) begin
+      load_warp_q <= loaded_warp;
+      load_gen_q <= loaded_gen;
+      load_slot_q <= loaded_slot;
+      load_count_q <= loaded_count;
+      load_wait_q <= loaded_wait;
+      load_set_q <= loaded_set;
+      load_end_q <= loaded_end;
+    end
+  end
+
   // Decode each warp's current clause
-  assign loaded_set_kept = (loaded_count == 4'd0) ? 8'h00 : loaded_set;
-  assign loaded_mask = loaded_wait | loaded_set_kept;
+  assign load_set_kept = (load_count_q == 4'd0) ? 8'h00 : load_set_q;
+  assign load_mask = load_wait_q | load_set_kept;
 
   always_comb begin
     for (int w = 0; w < WARPS; w++) begin
       start_hit[w] = start_valid & (start_warp == 3'(w));
       launch_hit[w] = start_hit[w] & ~start_redirect;
       end_hit[w] = release_valid & release_end & resident_q[w] & (release_warp == 3'(w));
-      load_hit[w] = loaded_valid & resident_q[w] & (loaded_warp == 3'(w)) & (loaded_gen == gen_q[w]);
+      load_hit[w] = load_valid_q & resident_q[w] & (load_warp_q == 3'(w)) & (load_gen_q == gen_q[w]);
       picked[w] = pick_now & pick_onehot[w];
       stay[w] = resident_q[w] & ~start_hit[w] & ~end_hit[w];
 
@@ -251,15 +284,15 @@ module slice_sequencer #(
       end_cur[w] = end_q[w][cur_q[w]];
       set_cur[w] = set_q[w][cur_q[w]];
 
-      full_cur[w] = full_q[w][cur_q[w]] | (load_hit[w] & (loaded_slot == cur_q[w]));
-      full_other[w] = full_q[w][~cur_q[w]] | (load_hit[w] & (loaded_slot != cur_q[w]));
+      full_cur[w] = full_q[w][cur_q[w]] | (load_hit[w] & (load_slot_q == cur_q[w]));
+      full_other[w] = full_q[w][~cur_q[w]] | (load_hit[w] & (load_slot_q != cur_q[w]));
       mask_cur[w] = wait_q[w][cur_q[w]] | set_q[w][cur_q[w]];
       mask_other[w] = wait_q[w][~cur_q[w]] | set_q[w][~cur_q[w]];
-      if (load_hit[w] && loaded_slot == cur_q[w]) begin
-        mask_cur[w] = loaded_mask;
+      if (load_hit[w] && load_slot_q == cur_q[w]) begin
+        mask_cur[w] = load_mask;
       end
-      if (load_hit[w] && loaded_slot != cur_q[w]) begin
-        mask_other[w] = loaded_mask;
+      if (load_hit[w] && load_slot_q != cur_q[w]) begin
+        mask_other[w] = load_mask;
       end
 
       busy_kept[w] = busy_q[w];
@@ -331,7 +364,7 @@ module slice_sequencer #(
           ended_q[w] <= 1'b0;
         end else begin
           if (load_hit[w]) begin
-            full_q[w][loaded_slot] <= 1'b1;
+            full_q[w][load_slot_q] <= 1'b1;
           end
           if (picked[w] && last_cur[w]) begin
             full_q[w][cur_q[w]] <= 1'b0;
@@ -350,10 +383,10 @@ module slice_sequencer #(
   always_ff @(posedge clk) begin
     for (int w = 0; w < WARPS; w++) begin
       if (load_hit[w]) begin
-        count_q[w][loaded_slot] <= loaded_count;
-        wait_q[w][loaded_slot] <= loaded_wait;
-        set_q[w][loaded_slot] <= loaded_set_kept;
-        end_q[w][loaded_slot] <= loaded_end;
+        count_q[w][load_slot_q] <= load_count_q;
+        wait_q[w][load_slot_q] <= load_wait_q;
+        set_q[w][load_slot_q] <= load_set_kept;
+        end_q[w][load_slot_q] <= load_end_q;
       end
     end
   end
