@@ -162,7 +162,8 @@ module ifu_csr (
   );
 
   // Take snapshots once the control channel is quiet, so an ERROR clear
-  // reaches the core ahead of the copy.
+  // reaches the core ahead of the copy. The copy counts as stale from a
+  // register reset until a snapshot started after the last core reset.
   logic          snapshot_pending;
   logic          snapshot_req_q;
   logic          snapshot_ack_sync;
@@ -183,7 +184,7 @@ module ifu_csr (
       snapshot_pending <= 1'b0;
       snapshot_req_q <= 1'b0;
       snapshot_clean <= 1'b0;
-      stale_q <= 1'b0;
+      stale_q <= 1'b1;
     end else begin
       snapshot_pending <= (snapshot_pending && !snapshot_start) || write_snapshot;
       snapshot_req_q <= snapshot_start || (snapshot_req_q && !snapshot_ack_sync);
