@@ -249,13 +249,18 @@ module ifu_request_node #(
 
     ifu_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load || !rst_n),
       .test_enable (scan_en),
       .gclk        (request_clk)
     );
 
+    // Clear the request in reset, so the port never shows unknown bits
     always_ff @(posedge request_clk) begin
-      request_q <= chosen;
+      if (!rst_n) begin
+        request_q <= 48'd0;
+      end else begin
+        request_q <= chosen;
+      end
     end
 
     assign req_valid = valid_q;
