@@ -84,7 +84,8 @@ The parameter ``WARPS`` sets the warp contexts per slice. It is 8 by default
 and may be set from 6 to 8 once the first synthesis has given the real cell
 area. Warp ids stay 3 bits wide and the issue rate does not depend on it. The
 plan counts 24,000 instances per slice and 14,000 at the top, about 206,000
-in all with 64 SRAM macros. These are estimates until the first synthesis.
+in all with 64 SRAM macros. The first synthesis of the slice gave 16,334
+cells, 3,722 of them flops, and ``WARPS`` stays at 8.
 
 Operation
 ---------
@@ -137,9 +138,10 @@ sends a start event with the redirect flag. Quadwords of the warp that were
 already picked drain through the issue register and the skid buffer
 unchanged. The redirect sets the warp's redirected flag, and the first
 quadword picked for the warp after that carries ``issue_redirected`` and
-clears the flag. In the cycle in which a redirect or a ``release_end`` sits
-in its pin register, its warp is masked from the pick, because the ready
-flags of that cycle were formed before it arrived.
+clears the flag. While a redirect sits in its pin register or in the
+registered start event, and while a ``release_end`` sits in its pin
+register, the warp is masked from the pick, because the ready flags of those
+cycles were formed before the command arrived.
 
 The prefetcher takes one start event a cycle. A launch that meets a
 redirect in the same cycle waits in a two-entry launch queue in the
@@ -174,7 +176,7 @@ The units talk through these events.
      - sequencer
      - prefetcher
      - warp, pc, redirect flag
-     - a launch or redirect is taken
+     - registered, the cycle after a launch or redirect is taken
    * - slot freed
      - sequencer
      - prefetcher
@@ -185,7 +187,8 @@ The units talk through these events.
      - prefetcher
      - sequencer
      - warp, generation, slot, count, wait, set, end
-     - with the write of the clause's last pair
+     - with the write of the clause's last pair, registered again at the
+       sequencer
    * - read
      - sequencer
      - clause buffer
@@ -508,10 +511,11 @@ sustain one line every 4 cycles). It returns a credit when a line's last beat
 has gone to its slice.
 
 The dispatcher keeps a mask of free slots for each slice, cleared at launch
-and set by ``warp_free``. It registers two offers in each cycle, the best
-slot and the slot that would be best once the first is taken, and
-``launch_valid`` only chooses between them. Its slot choice then follows the
-launch in the next cycle without a long path from the pin.
+and set by ``warp_free``. Its offer is a register, held until it is taken,
+and ``launch_valid`` only qualifies it, so the path from the pin is one gate
+deep. The per-slice summary that forms the offer runs one cycle behind the
+masks, and ``launch_ready`` therefore stays low for two cycles after each
+launch. Launches are at least three cycles apart.
 
 The register block runs the register port on ``clk_reg``. Control values
 cross into ``clk_core`` by a four-phase handshake with held data, and the
@@ -620,7 +624,7 @@ raised while any of these busy terms is high:
 - an outstanding miss queue entry
 - a load in the loader or parked
 - a quadword in the read stage or the issue stage
-- a launch waiting in its pin register
+- a launch, redirect or release waiting in its pin register
 - ``invalidate_req`` or ``invalidate_ack`` high
 - the slice reset active
 
@@ -632,8 +636,9 @@ within those cycles and return to 0 before the clock stops.
 The launch and invalidate pin registers run on the ungated clock behind a
 small gate opened by their valid. A gated slice captures a command and
 opens its own clock. The gated logic takes its first edge two cycles after
-the capture, and the dispatcher can launch into the same idle slice in the
-next cycle. The launch pin stage therefore holds two entries. The
+the capture. The launch pin stage holds two entries, so that a second launch
+that arrives before the clock opens is kept. The dispatcher's spacing of
+three cycles avoids that case, but the slice does not rely on it. The
 invalidate is a level held until its acknowledge, and one register is
 enough for it.
 
@@ -656,32 +661,51 @@ tools' own figure counts the macros, and every report prints both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 36
+   :widths: 52 24 24
 
    * - item
-     - value
+     - plan
+     - first synthesis
    * - ``fakeram_256x128``, 2 at 16.72 x 84.0 um
+     - 2,809.0 um2
      - 2,809.0 um2
    * - ``fakeregfile_128x64``, 4 at 8.36 x 33.6 um
      - 1,123.6 um2
+     - 1,123.6 um2
    * - ``fakeram_32x46``, 2 at 6.08 x 11.2 um
+     - 136.2 um2
      - 136.2 um2
    * - macro footprints
      - 4,068.7 um2
-   * - outline (core), 105 wide by 100 tall
-     - 10,500 um2
-   * - area left for cells
-     - 6,431 um2
-   * - cells at 52%
+     - 4,068.7 um2
+   * - instances
+     - 24,000
+     - 16,334
+   * - standard-cell area
      - 3,344 um2
-   * - plan's cell estimate (24,000 instances at 0.11 to 0.15 um2)
-     - 2,640 to 3,600 um2
-   * - tools' figure at 52% (macros counted)
+     - 2,268.5 um2
+   * - core, wide by tall
+     - 105 x 100 um
+     - 94.88 x 89.10 um
+   * - utilization by the project's definition
+     - 52%
+     - 51.7%
+   * - the tools' figure (macros counted)
      - 70.6%
+     - 75.0%
 
-The outline snaps to the 0.27 um rows and 0.054 um sites. After the first
-synthesis the width is changed to bring the cell area back to 52%, and the
-height stays at 100 um, because the top's rows and strips are built on it.
+The plan's cell area is 52% of the 6,431 um2 that a 105 by 100 um core
+leaves beside the macros. Its estimate of 24,000 instances at 0.11 to 0.15
+um2 each gives 2,640 to 3,600 um2, and the outline was set for the middle of
+that range.
+
+The floorplan script sizes the core from the synthesized cell area. The core
+area is the macro footprints plus the cell area divided by 0.52. The core is
+at least as wide as both data RAMs, both clause buffer pairs and three 9 um
+channels (93.9 um), and at least 4 um taller than a data RAM (88 um), and it
+keeps the proportions of that minimum. It is snapped to the 0.27 um rows and
+the 0.054 um sites, and a margin of four rows (1.08 um) for the pins
+surrounds it. The slice of the first synthesis is therefore 97.04 by 91.26 um.
 
 The data RAMs stand against the west edge (MY, pins east) and the east edge
 (R0, pins west), with their tops at the north edge. The tags and the L0
@@ -690,8 +714,8 @@ middle. Every pin of ``fakeregfile_128x64`` is on its west edge, on M4, so
 the clause buffers stand in the south half as two back-to-back pairs (R0 and
 MY), each pin edge facing a logic channel. From west to east the south half
 holds data RAM 0, a channel, pair A, a channel, pair B, a channel and data
-RAM 1. The four macros' widths (66.9 um) leave about 12.7 um for each of the
-three channels. The sequencer and the issue stage lie along the south edge.
+RAM 1. Every channel is at least 9 um wide, and the floorplan check requires
+8.5 um in front of every macro pin edge. The sequencer and the issue stage lie along the south edge.
 Leave room at the SRAM pins for hold buffers.
 
 .. list-table:: Slice pin sides
@@ -737,6 +761,11 @@ notch lies east of S7 and above the inner strip.
 East of the short leg, above S3 and S4, the inner strip (hub and request
 root) takes the spine's place and is 24 um tall, and the notch fills the
 remaining 100 um.
+
+These bands were set for the plan's 100 um slice. The slice of the first
+synthesis is 91.26 um tall, and the top outline is derived again from the
+hardened slice, with the strips, the spine and the channels kept at their
+widths.
 
 The long leg is 560 um wide (five slices of 105 um, four channels of 4 um and
 about 10 um at each end). The short leg is 340 um wide and the notch 220 by
