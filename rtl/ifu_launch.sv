@@ -160,8 +160,8 @@ module ifu_launch #(
     end
   end
 
-  // Hold the offer until it is taken. The summary is one cycle behind the
-  // masks, so the offer rests for a cycle after each launch.
+  // Hold the offer until it is taken. launch_ready stays low for two cycles
+  // after a launch, because the summary trails the masks by one cycle.
   logic settle;
 
   always_ff @(posedge clk) begin
