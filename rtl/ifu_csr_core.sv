@@ -149,11 +149,13 @@ module ifu_csr_core (
     );
   end
 
-  // Hold a snapshot for the register side
+  // Hold a snapshot for the register side.
+  // The held copy has no reset and takes nothing during a core reset, so a
+  // copy that the register side takes as the core enters reset stays whole.
   logic snapshot_ack_q;
   logic snapshot_capture;
 
-  assign snapshot_capture = snapshot_req_sync && !snapshot_ack_q;
+  assign snapshot_capture = snapshot_req_sync && !snapshot_ack_q && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
