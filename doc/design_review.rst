@@ -24,9 +24,8 @@ DR-14 to DR-17 from the second.
      - The root gate is inside the slice. The launch and invalidate pin
        registers run on the ungated clock and hold the enable up while a
        command waits. The invalidate is a level with an acknowledge.
-     - ``launch_gated`` (launches into each gated slice, back-to-back
-       launches to idle slices, an assertion that no gate closes on a waiting
-       command), ``invalidate`` with every slice gated
+     - ``gated`` (launches into each gated slice, back-to-back launches to
+       two idle slices, hits and an invalidate with every slice gated)
    * - DR-2
      - A clause with no instruction quadwords issues nothing. An empty end
        clause never raises ``issue_end``, no ``release_end`` follows, and
@@ -35,9 +34,8 @@ DR-14 to DR-17 from the second.
      - high
      - An empty clause issues one marker with ``issue_empty``, first, last
        and (for kind 2 or 3) end. It waits on ``wait`` and drops ``set``.
-     - ``empty_clause`` (empty end clause first and after a full clause,
-       empty mid-chain clause with a wait mask, more than 8 x ``WARPS``
-       such warps)
+     - ``empty`` (empty end clauses as first clauses of 80 warps, empty
+       clauses after full ones and in mid-chain)
    * - DR-3
      - After a reset of one domain alone, ``CONTROL`` and the core's copy
        disagree, and whether a write is taken again depends on the handshake
@@ -48,8 +46,9 @@ DR-14 to DR-17 from the second.
        ``launch_ready`` stays low until it arrives. During a core reset,
        writes complete in ``clk_reg`` and reads return the last snapshot
        with a status bit.
-     - ``reset`` (each reset stepped across every cycle of a transfer, then
-       readback and launch), ``register``
+     - ``reset_core`` and ``reset_reg`` (each reset, and both together,
+       stepped across every cycle of a transfer, then readback and launch),
+       ``registers`` (the port while the core is held in reset)
    * - DR-4
      - The hub and the memory side leave reset through separate
        synchronizers and can be cycles apart. Credit pulses sent before the
@@ -59,9 +58,8 @@ DR-14 to DR-17 from the second.
      - The hub holds four credits and starts granting 16 cycles after its
        internal reset ends. The memory side must count credits no later than
        12 cycles after the pin rises.
-     - ``reset`` (memory model leaving reset 0 to 3 cycles after the IFU,
-       credit counts compared, full load after a core reset alone), the fill
-       and miss model
+     - ``reset_core`` (memory side leaving reset 0 to 3 cycles after the
+       IFU, full load after a core reset alone), the fill and miss model
    * - DR-5
      - A tag read hits a way in the same cycle that a fill's first beat for
        that set arrives, LRU gives the fill the same way, and the loader
@@ -71,8 +69,8 @@ DR-14 to DR-17 from the second.
      - The fill's way avoids the way in the data-read stage. A registered
        hit on the chosen way and a same-cycle tag read of the set replay,
        and woken replays go ahead of new selections.
-     - the fetch-pipeline model, ``same_set_fill`` (three warps in one set
-       and a fill to that set)
+     - ``gated`` (three warps and fills in one L0 set), the fetch pipeline
+       model
    * - DR-6
      - A clause of one instruction sets slot 0 and its successor waits on
        slot 0. The set took effect only when the quadword left, and the
@@ -80,9 +78,9 @@ DR-14 to DR-17 from the second.
      - high
      - The ``set`` slots go busy in the cycle of the first quadword's pick,
        and that feeds the next cycle's ready flags.
-     - ``successor`` (predecessors of 1 to 5 instructions, release held back
-       20 cycles, with and without ``issue_ready`` stalls,
-       ``successor_gap_cycles`` at most 4)
+     - ``dependency`` (predecessors of 1 to 5 instructions, releases held
+       back 20 cycles, with and without ``issue_ready`` stalls),
+       ``successor`` (``successor_gap_cycles`` at most 4)
    * - DR-7
      - A warp's successor misses and parks, a redirect hits and fills both
        slots, and the old load replays on its fill and writes the clause
@@ -90,8 +88,8 @@ DR-14 to DR-17 from the second.
      - high
      - A start event clears the warp's parked loads, and the generation is
        compared on wake and on every clause buffer and slot-field write.
-     - ``redirect`` (slow fill for the old successor, redirect target that
-       hits, checked quadword by quadword), the fetch-pipeline model
+     - ``redirect`` (a redirect while the old successor's miss is parked),
+       the fetch pipeline model
    * - DR-8
      - With the bank mux in its own stage three quadwords are in flight but
        the skid holds two, and the credit count then allows two picks in
@@ -99,8 +97,8 @@ DR-14 to DR-17 from the second.
      - medium
      - The bank mux is in the read cycle, and the skid holds as many entries
        as quadwords in flight between the pick and the issue register.
-     - ``full_load`` (``issue_rate_pct``), ``backpressure`` (``issue_ready``
-       toggled every cycle, nothing lost or repeated)
+     - ``full_load`` (``issue_rate_pct`` at least 98), ``dependency``
+       (``issue_ready`` toggled every cycle)
    * - DR-9
      - The SRAMs alone draw 160 mW. With one source point per bump the top
        drops 2.6 to 3.2% at full load against its share.
@@ -118,7 +116,7 @@ DR-14 to DR-17 from the second.
      - Ratios are measured at SS with leakage. Top registers sit behind
        gates, the root gate is inside the slice, and always-on logic uses no
        SLVT cells. The gated-flop share is reported for each level and flat.
-     - ``scripts/power_ratios.tcl`` on ``full_load``, ``idle`` and
+     - the power-ratio script on ``full_load``, ``idle`` and
        ``partial_load``
    * - DR-11
      - The plan's 52% leaves macros out, the tools count them and read the
@@ -127,7 +125,7 @@ DR-14 to DR-17 from the second.
      - medium
      - Utilization is standard-cell area over core area less macro
        footprints, and every report prints both figures.
-     - ``scripts/check_floorplan.tcl`` in CI on the placed slice
+     - ``scripts/check_floorplan.py`` in CI on the placed slice
    * - DR-12
      - Over a slice the top routes only on vertical M7. The fill bus,
        two-beat request links and clock took 78% of the spine's M4 and M6
@@ -145,8 +143,8 @@ DR-14 to DR-17 from the second.
      - medium
      - The clause buffers stand in two back-to-back pairs (R0 and MY), each
        pin edge facing a logic channel, with the write masks tied.
-     - ``scripts/check_floorplan.tcl`` (orientation and clearance), channel
-       density after hold repair
+     - ``scripts/check_floorplan.py`` (orientation and 8.5 um in front of
+       every pin edge), channel density after hold repair
    * - DR-14
      - A redirect empties the warp's slots while some of its quadwords are
        already picked. They leave after the redirect, and the engine cannot
@@ -155,7 +153,7 @@ DR-14 to DR-17 from the second.
      - Picked quadwords drain. The first quadword issued for the warp after
        the redirect carries ``issue_redirected``, and the engine discards
        until it but still releases their ``set`` slots.
-     - ``redirect`` (redirects with the skid full and ``issue_ready`` low)
+     - ``redirect`` (a redirect while quadwords wait in the skid buffer)
    * - DR-15
      - Two clauses of one warp set the same slot. The first release clears
        the single busy bit while the second setter's work is still out, and
@@ -163,8 +161,7 @@ DR-14 to DR-17 from the second.
      - high
      - A clause is ready only when its ``set`` mask as well as its ``wait``
        mask meets no busy slot. Every slot then has at most one setter.
-     - ``successor`` (a successor that sets the slot that its predecessor
-       set)
+     - ``dependency`` (two clauses in a row setting one slot)
    * - DR-16
      - After a core reset alone, an engine that kept running sends releases
        and redirects for warps from before the reset, which clear slots of
@@ -172,8 +169,8 @@ DR-14 to DR-17 from the second.
      - high
      - ``rst_core_n`` also resets the engines and the memory side, and
        releases and redirects are ignored during reset.
-     - ``reset`` (core reset alone in mid-traffic, a release in the first
-       cycle after it)
+     - ``reset_core`` (a core reset alone in mid-traffic with redirects and
+       releases, an access in the first cycle after it)
    * - DR-17
      - The gate closes as soon as the last warp leaves, while ``warp_free``
        is still high in its register. It stays high with the clock stopped,
@@ -182,8 +179,8 @@ DR-14 to DR-17 from the second.
      - high
      - The gate enable stays high for a fixed 4 cycles after the last busy
        term falls. Every event and acknowledge returns to 0 first.
-     - ``launch_gated`` (an assertion that every slice output is 0 when its
-       gate closes)
+     - ``traffic`` (one warp at a time on one slice, with the clock stopping
+       between warps)
 
 Changes after the reviews
 -------------------------
@@ -201,14 +198,15 @@ same review yet.
      - fix
      - covered by
    * - CH-1
-     - A gated slice opens its clock two edges after capturing a launch. If
-       every other slice is busier, the dispatcher can launch into the same
-       idle slice in the next cycle, and a single pin register loses the
-       first launch.
+     - A gated slice opens its clock two edges after capturing a launch. A
+       second launch into the same slice within those two cycles would
+       overwrite the first in a single pin register, and its warp slot would
+       be lost.
      - high
-     - The ungated launch pin stage holds two entries.
-     - ``launch_gated`` (two launches in consecutive cycles into one gated
-       slice)
+     - The ungated launch pin stage holds two entries. The dispatcher also
+       spaces launches by at least three cycles.
+     - ``gated`` (back-to-back launches). No run sends two launches in
+       consecutive cycles, because the dispatcher never offers them.
    * - CH-2
      - The generation is 2 bits. If a warp is restarted four times while one
        of its loads is still in the fetch pipeline, the generation wraps and
@@ -216,5 +214,5 @@ same review yet.
      - medium
      - A start event also clears the warp's loads in the fetch stages, so no
        load meets more than one start.
-     - ``redirect`` (four redirects of one warp while its load waits on fill
-       beats)
+     - No run yet. ``redirect`` sends redirects in traffic but does not aim
+       four at one load.
