@@ -769,8 +769,8 @@ widths.
 
 The long leg is 560 um wide (five slices of 105 um, four channels of 4 um and
 about 10 um at each end). The short leg is 340 um wide and the notch 220 by
-100 um. The outline is about 0.11 mm2.
-A column about 10 um wide east of S7 carries the north wires to the hub.
+100 um. The outline is about 0.11 mm2. A column about 10 um wide east of S7
+carries the north wires to the hub.
 Slices in row 1 are mirrored (MX) so that every slice's engine ports face
 its outer edge and its fill side faces the spine. No slice is rotated by 90
 degrees, because the ASAP7 metals are unidirectional.
@@ -856,8 +856,7 @@ Port budgets
 A port budget is the part of the clock cycle spent outside the block,
 counted from the mean arrival of the clock at the block's registers. The
 engines' clock has the IFU's insertion delay, which is why the 600 ps cap
-exists. Setup uncertainty is 30 ps and hold
-uncertainty 8 ps.
+exists. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 .. list-table:: Top budgets (func and capture)
    :header-rows: 1
@@ -908,10 +907,15 @@ top's share of that register-to-register path.
      - 550 ps
    * - ``miss_*``, each way
      - request node in the adjacent strip
-     - 400 ps
-     - 400 ps
-   * - ``fill_valid``, ``fill_entry``, ``fill_data``, ``fill_done``
-     - hub register at the inner corner, up to 300 um of spine
+     - 550 ps
+     - 550 ps
+   * - ``fill_valid``, ``fill_entry``, ``fill_data``
+     - hub register at the inner corner, up to 300 um of spine and a
+       fanout of eight slices
+     - 700 ps
+     - 700 ps
+   * - ``fill_done``
+     - hub credit logic at the inner corner
      - 600 ps
      - 600 ps
    * - launch inputs, ``warp_free``, ``resident``, ``busy``
