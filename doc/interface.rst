@@ -10,7 +10,10 @@ the specification.
 
 All core-domain ports are sampled and driven on the rising edge of
 ``clk_core``. The register port is on ``clk_reg``. Every port is registered
-next to its pin, apart from the clocks, resets, ``scan_en`` and ``test_mode``.
+next to its pin, apart from the clocks, resets, ``scan_en`` and ``test_mode``,
+and apart from ``fill_req_ready`` and ``launch_valid``. These two qualify a
+registered offer through one gate, so that an offer is held exactly while it
+waits and is taken once.
 Vectors for slice ``i`` sit at index ``i`` of each per-slice port, for example
 ``issue_data[128*i +: 128]`` and ``issue_warp[3*i +: 3]``.
 
@@ -258,7 +261,9 @@ resident warps (the lowest index on a tie) and the lowest free slot in it.
 ``launch_ready`` is low while no enabled slice has a free slot, during a core
 reset, and after a core reset until the control set has arrived from the
 register block (see Resets). A slot is never offered twice before its
-``warp_free`` returns.
+``warp_free`` returns. After each launch ``launch_ready`` is low for two
+cycles while the free masks are updated, so launches are at least three
+cycles apart.
 
 Fill port
 ---------
@@ -402,7 +407,7 @@ Register map
      - ``STATUS``
      - RO
      - \-
-     - bits 7:0 slice busy (last snapshot), bit 8 core in reset, bit 9 snapshot is older than the last core reset, bit 10 control set in transfer, bit 11 snapshot in progress
+     - bits 7:0 slice busy (last snapshot), bit 8 core in reset, bit 9 the snapshot copy is stale (set by a register reset or a core reset, cleared when a snapshot started after the last core reset completes), bit 10 control set in transfer, bit 11 snapshot in progress
    * - 0x04
      - ``ERROR``
      - RW1C
@@ -439,8 +444,9 @@ the last completed snapshot, which the requester starts with ``SNAPSHOT``.
 Counters and ``ERROR`` clear with a core reset; the snapshot copy in
 ``clk_reg`` keeps its values until the next snapshot or a register reset.
 
-A write to ``CONTROL`` takes effect in the core within 12 ``clk_core`` cycles
-plus 4 ``clk_reg`` cycles of its ``csr_ack``. A second write before the first
+A write to ``CONTROL`` can take effect in the core as early as the cycle of
+its ``csr_ack``, and it takes effect within 12 ``clk_core`` cycles plus 4
+``clk_reg`` cycles of it. A second write before the first
 has reached the core is held and sent after it, so the last value written
 always wins. Launches already offered on ``launch_slice`` are not withdrawn
 when their slice is disabled, but no later offer names it.
@@ -472,6 +478,12 @@ The lengths cover the two synchronizer stages in the reset's own domain, the
 re-register towards the slices, and the two synchronizer stages through which
 the other domain sees the reset (three ``clk_reg`` periods are 15 ns, and 32
 ``clk_core`` periods are 35.5 ns).
+
+Every output is at its reset value from the fifth rising edge of
+``clk_core`` after ``rst_core_n`` falls (two synchronizer stages, the
+re-register towards the slices, the slice's pin register and the output
+register). Outputs of the top's own units reach their reset values one edge
+earlier.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``issue_valid``, ``fill_req_valid``, ``launch_ready`` and ``fill_rsp_credit``
