@@ -58,6 +58,13 @@ set core [list $inset_x $inset_y [expr {$die_width - $inset_x}] $inset_y \
 initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Block every routing layer over the notch
+# The global router works on the die's bounding box and would otherwise route through the texture unit.
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
 # Place the long leg in R0 and the short leg mirrored
 for {set index 0} {$index < 8} {incr index} {
   if {$index < 5} {
@@ -103,6 +110,45 @@ foreach row [$block getRows] {
 # Rows stop 2.16 um from a slice's sides, so the 4.3 um channels in a row carry wires and no cells that would lack a tap.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [expr {$channel / 2}] -halo_width_y 0.54
+
+# Fence the top's units into the strips of the floorplan
+# The spine is left to the fill bus and the clock trunk. The hub sits in the inner strip, the dispatcher, the register
+# block and the north request subtree in the north strip and the column east of S7, and the south subtree in the south
+# strip. The register block stays whole, because its snapshot moves every counter between its two sides. Fences never
+# overlap, because the placer can't legalize cells in shared boxes.
+set north_strip [list $inset_x [expr {$north_y + $slice_height}] [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]
+set column_box [list [expr {$west_margin + 3 * $pitch_x - $channel}] $north_y [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]
+set south_strip [list $inset_x $inset_y [expr {$die_width - $inset_x}] $south_y]
+set inner_strip [list $notch_x [expr {$south_y + $slice_height}] [expr {$die_width - $inset_x}] [expr {$notch_y - $inset_y}]]
+set fences [list \
+  hub [list $inner_strip] {u_hub} \
+  north [list $north_strip $column_box] {u_launch u_csr u_reg_reset u_core_reset u_node_56 u_node_north} \
+  south_tree [list $south_strip] {u_node_01 u_node_012 u_node_34 u_node_south}]
+foreach {name boxes units} $fences {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set capacity 0.0
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+    set capacity [expr {$capacity + ($x_high - $x_low) * ($y_high - $y_low)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    set inst_name [string map {/ .} [$inst getName]]
+    foreach unit $units {
+      if {[string match "$unit.*" $inst_name]} {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        break
+      }
+    }
+  }
+  puts [format "Fence %s: %.0f um2 of cells in %.0f um2" $name $area $capacity]
+}
 
 # Save the floorplan figures for the pin and grid stages
 set figures [open $::env(RESULTS_DIR)/floorplan.vars w]

@@ -4,7 +4,9 @@ set ::env(STAGE_DB) $::env(RESULTS_DIR)/3_place.odb
 source [file join [file dirname [info script]] load.tcl]
 
 # Route once over the slice abstracts
-global_route -guide_file $::env(RESULTS_DIR)/4_global_route.guide -congestion_report_file $::env(RESULTS_DIR)/4_congestion.rpt -verbose
+# Overflow is reported, not fatal, so that the spine can be judged on a congested run too.
+global_route -guide_file $::env(RESULTS_DIR)/4_global_route.guide -congestion_report_file $::env(RESULTS_DIR)/4_congestion.rpt \
+  -allow_congestion -verbose
 
 write_db $::env(RESULTS_DIR)/4_global_route.odb
 

@@ -10,6 +10,55 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
+# Put each port buffer into the fence of its strip
+# Fences keep other cells out, so a port buffer left outside would be pushed into the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y < $south_y} {
+    set fence south_tree
+  } elseif {$y > $north_y + $slice_height} {
+    set fence north
+  } else {
+    set fence hub
+  }
+  set group [$block findGroup $fence]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} { $group addInst $inst }
+  }
+}
+
+# Pull the top-level glue into the fence of the unit it serves
+# Synthesis leaves some of a unit's gates at the top (the inverters behind QN-only flops, for instance), and these would
+# otherwise fill the spine. Each joins the fence that most of its small nets lead to, over a few passes.
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} { dict incr votes [$group getName] }
+      }
+    }
+    if {[dict size $votes]} {
+      [$block findGroup [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]] addInst $inst
+    }
+  }
+}
+set loose 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} { incr loose }
+}
+puts "Cells outside the fences: $loose"
+
 # Spread the top's cells over the strips
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
