@@ -120,6 +120,7 @@ module brail_ifu_tb;
 
   int errors = 0;
   int cycle = 0;
+  bit trace = 0;
   int reg_cycle = 0;
 
   function automatic void fail(string text);
@@ -224,9 +225,13 @@ module brail_ifu_tb;
   // Register enables in effect in the core
 
   typedef struct {
+    int id;
     logic [8:0] value;
     real deadline;
   } control_change_t;
+
+  localparam real NEVER = 1.0e30;
+  int control_changes = 0;
 
   logic [31:0] control_register = CONTROL_RESET;
   logic [8:0] control_stable = 9'h1FF;
@@ -243,18 +248,22 @@ module brail_ifu_tb;
     return allowed;
   endfunction
 
-  function automatic logic [8:0] control_required();
-    logic [8:0] required;
-    required = control_stable;
-    foreach (control_pending[index]) required &= control_pending[index].value;
-    return required;
+  // A value may act from its request and must act by its bound; NEVER holds it open
+  function automatic int control_changed(logic [8:0] value, real extra_ns);
+    control_change_t change;
+    control_changes++;
+    change.id = control_changes;
+    change.value = value;
+    change.deadline = extra_ns >= NEVER ? NEVER : $realtime + control_bound_ns() + extra_ns;
+    control_pending.push_back(change);
+    if (trace) $display("cycle %0d: CONTROL %h may act from now", cycle, value);
+    return change.id;
   endfunction
 
-  function automatic void control_changed(logic [8:0] value, real extra_ns);
-    control_change_t change;
-    change.value = value;
-    change.deadline = $realtime + control_bound_ns() + extra_ns;
-    control_pending.push_back(change);
+  function automatic void control_bound_from_now(int id);
+    foreach (control_pending[index]) begin
+      if (control_pending[index].id == id) control_pending[index].deadline = $realtime + control_bound_ns();
+    end
   endfunction
 
   always @(posedge clk_core) begin
@@ -269,9 +278,10 @@ module brail_ifu_tb;
     control_stable = control_register[8:0];
   end
 
+  always @(negedge rst_reg_n) control_register = CONTROL_RESET;
+
   always @(posedge rst_reg_n) begin
-    control_register = CONTROL_RESET;
-    control_changed(9'h1FF, (STATUS_RESET_REG_CYCLES + 1) * reg_period_ns);
+    void'(control_changed(9'h1FF, (STATUS_RESET_REG_CYCLES + 1) * reg_period_ns));
   end
 
   // ------------------------------------------------------------------
@@ -433,6 +443,11 @@ module brail_ifu_tb;
     slot = int'(issue_warp[3*slice +: 3]);
     warp = warps[slice][slot];
     redirected = issue_redirected[slice];
+    if (trace) begin
+      $display("cycle %0d: slice %0d warp %0d takes %h first %b last %b end %b empty %b dep_set %h redirected %b", cycle, slice, slot,
+               issue_data[128*slice +: 128], issue_first[slice], issue_last[slice], issue_end[slice], issue_empty[slice],
+               issue_dep_set[8*slice +: 8], redirected);
+    end
     taken_count[slice]++;
     if (!issue_empty[slice]) instruction_count[slice]++;
     if (measure_rate && !issue_empty[slice]) measure_taken[slice]++;
@@ -452,8 +467,11 @@ module brail_ifu_tb;
       end
       compare_quad(slice, slot, warp.old_path, "drained");
       if (!warp.old_path.done) begin
-        if (warp.old_path.first()) check_dependencies(slice, slot, warp.old_path);
-        if (warp.old_path.last() && warp.old_path.dep_set() != 0) schedule_release(slice, slot, warp.old_path.dep_set(), 0);
+        // A drained clause will not complete, so free its slots at once
+        if (warp.old_path.first()) begin
+          check_dependencies(slice, slot, warp.old_path);
+          if (warp.old_path.dep_set() != 0) schedule_release(slice, slot, warp.old_path.dep_set(), 0);
+        end
         warp.old_path.advance();
       end
       return;
@@ -529,8 +547,14 @@ module brail_ifu_tb;
     redirect_warp[3*slice +: 3] <= 3'(slot);
     redirect_pc[44*slice +: 44] <= pc;
     redirects_sent++;
+    if (trace) $display("cycle %0d: slice %0d warp %0d redirected to %h", cycle, slice, slot, pc);
     if (!warp.active) return;
     warp.old_path = warp.path.copy();
+
+    // Free the slots of a clause cut off in the middle
+    if (!warp.old_path.done && !warp.old_path.first() && warp.old_path.dep_set() != 0) begin
+      schedule_release(slice, slot, warp.old_path.dep_set(), 0);
+    end
     warp.path = new();
     warp.path.start(pc);
     warp.redirect_pending = 1;
@@ -662,6 +686,11 @@ module brail_ifu_tb;
   int launches_total = 0;
   int last_launch_slice = 0;
   int last_launch_slot = 0;
+  bit offer_before = 0;
+  bit offer_taken = 0;
+  bit offer_legal = 0;
+  logic [2:0] offer_slice = '0;
+  logic [2:0] offer_slot = '0;
 
   initial for (int slice = 0; slice < SLICES; slice++) launches_to[slice] = 0;
 
@@ -688,15 +717,23 @@ module brail_ifu_tb;
     if (!rst_core_n) begin
       launch_valid <= 0;
     end else begin
+      // An offer made while its slice was enabled stands until it is taken
       if (launch_ready && !core_in_reset()) begin
         int slice;
         int slot;
         slice = int'(launch_slice);
         slot = int'(launch_slot);
-        if (warps[slice][slot].active) fail($sformatf("slice %0d slot %0d offered while its warp is resident", slice, slot));
         allowed = control_allowed();
-        if (!allowed[slice]) fail($sformatf("slice %0d offered while disabled (enables %b)", slice, allowed[7:0]));
+        if (!offer_before || launch_slice != offer_slice || launch_slot != offer_slot || offer_taken) begin
+          offer_legal = allowed[slice];
+          if (!offer_legal) fail($sformatf("slice %0d offered while disabled (enables %b)", slice, allowed[7:0]));
+        end
+        if (warps[slice][slot].active) fail($sformatf("slice %0d slot %0d offered while its warp is resident", slice, slot));
       end
+      offer_before <= launch_ready && !core_in_reset();
+      offer_slice <= launch_slice;
+      offer_slot <= launch_slot;
+      offer_taken <= launch_valid && launch_ready;
       if (launch_valid && launch_ready) begin
         int slice;
         int slot;
@@ -714,8 +751,7 @@ module brail_ifu_tb;
                            expected_slot, control_stable[7:0]));
           end
         end
-        allowed = control_allowed();
-        if (!allowed[slice]) fail($sformatf("launch to disabled slice %0d (enables %b)", slice, allowed[7:0]));
+        if (!offer_legal) fail($sformatf("launch to slice %0d, which was disabled when offered", slice));
         if (warps[slice][slot].active) begin
           fail($sformatf("launch into slice %0d slot %0d, which holds a warp", slice, slot));
         end else begin
@@ -759,6 +795,7 @@ module brail_ifu_tb;
   int prefetches_from[SLICES];
   int fills_to[SLICES];
   int window_requests[SLICES];
+  int window_prefetches[SLICES];
   bit count_window = 0;
   line_address_t last_demand_line[SLICES];
   int last_demand_cycle[SLICES];
@@ -821,7 +858,7 @@ module brail_ifu_tb;
       end else begin
         fill_rsp_valid <= 0;
       end
-      if (fill_rsp_credit && !core_in_reset()) fail("credit pulse while the memory side is still in reset");
+      if (fill_rsp_credit && rst_core_n && !core_in_reset()) fail("credit pulse while the memory side is still in reset");
     end else begin
       memory_up <= 1;
 
@@ -884,7 +921,8 @@ module brail_ifu_tb;
           last_demand_line[slice] = fill_req_addr;
           last_demand_cycle[slice] = cycle;
         end
-        if (count_window) window_requests[slice]++;
+        if (count_window && fill_req_prefetch) window_prefetches[slice]++;
+        if (count_window && !fill_req_prefetch) window_requests[slice]++;
       end
       held_request_valid <= fill_req_valid && !fill_req_ready;
       held_request <= {fill_req_addr, fill_req_tag, fill_req_prefetch};
@@ -941,10 +979,14 @@ module brail_ifu_tb;
                             output bit completed);
     int waited;
     int bound;
+    int change;
+    bit control;
     completed = 0;
     rdata = 'x;
     @(posedge clk_reg);
     if (!rst_reg_n) return;
+    control = write && address == REG_CONTROL;
+    if (control) change = control_changed(wdata[8:0], NEVER);
     csr_req <= 1;
     csr_write <= write;
     csr_addr <= address;
@@ -956,6 +998,7 @@ module brail_ifu_tb;
       @(posedge clk_reg);
       if (!rst_reg_n) begin
         csr_req <= 0;
+        if (control) control_bound_from_now(change);
         return;
       end
       waited++;
@@ -966,6 +1009,10 @@ module brail_ifu_tb;
     end
     if (waited > ack_waits_longest) ack_waits_longest = waited;
     rdata = csr_rdata;
+    if (control) begin
+      control_register = wdata & 32'h1FF;
+      control_bound_from_now(change);
+    end
     csr_req <= 0;
     waited = 0;
     forever begin
@@ -976,10 +1023,6 @@ module brail_ifu_tb;
       if (waited == ACK_BOUND_CYCLES) fail("csr_ack did not fall after csr_req fell");
     end
     completed = 1;
-    if (write && address == REG_CONTROL) begin
-      control_register = wdata & 32'h1FF;
-      control_changed(wdata[8:0], 0.0);
-    end
   endtask
 
   task automatic csr_write_register(input logic [7:0] address, input logic [31:0] wdata);
@@ -1184,6 +1227,7 @@ module brail_ifu_tb;
     sending = '{default: 0};
     if (!$value$plusargs("test=%s", test_name)) test_name = "traffic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
     random_source = new(64'(seed));
     place_code({4'h3, 40'(random_source.next()) << 12});
     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);

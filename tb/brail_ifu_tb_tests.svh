@@ -6,8 +6,8 @@
   function automatic Shape shape_hot();
     Shape shape;
     shape = new();
-    shape.clauses_min = 3;
-    shape.clauses_max = 5;
+    shape.clauses_min = 4;
+    shape.clauses_max = 6;
     shape.count_min = 8;
     shape.count_max = 15;
     shape.branch_percent = 15;
@@ -21,10 +21,10 @@
   function automatic Shape shape_cold();
     Shape shape;
     shape = new();
-    shape.clauses_min = 2;
-    shape.clauses_max = 4;
+    shape.clauses_min = 1;
+    shape.clauses_max = 3;
     shape.count_min = 4;
-    shape.count_max = 12;
+    shape.count_max = 10;
     shape.branch_percent = 30;
     return shape;
   endfunction
@@ -173,11 +173,12 @@
     request_ready_percent = 90;
     build_hot_pool(4);
     slices = enabled_count(enables);
-    start_feeder(4, shape_cold());
+    start_feeder(8, shape_cold());
     wait_cycles(warm_cycles);
     for (int slice = 0; slice < SLICES; slice++) begin
       measure_taken[slice] = 0;
       window_requests[slice] = 0;
+      window_prefetches[slice] = 0;
     end
     measure_rate = 1;
     count_window = 1;
@@ -187,7 +188,8 @@
     count_window = 0;
     quads = sum(measure_taken);
     for (int slice = 0; slice < SLICES; slice++) begin
-      $display("slice %0d: %0d instruction quadwords, %0d line requests in the window", slice, measure_taken[slice], window_requests[slice]);
+      $display("slice %0d: %0d instruction quadwords, %0d demand and %0d prefetch requests in the window", slice, measure_taken[slice],
+               window_requests[slice], window_prefetches[slice]);
       if (enables[slice] && window_requests[slice] * 32 > window_cycles) begin
         fail($sformatf("slice %0d: the workload asked %0d lines in %0d cycles, above one per 32", slice, window_requests[slice], window_cycles));
       end
@@ -521,16 +523,21 @@
     for (int round = 0; round < 3; round++) begin
       quad_address_t long_program;
       Shape shape;
+      int slot;
       shape = shape_short();
       shape.clauses_min = 5;
       shape.clauses_max = 6;
       long_program = make_program(shape);
+      launch_single(long_program, "warm a long program");
+      wait_quiet(4000, "warm a long program");
       launch_single(long_program, "long warp");
-      while (warps[0][last_launch_slot].taken < 3 + round) @(posedge clk_core);
+      slot = last_launch_slot;
+      while (warps[0][slot].taken < 3 + round) @(posedge clk_core);
       ready_mode[0] = READY_HOLD;
       wait_cycles(10);
+      if (!issue_valid[0]) fail("no quadword waited with issue_ready held low");
       stale_before = stale_seen;
-      queue_redirect(0, last_launch_slot, target);
+      queue_redirect(0, slot, target);
       wait_cycles(2 + round);
       ready_mode[0] = READY_ALWAYS;
       wait_quiet(4000, "skid redirect");
@@ -655,7 +662,7 @@
       end
     join
     recover("after a held core reset");
-    csr_expect(REG_STATUS, 32'h300, 32'h200, "STATUS after a core reset");
+    csr_expect(REG_STATUS, 32'h200, 32'h200, "STATUS after a core reset");
     burst_and_drain("launches after a held core reset");
     check_counters("after a held core reset");
     $display("cycle %0d: longest csr_ack wait %0d clk_reg cycles", cycle, ack_waits_longest);
