@@ -6,3 +6,4 @@ export SYNTH_EFFORT ?= medium
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIMULATE = poppy sim
+EQUIVALENCE = tools/equiv.sh
