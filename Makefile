@@ -26,7 +26,7 @@ export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro)
 # Flops only with a scan twin, no latches, and the platform's small cells kept out
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-.PHONY: synth floorplan place model bench early ci-flow ci signoff clean check-floorplan
+.PHONY: synth floorplan place model bench early ci-flow ci signoff clean check-floorplan equiv
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/1_floorplan.odb
@@ -66,6 +66,10 @@ build/ifu_slice/placed.def: build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tc
 check-floorplan: build/ifu_slice/placed.def
 	python3 scripts/check_floorplan.py build/ifu_slice build/ifu_slice/placed.def
 
+# Equivalence of the placed slice with its RTL, scan held off
+equiv: build/ifu_slice/placed.def
+	$(EQUIVALENCE) ifu_slice build/ifu_slice $(SLICE_RTL)
+
 model:
 	$(MAKE) -C model
 
@@ -80,7 +84,7 @@ early: $(addprefix early-,$(EARLY_LEVELS))
 early-ifu_slice: build/ifu_slice/placed.def
 	signoff run signoff/ifu_slice.toml --early $< --out build/ifu_slice/early
 
-ci-flow: build/ifu_slice/placed.def check-floorplan
+ci-flow: build/ifu_slice/placed.def check-floorplan equiv
 
 ci: ci-flow early
 	signoff run signoff/brail_ifu.toml --only lock,design,bench

@@ -17,6 +17,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 > $results/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place_electrical.txt
 report_wns
+report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_design_area
@@ -25,4 +26,5 @@ check_setup -verbose
 # Write the placed database, its DEF and the abstract for the top
 write_db $results/placed.odb
 write_def $results/placed.def
+write_verilog $results/placed.v
 write_abstract_lef -bloat_occupied_layers $results/ifu_slice.lef
