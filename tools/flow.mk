@@ -7,3 +7,4 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIMULATE = poppy sim
 EQUIVALENCE = tools/equiv.sh
+LOG_CHECK = tools/check_log.sh
