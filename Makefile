@@ -62,9 +62,10 @@ build/ifu_slice/5_stitch.odb: build/ifu_slice/4_global.odb flow/ifu_slice/scan_s
 build/ifu_slice/placed.def: build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tcl $(SLICE_COMMON)
 	$(SLICE_FLOW) -log build/ifu_slice/6_place.log flow/ifu_slice/place.tcl
 
-# Floorplan and scan targets of the placed slice
+# Floorplan and scan targets of the placed slice, and constraints that match nothing
 check-floorplan: build/ifu_slice/placed.def
 	python3 scripts/check_floorplan.py build/ifu_slice build/ifu_slice/placed.def
+	$(LOG_CHECK) build/ifu_slice/synth.log build/ifu_slice/[0-9]_*.log
 
 # Equivalence of the placed slice with its RTL, scan held off
 equiv: build/ifu_slice/placed.def

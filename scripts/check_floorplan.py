@@ -167,6 +167,11 @@ def main():
         if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
             fail("%s lies outside the core" % plain(name))
 
+        for other, (_, other_box, _) in macros.items():
+            if other < name and (box[0] < other_box[2] - 1e-3 and other_box[0] < box[2] - 1e-3
+                                 and box[1] < other_box[3] - 1e-3 and other_box[1] < box[3] - 1e-3):
+                fail("%s overlaps %s" % (plain(name), plain(other)))
+
         # The pin edge is the west edge in R0 and the east edge when mirrored
         facing_east = orientation == "FN"
         edge = box[2] if facing_east else box[0]

@@ -21,7 +21,13 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_design_area
-check_setup -verbose
+
+# Stop on an unconstrained endpoint or any other gap in the constraints
+with_output_to_variable setup_report {check_setup -verbose}
+if {[string trim $setup_report] ne ""} {
+  puts $setup_report
+  error "the constraints leave gaps, listed above"
+}
 
 # Write the placed database, its DEF and the abstract for the top
 write_db $results/placed.odb
