@@ -83,6 +83,7 @@ module slice_sequencer #(
   logic [1:0][2:0]   queue_warp_next;
   logic [1:0][43:0]  queue_pc_next;
   logic              redirect_taken;
+  logic              launch_starting;
   logic              queue_taken;
   logic              launch_held;
 
@@ -147,8 +148,10 @@ module slice_sequencer #(
   // A launch that meets a redirect waits in the launch queue, because the
   // prefetcher takes one start a cycle and a redirect pin register holds its
   // command for one cycle only. The event is registered and takes effect in
-  // the cycle in which the prefetcher sees it.
-  assign redirect_taken = redirect_valid & resident_all[redirect_warp] & ~(release_valid & release_end & release_warp == redirect_warp);
+  // the cycle in which the prefetcher sees it. A warp whose launch is taking
+  // effect in this cycle already counts as resident for a redirect.
+  assign launch_starting = start_valid & ~start_redirect & (start_warp == redirect_warp);
+  assign redirect_taken = redirect_valid & (resident_all[redirect_warp] | launch_starting) & ~(release_valid & release_end & release_warp == redirect_warp);
   assign queue_taken = ~redirect_taken & queue_valid_q[0];
   assign launch_held = launch_valid & (redirect_taken | queue_valid_q[0]);
 
