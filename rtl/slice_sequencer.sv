@@ -146,10 +146,8 @@ module slice_sequencer #(
 
   // Choose the start event
   // A launch that meets a redirect waits in the launch queue, because the
-  // prefetcher takes one start a cycle and a redirect pin register holds its
-  // command for one cycle only. The event is registered and takes effect in
-  // the cycle in which the prefetcher sees it. A warp whose launch is taking
-  // effect in this cycle already counts as resident for a redirect.
+  // redirect pin register holds its command for one cycle only. A warp whose
+  // launch start is being applied already counts as resident for a redirect.
   assign launch_starting = start_valid & ~start_redirect & (start_warp == redirect_warp);
   assign redirect_taken = redirect_valid & (resident_all[redirect_warp] | launch_starting) & ~(release_valid & release_end & release_warp == redirect_warp);
   assign queue_taken = ~redirect_taken & queue_valid_q[0];
@@ -240,7 +238,7 @@ module slice_sequencer #(
       priority_q <= '0;
     end else if (pick_now) begin
       for (int w = 0; w < WARPS; w++) begin
-        priority_q[w] <= |(pick_onehot & ((WARPS)'(1) << w) - (WARPS)'(1));
+        priority_q[w] <= |(pick_onehot & (((WARPS)'(1) << w) - (WARPS)'(1)));
       end
     end
   end
