@@ -44,6 +44,7 @@ module slice_issue (
   logic             skid_read_q;
   logic             skid_write_q;
   logic             out_load;
+  logic             out_take;
   logic             skid_empty;
   logic             skid_push;
   logic             skid_pop;
@@ -55,6 +56,7 @@ module slice_issue (
   // Keep issue_ready on register enables only
   assign skid_empty = skid_count_q == 2'd0;
   assign out_load = ~out_valid_q | issue_ready;
+  assign out_take = out_load & (pick_valid | ~skid_empty);
   assign skid_pop = out_load & ~skid_empty;
   assign skid_push = pick_valid & ~(out_load & skid_empty);
 
@@ -67,9 +69,18 @@ module slice_issue (
     end
   end
 
+  // Reset the quadword's flags so that no issue output is unknown after reset
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_q <= skid_empty ? arrival : skid_q[skid_read_q];
+    if (!rst_n) begin
+      out_q[Width-1:128] <= '0;
+    end else if (out_take) begin
+      out_q[Width-1:128] <= skid_empty ? arrival[Width-1:128] : skid_q[skid_read_q][Width-1:128];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_take) begin
+      out_q[127:0] <= skid_empty ? arrival[127:0] : skid_q[skid_read_q][127:0];
     end
   end
 
