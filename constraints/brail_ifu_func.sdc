@@ -56,8 +56,10 @@ set_output_delay {*}$reg_edge -max 2000 $csr_outputs
 set_output_delay {*}$reg_edge -min 0 $csr_outputs
 
 # Scan ports keep the shift budget's fifth of the period, so that they stay timed while the chains rest
-set core_scan_in [get_ports {scan_in[*]} -filter {name != "scan_in[33]"}]
-set core_scan_out [get_ports {scan_out[*]} -filter {name != "scan_out[33]"}]
+set core_chains {}
+for {set chain 0} {$chain < 33} {incr chain} { lappend core_chains $chain }
+set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set_input_delay {*}$core_edge -max 222 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_output_delay {*}$core_edge -max 222 $core_scan_out
