@@ -4,8 +4,6 @@ create_clock -name clk_core -period 1111 [get_ports clk_core]
 
 # Hold scan_en low, because capture takes one functional clock
 set_case_analysis 0 [get_ports scan_en]
-# Hold test_mode high, as the tester keeps it through the whole test
-set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ifu_slice_common.sdc]
 source [file join [file dirname [info script]] ifu_slice_ports.sdc]
