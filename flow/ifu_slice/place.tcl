@@ -11,6 +11,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Join the supplies of the chain and repair buffers
+global_connect
+check_supplies
+
 # Report timing at the slow corner with ideal clocks
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $results/place_setup.txt

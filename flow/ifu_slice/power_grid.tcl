@@ -26,14 +26,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Stop on any supply pin that the grid left unconnected
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
-    }
-  }
-}
+check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 

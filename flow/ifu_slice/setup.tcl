@@ -30,3 +30,14 @@ proc open_stage {previous} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
   }
 }
+
+# Stop on any supply pin that is on no net
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      }
+    }
+  }
+}
