@@ -118,6 +118,11 @@ model = ["rtl/macros/fakeram_32x46.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes a synchronous reset from the top and has no reset synchronizer for test_mode to bypass"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
