@@ -74,11 +74,20 @@ equiv: build/ifu_slice/placed.def
 model:
 	$(MAKE) -C model
 
-BENCH_FILES ?= tb/brail_ifu.f
-BENCH_TOP ?= brail_ifu_tb
-SEED ?= 1
+# Testbench runs on the RTL, each with its own seed, passing on a last line of BENCH PASS
+BENCH_FILES ?= $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv) tb/ifu_tb_pkg.sv tb/brail_ifu_tb.sv
+BENCH_TESTS ?= full_load idle partial_load successor gated empty dependency redirect registers reset_core reset_reg traffic
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench:
-	$(SIMULATE) -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
+	mkdir -p build/bench
+	seed=1; for test in $(BENCH_TESTS); do \
+	  echo "Running $$test"; \
+	  $(SIMULATE) -I tb -v $(CELL_MODELS) $(BENCH_FILES) --top brail_ifu_tb +test=$$test +seed=$$seed \
+	    > build/bench/$$test.log 2>&1 || { tail -20 build/bench/$$test.log; exit 1; }; \
+	  tail -1 build/bench/$$test.log; \
+	  tail -1 build/bench/$$test.log | grep -qx 'BENCH PASS' || exit 1; \
+	  seed=$$((seed + 1)); \
+	done
 
 # Constraints and taps of every level before routing
 early: $(addprefix early-,$(EARLY_LEVELS))
