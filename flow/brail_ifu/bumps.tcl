@@ -7,7 +7,7 @@ if {![info exists die_width]} { source [lindex $argv 0] }
 # A bump counts only if its 16 um pad lies on the die and clear of the notch.
 set bump_pitch 50.0
 set pad_half 8.0
-set feed_offsets {-6 -2 2 6}
+set feed_offsets {-7 -5 -3 -1 1 3 5 7}
 array set bump_points {VDD {} VSS {}}
 foreach net {VDD VSS} start {25.0 50.0} {
   for {set x $start} {$x + $pad_half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
