@@ -44,7 +44,6 @@ module slice_issue (
   logic             skid_read_q;
   logic             skid_write_q;
   logic             out_load;
-  logic             out_take;
   logic             skid_empty;
   logic             skid_push;
   logic             skid_pop;
@@ -56,7 +55,6 @@ module slice_issue (
   // Keep issue_ready on register enables only
   assign skid_empty = skid_count_q == 2'd0;
   assign out_load = ~out_valid_q | issue_ready;
-  assign out_take = out_load & (pick_valid | ~skid_empty);
   assign skid_pop = out_load & ~skid_empty;
   assign skid_push = pick_valid & ~(out_load & skid_empty);
 
@@ -73,20 +71,22 @@ module slice_issue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_q[Width-1:128] <= '0;
-    end else if (out_take) begin
+    end else if (out_load) begin
       out_q[Width-1:128] <= skid_empty ? arrival[Width-1:128] : skid_q[skid_read_q][Width-1:128];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_take) begin
+    if (out_load) begin
       out_q[127:0] <= skid_empty ? arrival[127:0] : skid_q[skid_read_q][127:0];
     end
   end
 
   // Skid entries
+  // Every arrival is written into the entry at the write pointer, which the
+  // credit keeps free, so issue_ready reaches only the pointers here.
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (pick_valid) begin
       skid_q[skid_write_q] <= arrival;
     end
   end

@@ -68,12 +68,19 @@ module slice_sequencer #(
   logic [WARPS-1:0]       redirected_q;
   logic [WARPS-1:0]       ready_q;
 
-  // Clause slots
-  logic [WARPS-1:0][1:0]       full_q;
-  logic [WARPS-1:0][1:0]       end_q;
-  logic [WARPS-1:0][1:0][3:0]  count_q;
-  logic [WARPS-1:0][1:0][7:0]  wait_q;
-  logic [WARPS-1:0][1:0][7:0]  set_q;
+  // Current and successor clause headers
+  logic [WARPS-1:0]       current_full_q;
+  logic [WARPS-1:0]       current_marker_q;
+  logic [WARPS-1:0][3:0]  current_last_q;
+  logic [WARPS-1:0][7:0]  current_wait_q;
+  logic [WARPS-1:0][7:0]  current_set_q;
+  logic [WARPS-1:0]       current_end_q;
+  logic [WARPS-1:0]       successor_full_q;
+  logic [WARPS-1:0]       successor_marker_q;
+  logic [WARPS-1:0][3:0]  successor_last_q;
+  logic [WARPS-1:0][7:0]  successor_wait_q;
+  logic [WARPS-1:0][7:0]  successor_set_q;
+  logic [WARPS-1:0]       successor_end_q;
 
   // Launch queue
   logic [1:0]        queue_valid_q;
@@ -100,7 +107,7 @@ module slice_sequencer #(
   // Round-robin pick
   logic [WARPS-1:0]  priority_q;
   logic [WARPS-1:0]  held_back;
-  logic [WARPS-1:0]  eligible;
+  logic [WARPS-1:0]  blocked;
   logic [WARPS-1:0]  masked_ready;
   logic [WARPS-1:0]  candidates;
   logic [WARPS-1:0]  pick_onehot;
@@ -112,6 +119,9 @@ module slice_sequencer #(
   logic [WARPS-1:0]       launch_hit;
   logic [WARPS-1:0]       end_hit;
   logic [WARPS-1:0]       load_hit;
+  logic [WARPS-1:0]       load_current;
+  logic [WARPS-1:0]       load_successor;
+  logic [WARPS-1:0]       advance;
   logic [WARPS-1:0]       picked;
   logic [WARPS-1:0]       stay;
   logic [WARPS-1:0]       first_cur;
@@ -131,6 +141,8 @@ module slice_sequencer #(
   logic [WARPS-1:0]       ready_next;
   logic [7:0]             load_set_kept;
   logic [7:0]             load_mask;
+  logic [3:0]             load_last;
+  logic                   load_marker;
   logic [7:0]             resident_all;
 
   // Picked quadword fields
@@ -218,10 +230,12 @@ module slice_sequencer #(
   end
 
   // Pick the next ready warp after the last one picked
-  assign eligible = ready_q & ~held_back;
-  assign masked_ready = eligible & priority_q;
-  assign candidates = (|masked_ready) ? masked_ready : eligible;
-  assign pick_now = (|eligible) & issue_credit;
+  // A held-back warp can still win the choice, and that cycle then picks
+  // nothing. The mask stays off the path to the read address this way.
+  assign masked_ready = ready_q & priority_q;
+  assign candidates = (|masked_ready) ? masked_ready : ready_q;
+  assign blocked = held_back | empty_cur;
+  assign pick_now = (|ready_q) & issue_credit & ~(|(pick_onehot & held_back));
 
   always_comb begin
     seen = '0;
@@ -267,8 +281,12 @@ module slice_sequencer #(
   end
 
   // Decode each warp's current clause
+  // A clause is loaded into the current header when it fills the current
+  // clause buffer slot, else into the successor header.
   assign load_set_kept = (load_count_q == 4'd0) ? 8'h00 : load_set_q;
   assign load_mask = load_wait_q | load_set_kept;
+  assign load_last = load_count_q - 4'd1;
+  assign load_marker = load_count_q == 4'd0;
 
   always_comb begin
     for (int w = 0; w < WARPS; w++) begin
@@ -276,25 +294,22 @@ module slice_sequencer #(
       launch_hit[w] = start_hit[w] & ~start_redirect;
       end_hit[w] = release_valid & release_end & resident_q[w] & (release_warp == 3'(w));
       load_hit[w] = load_valid_q & resident_q[w] & (load_warp_q == 3'(w)) & (load_gen_q == gen_q[w]);
+      load_current[w] = load_hit[w] & (load_slot_q == cur_q[w]);
+      load_successor[w] = load_hit[w] & (load_slot_q != cur_q[w]);
       picked[w] = pick_now & pick_onehot[w];
       stay[w] = resident_q[w] & ~start_hit[w] & ~end_hit[w];
 
       first_cur[w] = index_q[w] == 4'd0;
-      empty_cur[w] = count_q[w][cur_q[w]] == 4'd0;
-      last_cur[w] = empty_cur[w] | (index_q[w] == count_q[w][cur_q[w]] - 4'd1);
-      end_cur[w] = end_q[w][cur_q[w]];
-      set_cur[w] = set_q[w][cur_q[w]];
+      empty_cur[w] = current_marker_q[w];
+      last_cur[w] = current_marker_q[w] | (index_q[w] == current_last_q[w]);
+      end_cur[w] = current_end_q[w];
+      set_cur[w] = current_set_q[w];
+      advance[w] = picked[w] & last_cur[w] & ~current_end_q[w];
 
-      full_cur[w] = full_q[w][cur_q[w]] | (load_hit[w] & (load_slot_q == cur_q[w]));
-      full_other[w] = full_q[w][~cur_q[w]] | (load_hit[w] & (load_slot_q != cur_q[w]));
-      mask_cur[w] = wait_q[w][cur_q[w]] | set_q[w][cur_q[w]];
-      mask_other[w] = wait_q[w][~cur_q[w]] | set_q[w][~cur_q[w]];
-      if (load_hit[w] && load_slot_q == cur_q[w]) begin
-        mask_cur[w] = load_mask;
-      end
-      if (load_hit[w] && load_slot_q != cur_q[w]) begin
-        mask_other[w] = load_mask;
-      end
+      full_cur[w] = current_full_q[w] | load_current[w];
+      full_other[w] = successor_full_q[w] | load_successor[w];
+      mask_cur[w] = load_current[w] ? load_mask : (current_wait_q[w] | current_set_q[w]);
+      mask_other[w] = load_successor[w] ? load_mask : (successor_wait_q[w] | successor_set_q[w]);
 
       busy_kept[w] = busy_q[w];
       if (release_valid && release_warp == 3'(w)) begin
@@ -337,7 +352,8 @@ module slice_sequencer #(
       ended_q <= '0;
       redirected_q <= '0;
       ready_q <= '0;
-      full_q <= '0;
+      current_full_q <= '0;
+      successor_full_q <= '0;
     end else begin
       ready_q <= ready_next;
       for (int w = 0; w < WARPS; w++) begin
@@ -359,20 +375,21 @@ module slice_sequencer #(
         end
 
         if (start_hit[w] || end_hit[w]) begin
-          full_q[w] <= 2'b00;
+          current_full_q[w] <= 1'b0;
+          successor_full_q[w] <= 1'b0;
           cur_q[w] <= 1'b0;
           index_q[w] <= 4'd0;
           ended_q[w] <= 1'b0;
+        end else if (picked[w] && last_cur[w]) begin
+          current_full_q[w] <= ~current_end_q[w] & full_other[w];
+          successor_full_q[w] <= 1'b0;
+          cur_q[w] <= cur_q[w] ^ ~current_end_q[w];
+          index_q[w] <= 4'd0;
+          ended_q[w] <= current_end_q[w];
         end else begin
-          if (load_hit[w]) begin
-            full_q[w][load_slot_q] <= 1'b1;
-          end
-          if (picked[w] && last_cur[w]) begin
-            full_q[w][cur_q[w]] <= 1'b0;
-            cur_q[w] <= cur_q[w] ^ ~end_cur[w];
-            index_q[w] <= 4'd0;
-            ended_q[w] <= end_cur[w];
-          end else if (picked[w]) begin
+          current_full_q[w] <= full_cur[w];
+          successor_full_q[w] <= full_other[w];
+          if (picked[w]) begin
             index_q[w] <= index_q[w] + 4'd1;
           end
         end
@@ -381,13 +398,35 @@ module slice_sequencer #(
   end
 
   // Record each loaded clause header
+  // The header keeps its last index and a marker flag rather than the count,
+  // which takes a decrement and a compare off the pick.
   always_ff @(posedge clk) begin
     for (int w = 0; w < WARPS; w++) begin
-      if (load_hit[w]) begin
-        count_q[w][load_slot_q] <= load_count_q;
-        wait_q[w][load_slot_q] <= load_wait_q;
-        set_q[w][load_slot_q] <= load_set_kept;
-        end_q[w][load_slot_q] <= load_end_q;
+      if (advance[w] && load_successor[w]) begin
+        current_marker_q[w] <= load_marker;
+        current_last_q[w] <= load_last;
+        current_wait_q[w] <= load_wait_q;
+        current_set_q[w] <= load_set_kept;
+        current_end_q[w] <= load_end_q;
+      end else if (advance[w]) begin
+        current_marker_q[w] <= successor_marker_q[w];
+        current_last_q[w] <= successor_last_q[w];
+        current_wait_q[w] <= successor_wait_q[w];
+        current_set_q[w] <= successor_set_q[w];
+        current_end_q[w] <= successor_end_q[w];
+      end else if (load_current[w]) begin
+        current_marker_q[w] <= load_marker;
+        current_last_q[w] <= load_last;
+        current_wait_q[w] <= load_wait_q;
+        current_set_q[w] <= load_set_kept;
+        current_end_q[w] <= load_end_q;
+      end
+      if (load_successor[w] && !advance[w]) begin
+        successor_marker_q[w] <= load_marker;
+        successor_last_q[w] <= load_last;
+        successor_wait_q[w] <= load_wait_q;
+        successor_set_q[w] <= load_set_kept;
+        successor_end_q[w] <= load_end_q;
       end
     end
   end
@@ -416,26 +455,30 @@ module slice_sequencer #(
     end
   end
 
-  assign rd_en = pick_now & ~pick_empty_now;
+  assign rd_en = (|ready_q) & issue_credit & ~(|(pick_onehot & blocked));
 
   // Carry the pick into the read cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
+      pick_warp <= 3'd0;
+      pick_first <= 1'b0;
+      pick_last <= 1'b0;
+      pick_end <= 1'b0;
+      pick_empty <= 1'b0;
+      pick_dep_set <= 8'h00;
+      pick_redirected <= 1'b0;
     end else begin
       pick_valid <= pick_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_now) begin
-      pick_warp <= rd_warp;
-      pick_first <= pick_first_now;
-      pick_last <= pick_last_now;
-      pick_end <= pick_last_now & pick_end_clause;
-      pick_empty <= pick_empty_now;
-      pick_dep_set <= pick_set_now;
-      pick_redirected <= pick_redirected_now;
+      if (pick_now) begin
+        pick_warp <= rd_warp;
+        pick_first <= pick_first_now;
+        pick_last <= pick_last_now;
+        pick_end <= pick_last_now & pick_end_clause;
+        pick_empty <= pick_empty_now;
+        pick_dep_set <= pick_set_now;
+        pick_redirected <= pick_redirected_now;
+      end
     end
   end
 
