@@ -1,17 +1,42 @@
 {
   "top": "brail_ifu",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "brail_ifu_tb",
-    "files": ["tb/ifu_tb_pkg.sv", "tb/brail_ifu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/ifu_tb_pkg.sv",
+      "tb/brail_ifu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -32,12 +57,35 @@
   "spec": "doc/interface.rst",
   "model": "tb/ifu_tb_pkg.sv",
   "macros": [
-    {"name": "fakeram_256x128", "model": "rtl/macros/fakeram_256x128.sv"},
-    {"name": "fakeram_32x46", "model": "rtl/macros/fakeram_32x46.sv"},
-    {"name": "fakeregfile_128x64", "model": "rtl/macros/fakeregfile_128x64.sv"}
+    {
+      "name": "ifu_slice"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/macros/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram_32x46",
+      "model": "rtl/macros/fakeram_32x46.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/macros/fakeregfile_128x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/brail_ifu", "sdc": ["constraints/brail_ifu_func.sdc"]},
-  "goal": {"figure": "bench_issue_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/brail_ifu",
+    "sdc": [
+      "constraints/brail_ifu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

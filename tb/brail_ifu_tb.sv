@@ -134,6 +134,7 @@ module brail_ifu_tb;
   endfunction
 
   task automatic finish_run();
+    if (image_errors != 0) fail($sformatf("%0d bench errors in the program image", image_errors));
     if (errors == 0) begin
       $display("run %s finished at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
@@ -166,6 +167,41 @@ module brail_ifu_tb;
       #(reg_period_ns / 2.0);
       clk_reg = ~clk_reg;
     end
+  end
+
+  // Inputs as decided at an edge, applied a quarter period later
+  logic [SLICES-1:0] next_issue_ready = '0;
+  logic [SLICES-1:0] next_redirect_valid = '0;
+  logic [3*SLICES-1:0] next_redirect_warp = '0;
+  logic [44*SLICES-1:0] next_redirect_pc = '0;
+  logic [SLICES-1:0] next_release_valid = '0;
+  logic [3*SLICES-1:0] next_release_warp = '0;
+  logic [8*SLICES-1:0] next_release_dep = '0;
+  logic [SLICES-1:0] next_release_end = '0;
+  logic next_fill_req_ready = 0;
+  logic next_fill_rsp_valid = 0;
+  logic [5:0] next_fill_rsp_tag = '0;
+  logic [255:0] next_fill_rsp_data = '0;
+  logic next_launch_valid = 0;
+  logic [43:0] next_launch_pc = '0;
+
+  // Drive the core inputs clear of the edge, since the slices clock their pin registers through gates
+  always @(posedge clk_core) begin
+    #(core_period_ns / 4.0);
+    issue_ready = next_issue_ready;
+    redirect_valid = next_redirect_valid;
+    redirect_warp = next_redirect_warp;
+    redirect_pc = next_redirect_pc;
+    release_valid = next_release_valid;
+    release_warp = next_release_warp;
+    release_dep = next_release_dep;
+    release_end = next_release_end;
+    fill_req_ready = next_fill_req_ready;
+    fill_rsp_valid = next_fill_rsp_valid;
+    fill_rsp_tag = next_fill_rsp_tag;
+    fill_rsp_data = next_fill_rsp_data;
+    launch_valid = next_launch_valid;
+    launch_pc = next_launch_pc;
   end
 
   always @(posedge clk_core) cycle <= cycle + 1;
@@ -322,6 +358,7 @@ module brail_ifu_tb;
   int stall_count[SLICES];
   int instruction_count[SLICES];
   int measure_taken[SLICES];
+  int resident_cycles[SLICES];
   bit measure_rate = 0;
   bit measure_gap = 0;
   int largest_gap = 0;
@@ -490,7 +527,7 @@ module brail_ifu_tb;
     if (redirected && !warp.path.first()) fail($sformatf("slice %0d warp %0d: issue_redirected inside a clause", slice, slot));
     if (warp.path.first()) begin
       check_dependencies(slice, slot, warp.path);
-      if (measure_gap && !redirected && warp.taken > 1 && !warp.path.empty()) begin
+      if (measure_gap && !redirected && warp.taken > 1 && gap_header.exists(warp.path.header_address)) begin
         int gap;
         gap = cycle - last_quad_cycle[slice][slot];
         gap_samples++;
@@ -543,9 +580,9 @@ module brail_ifu_tb;
   function automatic void send_redirect(int slice, int slot, quad_address_t pc);
     Warp warp;
     warp = warps[slice][slot];
-    redirect_valid[slice] <= 1;
-    redirect_warp[3*slice +: 3] <= 3'(slot);
-    redirect_pc[44*slice +: 44] <= pc;
+    next_redirect_valid[slice] <= 1;
+    next_redirect_warp[3*slice +: 3] <= 3'(slot);
+    next_redirect_pc[44*slice +: 44] <= pc;
     redirects_sent++;
     if (trace) $display("cycle %0d: slice %0d warp %0d redirected to %h", cycle, slice, slot, pc);
     if (!warp.active) return;
@@ -583,19 +620,19 @@ module brail_ifu_tb;
       // Engines are reset by the same pin
       reset_engines();
       if (garbage_in_reset && core_low_cycles >= 4) begin
-        issue_ready <= SLICES'(random_source.next());
-        redirect_valid <= SLICES'(random_source.next());
-        redirect_warp <= {random_source.next(), random_source.next()};
-        redirect_pc <= {11{random_source.next()}};
-        release_valid <= SLICES'(random_source.next());
-        release_warp <= {random_source.next(), random_source.next()};
-        release_dep <= {random_source.next(), random_source.next()};
-        release_end <= SLICES'(random_source.next());
+        next_issue_ready <= SLICES'(random_source.next());
+        next_redirect_valid <= SLICES'(random_source.next());
+        next_redirect_warp <= {random_source.next(), random_source.next()};
+        next_redirect_pc <= {11{random_source.next()}};
+        next_release_valid <= SLICES'(random_source.next());
+        next_release_warp <= {random_source.next(), random_source.next()};
+        next_release_dep <= {random_source.next(), random_source.next()};
+        next_release_end <= SLICES'(random_source.next());
       end else begin
-        issue_ready <= '0;
-        redirect_valid <= '0;
-        release_valid <= '0;
-        release_end <= '0;
+        next_issue_ready <= '0;
+        next_redirect_valid <= '0;
+        next_release_valid <= '0;
+        next_release_end <= '0;
       end
       held_valid <= '0;
     end else begin
@@ -615,6 +652,7 @@ module brail_ifu_tb;
 
         // Take the offered quadword
         if (issue_valid[slice] && issue_ready[slice]) take_quad(slice);
+        if (measure_rate) resident_cycles[slice] += resident_in(slice);
         if (issue_valid[slice] && !issue_ready[slice]) stall_count[slice]++;
 
         // Release slots and ended warps
@@ -625,10 +663,10 @@ module brail_ifu_tb;
           entry = release_queue[slice][chosen];
           release_queue[slice].delete(chosen);
           warp = warps[slice][entry.slot];
-          release_valid[slice] <= 1;
-          release_warp[3*slice +: 3] <= 3'(entry.slot);
-          release_dep[8*slice +: 8] <= entry.mask;
-          release_end[slice] <= entry.finish;
+          next_release_valid[slice] <= 1;
+          next_release_warp[3*slice +: 3] <= 3'(entry.slot);
+          next_release_dep[8*slice +: 8] <= entry.mask;
+          next_release_end[slice] <= entry.finish;
           warp.busy &= ~entry.mask;
           for (int dependency = 0; dependency < 8; dependency++) begin
             if (entry.mask[dependency]) warp.released_cycle[dependency] = cycle + 1;
@@ -638,13 +676,13 @@ module brail_ifu_tb;
             warps_finished++;
           end
         end else begin
-          release_valid[slice] <= 0;
-          release_end[slice] <= 0;
-          release_dep[8*slice +: 8] <= 8'(random_source.next());
+          next_release_valid[slice] <= 0;
+          next_release_end[slice] <= 0;
+          next_release_dep[8*slice +: 8] <= 8'(random_source.next());
         end
 
         // Redirect a warp, directed or at random
-        redirect_valid[slice] <= 0;
+        next_redirect_valid[slice] <= 0;
         if (redirect_queue[slice].size() != 0) begin
           redirect_t request;
           request = redirect_queue[slice].pop_front();
@@ -656,10 +694,10 @@ module brail_ifu_tb;
 
         // Offer the next cycle's ready
         case (ready_mode[slice])
-          READY_RANDOM: issue_ready[slice] <= random_source.chance(ready_percent);
-          READY_TOGGLE: issue_ready[slice] <= !issue_ready[slice];
-          READY_HOLD: issue_ready[slice] <= 0;
-          default: issue_ready[slice] <= 1;
+          READY_RANDOM: next_issue_ready[slice] <= random_source.chance(ready_percent);
+          READY_TOGGLE: next_issue_ready[slice] <= !issue_ready[slice];
+          READY_HOLD: next_issue_ready[slice] <= 0;
+          default: next_issue_ready[slice] <= 1;
         endcase
 
         // Watch for warps that stop
@@ -715,7 +753,7 @@ module brail_ifu_tb;
   always @(posedge clk_core) begin
     logic [8:0] allowed;
     if (!rst_core_n) begin
-      launch_valid <= 0;
+      next_launch_valid <= 0;
     end else begin
       // An offer made while its slice was enabled stands until it is taken
       if (launch_ready && !core_in_reset()) begin
@@ -763,8 +801,8 @@ module brail_ifu_tb;
         last_launch_slice = slice;
         last_launch_slot = slot;
       end
-      launch_valid <= launch_queue.size() != 0 && !launch_paused;
-      launch_pc <= launch_queue.size() != 0 ? launch_queue[0] : 44'b0;
+      next_launch_valid <= launch_queue.size() != 0 && !launch_paused;
+      next_launch_pc <= launch_queue.size() != 0 ? launch_queue[0] : 44'b0;
     end
   end
 
@@ -849,14 +887,14 @@ module brail_ifu_tb;
     if (!up) begin
       reset_memory();
       memory_up <= 0;
-      fill_req_ready <= 0;
+      next_fill_req_ready <= 0;
       held_request_valid <= 0;
       if (garbage_in_reset && !rst_core_n && core_low_cycles >= 4) begin
-        fill_rsp_valid <= random_source.chance(50);
-        fill_rsp_tag <= 6'(random_source.next());
-        fill_rsp_data <= {8{random_source.next()}};
+        next_fill_rsp_valid <= random_source.chance(50);
+        next_fill_rsp_tag <= 6'(random_source.next());
+        next_fill_rsp_data <= {8{random_source.next()}};
       end else begin
-        fill_rsp_valid <= 0;
+        next_fill_rsp_valid <= 0;
       end
       if (fill_rsp_credit && rst_core_n && !core_in_reset()) fail("credit pulse while the memory side is still in reset");
     end else begin
@@ -926,7 +964,7 @@ module brail_ifu_tb;
       end
       held_request_valid <= fill_req_valid && !fill_req_ready;
       held_request <= {fill_req_addr, fill_req_tag, fill_req_prefetch};
-      fill_req_ready <= random_source.chance(request_ready_percent);
+      next_fill_req_ready <= random_source.chance(request_ready_percent);
 
       // Return beats, one line at a time and out of order between lines
       if (beat < 0 && credits > 0) begin
@@ -943,19 +981,20 @@ module brail_ifu_tb;
         end
       end
       if (beat >= 0) begin
-        fill_rsp_valid <= 1;
-        fill_rsp_tag <= sending.tag;
-        fill_rsp_data <= line_beat(sending.line, beat);
+        next_fill_rsp_valid <= 1;
+        next_fill_rsp_tag <= sending.tag;
+        next_fill_rsp_data <= line_beat(sending.line, beat);
         beat++;
         if (beat == 4) begin
           beat = -1;
+          fetched_line[sending.line] = 1;
           fills_to[sending.tag[5:3]]++;
           credit_return_due.push_back(cycle + 40);
         end
       end else begin
-        fill_rsp_valid <= 0;
-        fill_rsp_tag <= 6'(random_source.next());
-        fill_rsp_data <= {8{random_source.next()}};
+        next_fill_rsp_valid <= 0;
+        next_fill_rsp_tag <= 6'(random_source.next());
+        next_fill_rsp_data <= {8{random_source.next()}};
       end
     end
   end
@@ -974,7 +1013,7 @@ module brail_ifu_tb;
     req_before <= csr_req;
   end
 
-  // One four-phase access; false where a register reset cut it short
+  // One four-phase access, driven and sampled on the falling edge; false where a register reset cut it short
   task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
                             output bit completed);
     int waited;
@@ -983,28 +1022,32 @@ module brail_ifu_tb;
     bit control;
     completed = 0;
     rdata = 'x;
-    @(posedge clk_reg);
+    @(negedge clk_reg);
     if (!rst_reg_n) return;
     control = write && address == REG_CONTROL;
     if (control) change = control_changed(wdata[8:0], NEVER);
-    csr_req <= 1;
-    csr_write <= write;
-    csr_addr <= address;
-    csr_wdata <= wdata;
+    csr_req = 1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = wdata;
     waited = 0;
+
     // Count the bound from the end of the register side's own reset
     bound = ACK_BOUND_CYCLES + ((reg_high_cycles < STATUS_RESET_REG_CYCLES) ? STATUS_RESET_REG_CYCLES - reg_high_cycles : 0);
     forever begin
-      @(posedge clk_reg);
+      @(negedge clk_reg);
       if (!rst_reg_n) begin
-        csr_req <= 0;
+        csr_req = 0;
         if (control) control_bound_from_now(change);
         return;
       end
       waited++;
       if (csr_ack) break;
-      if (waited == bound) begin
-        fail($sformatf("no csr_ack %0d clk_reg cycles after csr_req (address %h%s)", waited, address, rst_core_n ? "" : ", core in reset"));
+      if (waited == bound) fail($sformatf("no csr_ack %0d clk_reg cycles after csr_req (address %h)", waited, address));
+      if (waited == bound + 50) begin
+        csr_req = 0;
+        if (control) control_bound_from_now(change);
+        return;
       end
     end
     if (waited > ack_waits_longest) ack_waits_longest = waited;
@@ -1013,10 +1056,10 @@ module brail_ifu_tb;
       control_register = wdata & 32'h1FF;
       control_bound_from_now(change);
     end
-    csr_req <= 0;
+    csr_req = 0;
     waited = 0;
     forever begin
-      @(posedge clk_reg);
+      @(negedge clk_reg);
       if (!rst_reg_n) return;
       if (!csr_ack) break;
       waited++;

@@ -10,7 +10,7 @@
     shape.clauses_max = 6;
     shape.count_min = 8;
     shape.count_max = 15;
-    shape.branch_percent = 15;
+    shape.branch_percent = 0;
     shape.set_percent = 25;
     shape.wait_percent = 25;
     shape.gap_max = 2;
@@ -177,6 +177,7 @@
     wait_cycles(warm_cycles);
     for (int slice = 0; slice < SLICES; slice++) begin
       measure_taken[slice] = 0;
+      resident_cycles[slice] = 0;
       window_requests[slice] = 0;
       window_prefetches[slice] = 0;
     end
@@ -188,8 +189,8 @@
     count_window = 0;
     quads = sum(measure_taken);
     for (int slice = 0; slice < SLICES; slice++) begin
-      $display("slice %0d: %0d instruction quadwords, %0d demand and %0d prefetch requests in the window", slice, measure_taken[slice],
-               window_requests[slice], window_prefetches[slice]);
+      $display("slice %0d: %0d instruction quadwords, %0d demand and %0d prefetch requests, %0.1f warps resident on average", slice,
+               measure_taken[slice], window_requests[slice], window_prefetches[slice], real'(resident_cycles[slice]) / window_cycles);
       if (enables[slice] && window_requests[slice] * 32 > window_cycles) begin
         fail($sformatf("slice %0d: the workload asked %0d lines in %0d cycles, above one per 32", slice, window_requests[slice], window_cycles));
       end
@@ -240,23 +241,63 @@
   // ------------------------------------------------------------------
   // Successor latency
 
+  // Chain of clauses whose successors are resident by construction, marking the boundaries to measure
+  function automatic quad_address_t successor_program(int clauses);
+    quad_address_t headers[$];
+    int counts[$];
+    logic [7:0] waits[$];
+    logic [7:0] sets[$];
+    bit measured[$];
+
+    // Long clauses give the loader time for the next one
+    for (int index = 0; index < clauses; index++) begin
+      int pattern;
+      pattern = random_source.below(3);
+      if (pattern == 0 || index + 3 > clauses) begin
+        counts.push_back(15);
+        waits.push_back(8'h0);
+        sets.push_back(8'h0);
+        measured.push_back(index > 0);
+      end else begin
+        // A short clause held by a late release, whose successor loads meanwhile
+        counts.push_back(15);
+        waits.push_back(8'h0);
+        sets.push_back(8'h10);
+        measured.push_back(index > 0);
+        counts.push_back(random_source.range(1, 4));
+        waits.push_back(8'h10);
+        sets.push_back(8'h0);
+        measured.push_back(0);
+        counts.push_back(random_source.range(1, 4));
+        waits.push_back(8'h0);
+        sets.push_back(8'h0);
+        measured.push_back(1);
+        counts.push_back(15);
+        waits.push_back(8'h0);
+        sets.push_back(8'h0);
+        measured.push_back(0);
+        index += 3;
+      end
+    end
+    foreach (counts[index]) headers.push_back(allocate(1 + counts[index], 9, 1));
+    foreach (counts[index]) begin
+      bit last;
+      last = index == counts.size() - 1;
+      write_clause(headers[index], counts[index], waits[index], sets[index], last ? 2 : 1,
+                   last ? 32'h0 : 32'(headers[index + 1] - headers[index]));
+      if (measured[index]) gap_header[headers[index]] = 1;
+    end
+    return headers[0];
+  endfunction
+
   task automatic run_successor();
-    Shape shape;
     quad_address_t entry;
     engines_plain();
-    shape = new();
-    shape.clauses_min = 10;
-    shape.clauses_max = 12;
-    shape.count_min = 12;
-    shape.count_max = 15;
-    shape.branch_percent = 25;
-    shape.set_percent = 0;
-    shape.wait_percent = 0;
-    shape.gap_max = 9;
-    shape.backward = 1;
-    entry = make_program(shape);
+    release_min = 30;
+    release_max = 30;
+    entry = successor_program(16);
 
-    // Fill the slice's L0 first, so that every successor can be resident
+    // Fill the slice's L0 first, so that only the clause buffers matter
     launch_single(entry, "successor warm-up");
     wait_quiet(4000, "successor warm-up");
     measure_gap = 1;

@@ -80,6 +80,13 @@ package ifu_tb_pkg;
   bit reserved_header[quad_address_t];
   quad_address_t clause_headers[$];
 
+  // Lines already returned to the block, which new code must never touch
+  bit fetched_line[line_address_t];
+  int image_errors = 0;
+
+  // Clause boundaries at which the successor gap is measured
+  bit gap_header[quad_address_t];
+
   function automatic logic [127:0] filler(quad_address_t address);
     return {address[31:0] ^ 32'hA5C3_0F96, 20'h5EED1, address, 32'h0BAD_F00D ^ {address[43:32], 20'h0}};
   endfunction
@@ -136,15 +143,16 @@ package ifu_tb_pkg;
     lower_free = middle;
   endfunction
 
+  // Leave a whole line above old code, since a next-line prefetch may already hold it
   function automatic quad_address_t allocate(int quads, int gap_max, bit backward);
     quad_address_t base;
     int gap;
     gap = random_source.range(0, gap_max);
     if (backward && random_source.chance(35)) begin
-      lower_free = lower_free - quad_address_t'(quads + gap);
+      lower_free = (lower_free & ~44'h7) - quad_address_t'(quads + gap);
       base = lower_free;
     end else begin
-      base = upper_free + quad_address_t'(gap);
+      base = ((upper_free + 44'd15) & ~44'h7) + quad_address_t'(gap);
       upper_free = base + quad_address_t'(quads);
     end
     return base;
@@ -152,6 +160,14 @@ package ifu_tb_pkg;
 
   function automatic void write_clause(quad_address_t at, int count, logic [7:0] wait_mask, logic [7:0] set_mask, int kind,
                                        logic signed [31:0] offset);
+    for (int index = 0; index <= count; index++) begin
+      quad_address_t address;
+      address = at + quad_address_t'(index);
+      if (fetched_line.exists(address[43:3]) || image.exists(address)) begin
+        $display("ERROR bench: code written at %h, which is already in use", address);
+        image_errors++;
+      end
+    end
     image[at] = make_header(count, wait_mask, set_mask, kind, offset);
     clause_headers.push_back(at);
     if (kind == 3) reserved_header[at] = 1;
