@@ -140,10 +140,10 @@ module ifu_slice #(
   end
 
   // Launch and invalidate pin registers
-  // These run while the slice clock is stopped, behind their own gate, so a
-  // command that reaches a gated slice is held and wakes it. The gated logic
-  // takes its first edge two cycles after a capture, and a second launch can
-  // arrive meanwhile, so the launch stage holds two entries.
+  // These run on the free-running clock behind their own gate, so a command
+  // that reaches a gated slice is held and wakes it. The launch stage holds
+  // two entries because the gated logic takes its first edge two cycles
+  // after a capture.
   assign pin_enable = ~rst_q | launch_valid | launch_valid_q[0] | (invalidate_req ^ invalidate_req_q);
 
   ifu_clock_gate u_pin_gate (
