@@ -1,4 +1,4 @@
-# Slice margins, drivers and loads
+# Slice margins and loads
 
 # Clock margins
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
@@ -14,6 +14,5 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_32x46 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_32x46 */fakeregfile_128x64}]
 
-# Drivers and loads at the pins
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Loads at the outputs
 set_load 5 [all_outputs]

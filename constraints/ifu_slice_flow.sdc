@@ -3,6 +3,10 @@
 create_clock -name clk_core -period 1111 [get_ports clk_core]
 
 source [file join [file dirname [info script]] ifu_slice_common.sdc]
+
+# Drivers at the inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
 source [file join [file dirname [info script]] ifu_slice_ports.sdc]
 
 # Leave scan_en and test_mode free and timed, so that the shift paths get hold repair and scan_en gets a buffer tree

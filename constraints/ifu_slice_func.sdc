@@ -6,4 +6,8 @@ create_clock -name clk_core -period 1111 [get_ports clk_core]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ifu_slice_common.sdc]
+
+# Drivers at the inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
 source [file join [file dirname [info script]] ifu_slice_ports.sdc]

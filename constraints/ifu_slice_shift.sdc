@@ -7,6 +7,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ifu_slice_common.sdc]
 
+# Drivers at the inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
 # Budget every port at 2.0 ns against the tester clock
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
