@@ -17,7 +17,8 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_LIST ?= RVT LVT
 CELL_GROUPS := INVBUF SIMPLE AO OA SEQ
 MACROS := fakeram_256x128 fakeram_32x46 fakeregfile_128x64
-export LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+export LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*)))
+FAST_LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2[12]*.lib*)))
 export ADDITIONAL_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,$(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(VT_LIST)))),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -26,7 +27,7 @@ export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro)
 # Flops only with a scan twin, no latches, and the platform's small cells kept out
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-.PHONY: synth floorplan place model bench early ci-flow ci signoff clean check-floorplan equiv
+.PHONY: synth floorplan place views model bench early ci-flow ci signoff clean check-floorplan equiv
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/1_floorplan.odb
@@ -61,6 +62,15 @@ build/ifu_slice/5_stitch.odb: build/ifu_slice/4_global.odb flow/ifu_slice/scan_s
 
 build/ifu_slice/placed.def: build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tcl $(SLICE_COMMON)
 	$(SLICE_FLOW) -log build/ifu_slice/6_place.log flow/ifu_slice/place.tcl
+
+# Timing views of the placed slice for the top, one session a corner
+views: build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_fast.lib
+
+build/ifu_slice/ifu_slice_slow.lib: build/ifu_slice/placed.def flow/ifu_slice/views.tcl constraints/ifu_slice_view.sdc
+	VIEW_CORNER=slow $(SLICE_FLOW) -log build/ifu_slice/7_view_slow.log flow/ifu_slice/views.tcl
+
+build/ifu_slice/ifu_slice_fast.lib: build/ifu_slice/placed.def flow/ifu_slice/views.tcl constraints/ifu_slice_view.sdc
+	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/7_view_fast.log flow/ifu_slice/views.tcl
 
 # Floorplan and scan targets of the placed slice, and constraints that match nothing
 check-floorplan: build/ifu_slice/placed.def

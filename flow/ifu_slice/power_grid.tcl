@@ -19,9 +19,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Reach the SRAMs' M4 supply bars through M5 straps at twice the core density, since an SRAM draws its current in a small area
+# Reach the SRAMs' M4 supply bars through M5 straps at twice the core density, since an SRAM draws its current in a small area.
+# The grid's halo stays inside the rows' keep-out, so that the rails beside a macro still get vias to the straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_32x46 fakeregfile_128x64} \
-  -halo {1.0 0.54 1.0 0.54}
+  -halo {0.5 0.27 0.5 0.27}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

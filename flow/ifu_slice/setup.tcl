@@ -12,7 +12,7 @@ foreach file [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 
 # Open the previous stage, or the netlist for the first one
-proc open_stage {previous} {
+proc open_stage {previous {constraints constraints/ifu_slice_flow.sdc}} {
   if {$previous ne ""} {
     read_db $::results/$previous.odb
   } else {
@@ -23,7 +23,7 @@ proc open_stage {previous} {
     read_verilog $::results/synth.v
     link_design ifu_slice
   }
-  read_sdc constraints/ifu_slice_flow.sdc
+  read_sdc $constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   if {$previous ne ""} {
