@@ -27,7 +27,7 @@ export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro)
 # Flops only with a scan twin, no latches, and the platform's small cells kept out
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-.PHONY: synth floorplan place views model bench early ci-flow ci signoff clean check-floorplan equiv
+.PHONY: synth floorplan place views slice-picture model bench early ci-flow ci signoff clean check-floorplan equiv
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/1_floorplan.odb
@@ -71,6 +71,11 @@ build/ifu_slice/ifu_slice_slow.lib: build/ifu_slice/placed.def flow/ifu_slice/vi
 
 build/ifu_slice/ifu_slice_fast.lib: build/ifu_slice/placed.def flow/ifu_slice/views.tcl constraints/ifu_slice_view.sdc
 	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/7_view_fast.log flow/ifu_slice/views.tcl
+
+# Picture of the placed slice
+slice-picture: build/ifu_slice/placed.png
+build/ifu_slice/placed.png: build/ifu_slice/placed.def flow/ifu_slice/picture.tcl
+	RESULTS_DIR=build/ifu_slice QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/ifu_slice/picture.tcl > build/ifu_slice/picture.log 2>&1
 
 # Floorplan and scan targets of the placed slice, and constraints that match nothing
 check-floorplan: build/ifu_slice/placed.def
