@@ -24,7 +24,6 @@ set data_height 84.0
 set tag_width 6.08
 set tag_height 11.2
 set clause_width 8.36
-set clause_height 33.6
 
 # Size the core for 52% of the area left beside the macros.
 # It is at least as wide as both data RAMs, both clause-buffer pairs and three 9 um channels, and 4 um taller than a data RAM.
@@ -88,6 +87,7 @@ foreach pair {0 1} {
 }
 puts [format "Clause buffer channels %.2f um wide" $channel]
 
+# Hold the macros where they stand
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

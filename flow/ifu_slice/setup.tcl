@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Read the slow corner and the SRAM views
+# Read the libraries of the corner, the slow one unless a view asks for another, and the SRAM views
 foreach file [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
