@@ -34,7 +34,7 @@ floorplan: build/$(LEVEL)/1_floorplan.odb
 place: build/$(LEVEL)/placed.def
 
 # Slice synthesis
-SLICE_RTL ?= $(wildcard rtl/*.sv)
+SLICE_RTL ?= rtl/ifu_slice.sv $(wildcard rtl/slice_*.sv rtl/ram_*.sv) rtl/ifu_clock_gate.sv
 
 build/ifu_slice/synth.v: $(SLICE_RTL) constraints/ifu_slice_flow.sdc constraints/ifu_slice_common.sdc constraints/ifu_slice_ports.sdc tools/synth.tcl
 	mkdir -p build/ifu_slice
