@@ -1,13 +1,14 @@
 include = "signoff/brail_ifu.limits.toml"
 design = "design.json"
 
-# The slice's views, from its own flow
+# The slice's views, from its own flow, and the top's layout stage
 [vars]
 slice = "build/ifu_slice"
+stage = "final"
 
 [files]
 synth = "build/brail_ifu/synth.v"
-def = "build/brail_ifu/final.def"
+def = "build/brail_ifu/$stage.def"
 gds = "build/brail_ifu/final.gds"
 
 [[mode]]
@@ -21,6 +22,11 @@ sdc = ["constraints/brail_ifu_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/brail_ifu_capture.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the writable registers hold at most bits 8 to 0 (CONTROL), so the upper write data is never stored"
 
 # Port budgets beyond the specification's functional ones. Scan ports keep the shift budget's fifth of the period in
 # the functional and capture modes, and in shift every port takes the scan ports' 2.0 ns against the 10 ns clock.
