@@ -234,17 +234,17 @@ def main():
 
     def next_stage(net):
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         while pending:
-            current = pending.pop()
+            current, inversions = pending.pop()
             for instance, pin in nets.get(current, []):
                 master = components.get(instance, ("",))[0]
                 if pin == "SI" and instance in scan_flops:
-                    found.append(("flop", instance))
+                    found.append(("flop", instance, inversions))
                 elif instance == "PIN" and plain(pin).startswith("scan_out"):
-                    found.append(("port", plain(pin)))
+                    found.append(("port", plain(pin), inversions))
                 elif master.startswith(("BUF", "INV")) and pin == "A" and (instance, "Y") in net_of:
-                    pending.append(net_of[(instance, "Y")])
+                    pending.append((net_of[(instance, "Y")], inversions + master.startswith("INV")))
         return found
 
     lengths = []
@@ -256,18 +256,24 @@ def main():
             continue
         stages = next_stage(start)
         length = 0
+        inversions = 0
         last = None
         while len(stages) == 1 and stages[0][0] == "flop" and stages[0][1] not in chained:
             last = stages[0][1]
             chained.add(last)
             length += 1
+            inversions += stages[0][2] + 1
             stages = [stage for stage in next_stage(net_of.get((last, "QN"), "")) if stage[1] != last]
-        if stages != [("port", "scan_out[%d]" % chain)]:
+        if [stage[:2] for stage in stages] != [("port", "scan_out[%d]" % chain)]:
             fail("chain %d breaks after %d flops" % (chain, length))
-        elif last and "sync" in last.lower():
+            lengths.append(length)
+            continue
+        inversions += stages[0][2]
+        if last and "sync" in last.lower():
             fail("chain %d ends on synchronizer flop %s" % (chain, plain(last)))
         lengths.append(length)
-        print("  chain %d: %d flops" % (chain, length))
+        print("  chain %d: %d flops, scan_out %s scan_in after %d shifts"
+              % (chain, length, "inverts" if inversions % 2 else "follows", length))
     if len(chained) != len(scan_flops):
         fail("%d of %d scan flops are on no chain" % (len(scan_flops) - len(chained), len(scan_flops)))
     if lengths and max(lengths) - min(lengths) > 1:
