@@ -330,8 +330,8 @@ The L0 has 32 sets of two ways with 128-byte lines. The data RAMs are
 interleaved by quadword and the tags are one RAM per way. Valid bits and LRU
 are flops. An invalidate clears the whole cache in one cycle, and a hit
 needs no RAM write. A tag with a parity error drops its way's valid bit and
-counts as a miss. An invalidate clears every valid bit in the cycle after its
-pin register rises, marks every outstanding miss queue entry so that its
+counts as a miss. An invalidate clears every valid bit in the first gated cycle in
+which its pin register is high, marks every outstanding miss queue entry so that its
 fill leaves the line invalid, and holds ``invalidate_ack`` high until the
 request falls.
 
@@ -444,10 +444,11 @@ Fill sequence
    * - ``b``
      - Beat 0 is in the slice's pin register.
    * - ``b + 1``
-     - Beat 0 is written at pair 0 of the chosen way. That is the set's LRU
-       way, or the other way if the data-read stage is reading the LRU way
-       of that set. The chosen way's valid bit drops, and a registered hit
-       or a tag read that meets it replays.
+     - Beat 0 is written at pair 0 of the chosen way. If the data-read stage
+       is reading that set, the fill takes the other way. Otherwise it takes
+       an invalid way, or the least recently used one when both are valid.
+       The chosen way's valid bit drops, and a registered hit or a tag read
+       that meets it replays.
    * - ``b + 2``, ``b + 3``
      - Beats 1 and 2 are written at pairs 1 and 2.
    * - ``b + 4``
