@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 puts "Cells outside the fences: $loose"
 
 # Spread the top's cells over the strips
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
 detailed_placement
