@@ -69,6 +69,7 @@ module ifu_slice #(
   logic               pin_gclk;
   logic               pin_enable;
   logic               rst_q;
+  logic               issue_rst_n;
 
   // Pin registers
   logic [1:0]         launch_valid_q;
@@ -340,9 +341,14 @@ module ifu_slice #(
     .rd_data  (rd_data)
   );
 
+  // Take the issue stage into reset straight from the pin as well
+  // issue_valid then falls four cycles after rst_core_n falls at the top,
+  // one cycle ahead of the rest of the slice.
+  assign issue_rst_n = rst_q & rst_n;
+
   slice_issue u_issue (
     .clk              (gclk),
-    .rst_n            (rst_q),
+    .rst_n            (issue_rst_n),
     .pick_valid       (pick_valid),
     .pick_warp        (pick_warp),
     .pick_first       (pick_first),
