@@ -11,6 +11,7 @@ export THREADS ?= 4
 
 include tools/flow.mk
 -include tools/top.mk
+-include tools/checks.mk
 
 # Libraries of every level: the slow corner, RVT and LVT, and the SRAM views
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
