@@ -64,15 +64,35 @@ set data_rams [macros_of fakeram_256x128]
 set tag_rams [macros_of fakeram_32x46]
 set clause_rams [macros_of fakeregfile_128x64]
 
+# Move a macro's x by less than an M5 pitch so that its pin edge falls between two M5 tracks.
+# The router otherwise drops every pin's via onto the one track inside the pin column and cannot space them.
+proc pins_between_tracks {x width orientation low high} {
+  set pitch 0.048
+  set edge [expr {$orientation eq "MY" ? $x + $width - 0.024 : $x}]
+  set snapped [expr {floor(($edge - 0.024) / $pitch) * $pitch + 0.024}]
+  set x [expr {$x + $snapped - $edge}]
+  if {$x < $low} {
+    set x [expr {$x + $pitch}]
+  }
+  if {$x + $width > $high} {
+    set x [expr {$x - $pitch}]
+  }
+  return $x
+}
+
 # Stand the data RAMs on the west and east edges, tops at the fill side and pins facing inwards.
 # Requests sit one M4 pitch below the top edge, because place_macro snaps the pins to the tracks and may round upwards.
-place_macro -macro_name [lindex $data_rams 0] -location [list $x0 [expr {$y1 - $data_height - 0.048}]] -orientation MY
-place_macro -macro_name [lindex $data_rams 1] -location [list [expr {$x1 - $data_width}] [expr {$y1 - $data_height - 0.048}]] -orientation R0
+set x [pins_between_tracks $x0 $data_width MY $x0 $x1]
+place_macro -macro_name [lindex $data_rams 0] -location [list $x [expr {$y1 - $data_height - 0.048}]] -orientation MY
+set x [pins_between_tracks [expr {$x1 - $data_width}] $data_width R0 $x0 $x1]
+place_macro -macro_name [lindex $data_rams 1] -location [list $x [expr {$y1 - $data_height - 0.048}]] -orientation R0
 
 # Put the tag RAMs at the north centre, pins facing a 10 um channel for the compare
 set middle [expr {($x0 + $x1) / 2}]
-place_macro -macro_name [lindex $tag_rams 0] -location [list [expr {$middle - 5.0 - $tag_width}] [expr {$y1 - $tag_height - 0.048}]] -orientation MY
-place_macro -macro_name [lindex $tag_rams 1] -location [list [expr {$middle + 5.0}] [expr {$y1 - $tag_height - 0.048}]] -orientation R0
+set x [pins_between_tracks [expr {$middle - 5.0 - $tag_width}] $tag_width MY $x0 $x1]
+place_macro -macro_name [lindex $tag_rams 0] -location [list $x [expr {$y1 - $tag_height - 0.048}]] -orientation MY
+set x [pins_between_tracks [expr {$middle + 5.0}] $tag_width R0 $x0 $x1]
+place_macro -macro_name [lindex $tag_rams 1] -location [list $x [expr {$y1 - $tag_height - 0.048}]] -orientation R0
 
 # Stand the clause buffers in two back-to-back pairs above the issue stage, pins facing three equal channels
 set inner_west [expr {$x0 + $data_width}]
@@ -81,7 +101,7 @@ set channel [expr {($inner_east - $inner_west - 4 * $clause_width) / 3}]
 set clause_y [expr {$y0 + 10.0}]
 set pair_x [list [expr {$inner_west + $channel}] [expr {$inner_east - $channel - 2 * $clause_width}]]
 foreach pair {0 1} {
-  set x [lindex $pair_x $pair]
+  set x [pins_between_tracks [lindex $pair_x $pair] $clause_width R0 $x0 $x1]
   place_macro -macro_name [lindex $clause_rams [expr {2 * $pair}]] -location [list $x $clause_y] -orientation R0
   place_macro -macro_name [lindex $clause_rams [expr {2 * $pair + 1}]] -location [list [expr {$x + $clause_width}] $clause_y] -orientation MY
 }
