@@ -17,6 +17,9 @@ SOUTH_PORTS = ("issue_", "redirect_", "release_", "miss_")
 NORTH_PORTS = ("fill_", "launch_", "warp_free", "resident", "busy", "count_", "error_kind",
                "invalidate_", "prefetch_enable", "clk_core", "rst_n", "scan_", "test_mode")
 MACRO_ORIENTATIONS = {"N", "FN"}
+M5_OFFSET = 0.012
+M5_PITCH = 0.048
+PIN_DEPTH = 0.024
 
 failures = []
 
@@ -184,6 +187,10 @@ def main():
                 clearance = min(clearance, other_box[0] - edge)
             if not facing_east and other_box[2] <= edge + 1e-3:
                 clearance = min(clearance, edge - other_box[2])
+        pin_column = edge - PIN_DEPTH if facing_east else edge
+        track = M5_OFFSET + M5_PITCH * (int((pin_column - M5_OFFSET) / M5_PITCH) + 1)
+        if track < pin_column + PIN_DEPTH - 1e-4:
+            fail("%s has an M5 track at %.3f um inside its pin column" % (plain(name), track))
         if clearance < MIN_CHANNEL:
             fail("%s has %.2f um in front of its pins, under %.1f um" % (plain(name), clearance, MIN_CHANNEL))
         print("  %-55s %-18s %-2s %5.2f um in front of the pins" % (plain(name), master, orientation, clearance))
