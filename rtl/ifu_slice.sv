@@ -140,12 +140,12 @@ module ifu_slice #(
     rst_q <= rst_n;
   end
 
-  // Launch and invalidate pin registers
+  // Launch, invalidate and prefetch enable pin registers
   // These run on the free-running clock behind their own gate, so a command
-  // that reaches a gated slice is held and wakes it. The launch stage holds
-  // two entries because the gated logic takes its first edge two cycles
-  // after a capture.
-  assign pin_enable = ~rst_q | launch_valid | launch_valid_q[0] | (invalidate_req ^ invalidate_req_q);
+  // that reaches a gated slice is held and wakes it, and the prefetch enable
+  // is never stale when the slice wakes. The launch stage holds two entries
+  // because the gated logic takes its first edge two cycles after a capture.
+  assign pin_enable = ~rst_q | launch_valid | launch_valid_q[0] | (invalidate_req ^ invalidate_req_q) | (prefetch_enable ^ prefetch_enable_q);
 
   ifu_clock_gate u_pin_gate (
     .clk         (clk_core),
@@ -163,10 +163,12 @@ module ifu_slice #(
     if (!rst_q) begin
       launch_valid_q <= 2'b00;
       invalidate_req_q <= 1'b0;
+      prefetch_enable_q <= 1'b0;
     end else begin
       launch_valid_q[0] <= launch_push_head | (launch_pop ? launch_valid_q[1] : launch_valid_q[0]);
       launch_valid_q[1] <= launch_push_tail | (launch_valid_q[1] & ~launch_pop);
       invalidate_req_q <= invalidate_req;
+      prefetch_enable_q <= prefetch_enable;
     end
   end
 
@@ -203,11 +205,9 @@ module ifu_slice #(
     if (!rst_q) begin
       redirect_valid_q <= 1'b0;
       release_valid_q <= 1'b0;
-      prefetch_enable_q <= 1'b0;
     end else begin
       redirect_valid_q <= redirect_valid;
       release_valid_q <= release_valid;
-      prefetch_enable_q <= prefetch_enable;
     end
   end
 
