@@ -21,7 +21,7 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Write the unmasked bits
+  // Write the bits that the mask enables
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
