@@ -362,6 +362,7 @@ module brail_ifu_tb;
   bit measure_rate = 0;
   bit measure_gap = 0;
   int largest_gap = 0;
+  int largest_long_gap = 0;
   int gap_samples = 0;
   int last_quad_cycle[SLICES][SLOTS];
   bit reserved_reached[SLICES];
@@ -530,8 +531,12 @@ module brail_ifu_tb;
       if (measure_gap && !redirected && warp.taken > 1 && gap_header.exists(warp.path.header_address)) begin
         int gap;
         gap = cycle - last_quad_cycle[slice][slot];
-        gap_samples++;
-        if (gap > largest_gap) largest_gap = gap;
+        if (gap_header[warp.path.header_address] == 1) begin
+          gap_samples++;
+          if (gap > largest_gap) largest_gap = gap;
+        end else if (gap > largest_long_gap) begin
+          largest_long_gap = gap;
+        end
       end
     end
     last_quad_cycle[slice][slot] = cycle;

@@ -247,36 +247,38 @@
     int counts[$];
     logic [7:0] waits[$];
     logic [7:0] sets[$];
-    bit measured[$];
+    int measured[$];
 
-    // Long clauses give the loader time for the next one
+    // A clause held by a late release leaves the loader time to make its successor resident (1), while a
+    // successor behind a long clause depends on the loader's speed and is only reported (2)
     for (int index = 0; index < clauses; index++) begin
-      int pattern;
-      pattern = random_source.below(3);
-      if (pattern == 0 || index + 3 > clauses) begin
+      if (random_source.below(3) == 0 || index + 5 > clauses) begin
         counts.push_back(15);
         waits.push_back(8'h0);
         sets.push_back(8'h0);
-        measured.push_back(index > 0);
+        measured.push_back(index > 0 ? 2 : 0);
       end else begin
-        // A short clause held by a late release, whose successor loads meanwhile
         counts.push_back(15);
         waits.push_back(8'h0);
         sets.push_back(8'h10);
-        measured.push_back(index > 0);
+        measured.push_back(index > 0 ? 2 : 0);
         counts.push_back(random_source.range(1, 4));
         waits.push_back(8'h10);
         sets.push_back(8'h0);
         measured.push_back(0);
         counts.push_back(random_source.range(1, 4));
         waits.push_back(8'h0);
-        sets.push_back(8'h0);
+        sets.push_back(8'h20);
         measured.push_back(1);
-        counts.push_back(15);
-        waits.push_back(8'h0);
+        counts.push_back(random_source.range(1, 4));
+        waits.push_back(8'h20);
         sets.push_back(8'h0);
         measured.push_back(0);
-        index += 3;
+        counts.push_back(random_source.range(1, 15));
+        waits.push_back(8'h0);
+        sets.push_back(8'h0);
+        measured.push_back(1);
+        index += 4;
       end
     end
     foreach (counts[index]) headers.push_back(allocate(1 + counts[index], 9, 1));
@@ -285,7 +287,7 @@
       last = index == counts.size() - 1;
       write_clause(headers[index], counts[index], waits[index], sets[index], last ? 2 : 1,
                    last ? 32'h0 : 32'(headers[index + 1] - headers[index]));
-      if (measured[index]) gap_header[headers[index]] = 1;
+      if (measured[index] != 0) gap_header[headers[index]] = 2'(measured[index]);
     end
     return headers[0];
   endfunction
@@ -295,7 +297,7 @@
     engines_plain();
     release_min = 30;
     release_max = 30;
-    entry = successor_program(16);
+    entry = successor_program(20);
 
     // Fill the slice's L0 first, so that only the clause buffers matter
     launch_single(entry, "successor warm-up");
@@ -306,7 +308,8 @@
       wait_quiet(4000, "successor");
     end
     measure_gap = 0;
-    $display("cycle %0d: %0d clause boundaries measured", cycle, gap_samples);
+    $display("cycle %0d: %0d clause boundaries measured; behind 15-quadword clauses the largest gap was %0d cycles", cycle, gap_samples,
+             largest_long_gap);
     $display("FIGURE successor_gap_cycles %0d", largest_gap);
     if (gap_samples == 0) fail("no clause boundary was measured");
     if (largest_gap > 4) fail($sformatf("a resident successor left %0d cycles after its predecessor", largest_gap));

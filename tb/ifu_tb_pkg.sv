@@ -85,7 +85,7 @@ package ifu_tb_pkg;
   int image_errors = 0;
 
   // Clause boundaries at which the successor gap is measured
-  bit gap_header[quad_address_t];
+  logic [1:0] gap_header[quad_address_t];
 
   function automatic logic [127:0] filler(quad_address_t address);
     return {address[31:0] ^ 32'hA5C3_0F96, 20'h5EED1, address, 32'h0BAD_F00D ^ {address[43:32], 20'h0}};
