@@ -18,6 +18,11 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Derate the slices by 10%, because their views rest on SRAM models that exist only at the typical corner
+set slices [get_cells -filter "ref_name == ifu_slice" *]
+set_timing_derate -cell_delay -early 0.90 $slices
+set_timing_derate -cell_delay -late 1.10 $slices
+
 # Budgets count from the mean register arrival
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
