@@ -145,330 +145,518 @@ reason = "the snapshot is held while its acknowledge is synchronized, and the re
 # M9 strap under its 16 um pad. The points are written by flow/brail_ifu/bumps.tcl from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 19.0],
-  ["M9", 25.0, 23.0],
-  ["M9", 25.0, 27.0],
-  ["M9", 25.0, 31.0],
-  ["M9", 25.0, 69.0],
-  ["M9", 25.0, 73.0],
-  ["M9", 25.0, 77.0],
-  ["M9", 25.0, 81.0],
-  ["M9", 25.0, 119.0],
-  ["M9", 25.0, 123.0],
-  ["M9", 25.0, 127.0],
-  ["M9", 25.0, 131.0],
-  ["M9", 25.0, 169.0],
-  ["M9", 25.0, 173.0],
-  ["M9", 25.0, 177.0],
-  ["M9", 25.0, 181.0],
-  ["M9", 25.0, 219.0],
-  ["M9", 25.0, 223.0],
-  ["M9", 25.0, 227.0],
-  ["M9", 25.0, 231.0],
-  ["M9", 75.0, 19.0],
-  ["M9", 75.0, 23.0],
-  ["M9", 75.0, 27.0],
-  ["M9", 75.0, 31.0],
-  ["M9", 75.0, 69.0],
-  ["M9", 75.0, 73.0],
-  ["M9", 75.0, 77.0],
-  ["M9", 75.0, 81.0],
-  ["M9", 75.0, 119.0],
-  ["M9", 75.0, 123.0],
-  ["M9", 75.0, 127.0],
-  ["M9", 75.0, 131.0],
-  ["M9", 75.0, 169.0],
-  ["M9", 75.0, 173.0],
-  ["M9", 75.0, 177.0],
-  ["M9", 75.0, 181.0],
-  ["M9", 75.0, 219.0],
-  ["M9", 75.0, 223.0],
-  ["M9", 75.0, 227.0],
-  ["M9", 75.0, 231.0],
-  ["M9", 125.0, 19.0],
-  ["M9", 125.0, 23.0],
-  ["M9", 125.0, 27.0],
-  ["M9", 125.0, 31.0],
-  ["M9", 125.0, 69.0],
-  ["M9", 125.0, 73.0],
-  ["M9", 125.0, 77.0],
-  ["M9", 125.0, 81.0],
-  ["M9", 125.0, 119.0],
-  ["M9", 125.0, 123.0],
-  ["M9", 125.0, 127.0],
-  ["M9", 125.0, 131.0],
-  ["M9", 125.0, 169.0],
-  ["M9", 125.0, 173.0],
-  ["M9", 125.0, 177.0],
-  ["M9", 125.0, 181.0],
-  ["M9", 125.0, 219.0],
-  ["M9", 125.0, 223.0],
-  ["M9", 125.0, 227.0],
-  ["M9", 125.0, 231.0],
-  ["M9", 175.0, 19.0],
-  ["M9", 175.0, 23.0],
-  ["M9", 175.0, 27.0],
-  ["M9", 175.0, 31.0],
-  ["M9", 175.0, 69.0],
-  ["M9", 175.0, 73.0],
-  ["M9", 175.0, 77.0],
-  ["M9", 175.0, 81.0],
-  ["M9", 175.0, 119.0],
-  ["M9", 175.0, 123.0],
-  ["M9", 175.0, 127.0],
-  ["M9", 175.0, 131.0],
-  ["M9", 175.0, 169.0],
-  ["M9", 175.0, 173.0],
-  ["M9", 175.0, 177.0],
-  ["M9", 175.0, 181.0],
-  ["M9", 175.0, 219.0],
-  ["M9", 175.0, 223.0],
-  ["M9", 175.0, 227.0],
-  ["M9", 175.0, 231.0],
-  ["M9", 225.0, 19.0],
-  ["M9", 225.0, 23.0],
-  ["M9", 225.0, 27.0],
-  ["M9", 225.0, 31.0],
-  ["M9", 225.0, 69.0],
-  ["M9", 225.0, 73.0],
-  ["M9", 225.0, 77.0],
-  ["M9", 225.0, 81.0],
-  ["M9", 225.0, 119.0],
-  ["M9", 225.0, 123.0],
-  ["M9", 225.0, 127.0],
-  ["M9", 225.0, 131.0],
-  ["M9", 225.0, 169.0],
-  ["M9", 225.0, 173.0],
-  ["M9", 225.0, 177.0],
-  ["M9", 225.0, 181.0],
-  ["M9", 225.0, 219.0],
-  ["M9", 225.0, 223.0],
-  ["M9", 225.0, 227.0],
-  ["M9", 225.0, 231.0],
-  ["M9", 275.0, 19.0],
-  ["M9", 275.0, 23.0],
-  ["M9", 275.0, 27.0],
-  ["M9", 275.0, 31.0],
-  ["M9", 275.0, 69.0],
-  ["M9", 275.0, 73.0],
-  ["M9", 275.0, 77.0],
-  ["M9", 275.0, 81.0],
-  ["M9", 275.0, 119.0],
-  ["M9", 275.0, 123.0],
-  ["M9", 275.0, 127.0],
-  ["M9", 275.0, 131.0],
-  ["M9", 275.0, 169.0],
-  ["M9", 275.0, 173.0],
-  ["M9", 275.0, 177.0],
-  ["M9", 275.0, 181.0],
-  ["M9", 275.0, 219.0],
-  ["M9", 275.0, 223.0],
-  ["M9", 275.0, 227.0],
-  ["M9", 275.0, 231.0],
-  ["M9", 325.0, 19.0],
-  ["M9", 325.0, 23.0],
-  ["M9", 325.0, 27.0],
-  ["M9", 325.0, 31.0],
-  ["M9", 325.0, 69.0],
-  ["M9", 325.0, 73.0],
-  ["M9", 325.0, 77.0],
-  ["M9", 325.0, 81.0],
-  ["M9", 325.0, 119.0],
-  ["M9", 325.0, 123.0],
-  ["M9", 325.0, 127.0],
-  ["M9", 325.0, 131.0],
-  ["M9", 325.0, 169.0],
-  ["M9", 325.0, 173.0],
-  ["M9", 325.0, 177.0],
-  ["M9", 325.0, 181.0],
-  ["M9", 325.0, 219.0],
-  ["M9", 325.0, 223.0],
-  ["M9", 325.0, 227.0],
-  ["M9", 325.0, 231.0],
-  ["M9", 375.0, 19.0],
-  ["M9", 375.0, 23.0],
-  ["M9", 375.0, 27.0],
-  ["M9", 375.0, 31.0],
-  ["M9", 375.0, 69.0],
-  ["M9", 375.0, 73.0],
-  ["M9", 375.0, 77.0],
-  ["M9", 375.0, 81.0],
-  ["M9", 375.0, 119.0],
-  ["M9", 375.0, 123.0],
-  ["M9", 375.0, 127.0],
-  ["M9", 375.0, 131.0],
-  ["M9", 425.0, 19.0],
-  ["M9", 425.0, 23.0],
-  ["M9", 425.0, 27.0],
-  ["M9", 425.0, 31.0],
-  ["M9", 425.0, 69.0],
-  ["M9", 425.0, 73.0],
-  ["M9", 425.0, 77.0],
-  ["M9", 425.0, 81.0],
-  ["M9", 425.0, 119.0],
-  ["M9", 425.0, 123.0],
-  ["M9", 425.0, 127.0],
-  ["M9", 425.0, 131.0],
-  ["M9", 475.0, 19.0],
-  ["M9", 475.0, 23.0],
-  ["M9", 475.0, 27.0],
-  ["M9", 475.0, 31.0],
-  ["M9", 475.0, 69.0],
-  ["M9", 475.0, 73.0],
-  ["M9", 475.0, 77.0],
-  ["M9", 475.0, 81.0],
-  ["M9", 475.0, 119.0],
-  ["M9", 475.0, 123.0],
-  ["M9", 475.0, 127.0],
-  ["M9", 475.0, 131.0],
-  ["M9", 525.0, 19.0],
-  ["M9", 525.0, 23.0],
-  ["M9", 525.0, 27.0],
-  ["M9", 525.0, 31.0],
-  ["M9", 525.0, 69.0],
-  ["M9", 525.0, 73.0],
-  ["M9", 525.0, 77.0],
-  ["M9", 525.0, 81.0],
-  ["M9", 525.0, 119.0],
-  ["M9", 525.0, 123.0],
-  ["M9", 525.0, 127.0],
-  ["M9", 525.0, 131.0],
+  ["M9", 25.0, 18.0],
+  ["M9", 25.0, 20.0],
+  ["M9", 25.0, 22.0],
+  ["M9", 25.0, 24.0],
+  ["M9", 25.0, 26.0],
+  ["M9", 25.0, 28.0],
+  ["M9", 25.0, 30.0],
+  ["M9", 25.0, 32.0],
+  ["M9", 25.0, 68.0],
+  ["M9", 25.0, 70.0],
+  ["M9", 25.0, 72.0],
+  ["M9", 25.0, 74.0],
+  ["M9", 25.0, 76.0],
+  ["M9", 25.0, 78.0],
+  ["M9", 25.0, 80.0],
+  ["M9", 25.0, 82.0],
+  ["M9", 25.0, 118.0],
+  ["M9", 25.0, 120.0],
+  ["M9", 25.0, 122.0],
+  ["M9", 25.0, 124.0],
+  ["M9", 25.0, 126.0],
+  ["M9", 25.0, 128.0],
+  ["M9", 25.0, 130.0],
+  ["M9", 25.0, 132.0],
+  ["M9", 25.0, 168.0],
+  ["M9", 25.0, 170.0],
+  ["M9", 25.0, 172.0],
+  ["M9", 25.0, 174.0],
+  ["M9", 25.0, 176.0],
+  ["M9", 25.0, 178.0],
+  ["M9", 25.0, 180.0],
+  ["M9", 25.0, 182.0],
+  ["M9", 75.0, 18.0],
+  ["M9", 75.0, 20.0],
+  ["M9", 75.0, 22.0],
+  ["M9", 75.0, 24.0],
+  ["M9", 75.0, 26.0],
+  ["M9", 75.0, 28.0],
+  ["M9", 75.0, 30.0],
+  ["M9", 75.0, 32.0],
+  ["M9", 75.0, 68.0],
+  ["M9", 75.0, 70.0],
+  ["M9", 75.0, 72.0],
+  ["M9", 75.0, 74.0],
+  ["M9", 75.0, 76.0],
+  ["M9", 75.0, 78.0],
+  ["M9", 75.0, 80.0],
+  ["M9", 75.0, 82.0],
+  ["M9", 75.0, 118.0],
+  ["M9", 75.0, 120.0],
+  ["M9", 75.0, 122.0],
+  ["M9", 75.0, 124.0],
+  ["M9", 75.0, 126.0],
+  ["M9", 75.0, 128.0],
+  ["M9", 75.0, 130.0],
+  ["M9", 75.0, 132.0],
+  ["M9", 75.0, 168.0],
+  ["M9", 75.0, 170.0],
+  ["M9", 75.0, 172.0],
+  ["M9", 75.0, 174.0],
+  ["M9", 75.0, 176.0],
+  ["M9", 75.0, 178.0],
+  ["M9", 75.0, 180.0],
+  ["M9", 75.0, 182.0],
+  ["M9", 125.0, 18.0],
+  ["M9", 125.0, 20.0],
+  ["M9", 125.0, 22.0],
+  ["M9", 125.0, 24.0],
+  ["M9", 125.0, 26.0],
+  ["M9", 125.0, 28.0],
+  ["M9", 125.0, 30.0],
+  ["M9", 125.0, 32.0],
+  ["M9", 125.0, 68.0],
+  ["M9", 125.0, 70.0],
+  ["M9", 125.0, 72.0],
+  ["M9", 125.0, 74.0],
+  ["M9", 125.0, 76.0],
+  ["M9", 125.0, 78.0],
+  ["M9", 125.0, 80.0],
+  ["M9", 125.0, 82.0],
+  ["M9", 125.0, 118.0],
+  ["M9", 125.0, 120.0],
+  ["M9", 125.0, 122.0],
+  ["M9", 125.0, 124.0],
+  ["M9", 125.0, 126.0],
+  ["M9", 125.0, 128.0],
+  ["M9", 125.0, 130.0],
+  ["M9", 125.0, 132.0],
+  ["M9", 125.0, 168.0],
+  ["M9", 125.0, 170.0],
+  ["M9", 125.0, 172.0],
+  ["M9", 125.0, 174.0],
+  ["M9", 125.0, 176.0],
+  ["M9", 125.0, 178.0],
+  ["M9", 125.0, 180.0],
+  ["M9", 125.0, 182.0],
+  ["M9", 175.0, 18.0],
+  ["M9", 175.0, 20.0],
+  ["M9", 175.0, 22.0],
+  ["M9", 175.0, 24.0],
+  ["M9", 175.0, 26.0],
+  ["M9", 175.0, 28.0],
+  ["M9", 175.0, 30.0],
+  ["M9", 175.0, 32.0],
+  ["M9", 175.0, 68.0],
+  ["M9", 175.0, 70.0],
+  ["M9", 175.0, 72.0],
+  ["M9", 175.0, 74.0],
+  ["M9", 175.0, 76.0],
+  ["M9", 175.0, 78.0],
+  ["M9", 175.0, 80.0],
+  ["M9", 175.0, 82.0],
+  ["M9", 175.0, 118.0],
+  ["M9", 175.0, 120.0],
+  ["M9", 175.0, 122.0],
+  ["M9", 175.0, 124.0],
+  ["M9", 175.0, 126.0],
+  ["M9", 175.0, 128.0],
+  ["M9", 175.0, 130.0],
+  ["M9", 175.0, 132.0],
+  ["M9", 175.0, 168.0],
+  ["M9", 175.0, 170.0],
+  ["M9", 175.0, 172.0],
+  ["M9", 175.0, 174.0],
+  ["M9", 175.0, 176.0],
+  ["M9", 175.0, 178.0],
+  ["M9", 175.0, 180.0],
+  ["M9", 175.0, 182.0],
+  ["M9", 225.0, 18.0],
+  ["M9", 225.0, 20.0],
+  ["M9", 225.0, 22.0],
+  ["M9", 225.0, 24.0],
+  ["M9", 225.0, 26.0],
+  ["M9", 225.0, 28.0],
+  ["M9", 225.0, 30.0],
+  ["M9", 225.0, 32.0],
+  ["M9", 225.0, 68.0],
+  ["M9", 225.0, 70.0],
+  ["M9", 225.0, 72.0],
+  ["M9", 225.0, 74.0],
+  ["M9", 225.0, 76.0],
+  ["M9", 225.0, 78.0],
+  ["M9", 225.0, 80.0],
+  ["M9", 225.0, 82.0],
+  ["M9", 225.0, 118.0],
+  ["M9", 225.0, 120.0],
+  ["M9", 225.0, 122.0],
+  ["M9", 225.0, 124.0],
+  ["M9", 225.0, 126.0],
+  ["M9", 225.0, 128.0],
+  ["M9", 225.0, 130.0],
+  ["M9", 225.0, 132.0],
+  ["M9", 225.0, 168.0],
+  ["M9", 225.0, 170.0],
+  ["M9", 225.0, 172.0],
+  ["M9", 225.0, 174.0],
+  ["M9", 225.0, 176.0],
+  ["M9", 225.0, 178.0],
+  ["M9", 225.0, 180.0],
+  ["M9", 225.0, 182.0],
+  ["M9", 275.0, 18.0],
+  ["M9", 275.0, 20.0],
+  ["M9", 275.0, 22.0],
+  ["M9", 275.0, 24.0],
+  ["M9", 275.0, 26.0],
+  ["M9", 275.0, 28.0],
+  ["M9", 275.0, 30.0],
+  ["M9", 275.0, 32.0],
+  ["M9", 275.0, 68.0],
+  ["M9", 275.0, 70.0],
+  ["M9", 275.0, 72.0],
+  ["M9", 275.0, 74.0],
+  ["M9", 275.0, 76.0],
+  ["M9", 275.0, 78.0],
+  ["M9", 275.0, 80.0],
+  ["M9", 275.0, 82.0],
+  ["M9", 275.0, 118.0],
+  ["M9", 275.0, 120.0],
+  ["M9", 275.0, 122.0],
+  ["M9", 275.0, 124.0],
+  ["M9", 275.0, 126.0],
+  ["M9", 275.0, 128.0],
+  ["M9", 275.0, 130.0],
+  ["M9", 275.0, 132.0],
+  ["M9", 275.0, 168.0],
+  ["M9", 275.0, 170.0],
+  ["M9", 275.0, 172.0],
+  ["M9", 275.0, 174.0],
+  ["M9", 275.0, 176.0],
+  ["M9", 275.0, 178.0],
+  ["M9", 275.0, 180.0],
+  ["M9", 275.0, 182.0],
+  ["M9", 325.0, 18.0],
+  ["M9", 325.0, 20.0],
+  ["M9", 325.0, 22.0],
+  ["M9", 325.0, 24.0],
+  ["M9", 325.0, 26.0],
+  ["M9", 325.0, 28.0],
+  ["M9", 325.0, 30.0],
+  ["M9", 325.0, 32.0],
+  ["M9", 325.0, 68.0],
+  ["M9", 325.0, 70.0],
+  ["M9", 325.0, 72.0],
+  ["M9", 325.0, 74.0],
+  ["M9", 325.0, 76.0],
+  ["M9", 325.0, 78.0],
+  ["M9", 325.0, 80.0],
+  ["M9", 325.0, 82.0],
+  ["M9", 375.0, 18.0],
+  ["M9", 375.0, 20.0],
+  ["M9", 375.0, 22.0],
+  ["M9", 375.0, 24.0],
+  ["M9", 375.0, 26.0],
+  ["M9", 375.0, 28.0],
+  ["M9", 375.0, 30.0],
+  ["M9", 375.0, 32.0],
+  ["M9", 375.0, 68.0],
+  ["M9", 375.0, 70.0],
+  ["M9", 375.0, 72.0],
+  ["M9", 375.0, 74.0],
+  ["M9", 375.0, 76.0],
+  ["M9", 375.0, 78.0],
+  ["M9", 375.0, 80.0],
+  ["M9", 375.0, 82.0],
+  ["M9", 425.0, 18.0],
+  ["M9", 425.0, 20.0],
+  ["M9", 425.0, 22.0],
+  ["M9", 425.0, 24.0],
+  ["M9", 425.0, 26.0],
+  ["M9", 425.0, 28.0],
+  ["M9", 425.0, 30.0],
+  ["M9", 425.0, 32.0],
+  ["M9", 425.0, 68.0],
+  ["M9", 425.0, 70.0],
+  ["M9", 425.0, 72.0],
+  ["M9", 425.0, 74.0],
+  ["M9", 425.0, 76.0],
+  ["M9", 425.0, 78.0],
+  ["M9", 425.0, 80.0],
+  ["M9", 425.0, 82.0],
+  ["M9", 475.0, 18.0],
+  ["M9", 475.0, 20.0],
+  ["M9", 475.0, 22.0],
+  ["M9", 475.0, 24.0],
+  ["M9", 475.0, 26.0],
+  ["M9", 475.0, 28.0],
+  ["M9", 475.0, 30.0],
+  ["M9", 475.0, 32.0],
+  ["M9", 475.0, 68.0],
+  ["M9", 475.0, 70.0],
+  ["M9", 475.0, 72.0],
+  ["M9", 475.0, 74.0],
+  ["M9", 475.0, 76.0],
+  ["M9", 475.0, 78.0],
+  ["M9", 475.0, 80.0],
+  ["M9", 475.0, 82.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 44.0],
-  ["M9", 50.0, 48.0],
-  ["M9", 50.0, 52.0],
-  ["M9", 50.0, 56.0],
-  ["M9", 50.0, 94.0],
-  ["M9", 50.0, 98.0],
-  ["M9", 50.0, 102.0],
-  ["M9", 50.0, 106.0],
-  ["M9", 50.0, 144.0],
-  ["M9", 50.0, 148.0],
-  ["M9", 50.0, 152.0],
-  ["M9", 50.0, 156.0],
-  ["M9", 50.0, 194.0],
-  ["M9", 50.0, 198.0],
-  ["M9", 50.0, 202.0],
-  ["M9", 50.0, 206.0],
-  ["M9", 100.0, 44.0],
-  ["M9", 100.0, 48.0],
-  ["M9", 100.0, 52.0],
-  ["M9", 100.0, 56.0],
-  ["M9", 100.0, 94.0],
-  ["M9", 100.0, 98.0],
-  ["M9", 100.0, 102.0],
-  ["M9", 100.0, 106.0],
-  ["M9", 100.0, 144.0],
-  ["M9", 100.0, 148.0],
-  ["M9", 100.0, 152.0],
-  ["M9", 100.0, 156.0],
-  ["M9", 100.0, 194.0],
-  ["M9", 100.0, 198.0],
-  ["M9", 100.0, 202.0],
-  ["M9", 100.0, 206.0],
-  ["M9", 150.0, 44.0],
-  ["M9", 150.0, 48.0],
-  ["M9", 150.0, 52.0],
-  ["M9", 150.0, 56.0],
-  ["M9", 150.0, 94.0],
-  ["M9", 150.0, 98.0],
-  ["M9", 150.0, 102.0],
-  ["M9", 150.0, 106.0],
-  ["M9", 150.0, 144.0],
-  ["M9", 150.0, 148.0],
-  ["M9", 150.0, 152.0],
-  ["M9", 150.0, 156.0],
-  ["M9", 150.0, 194.0],
-  ["M9", 150.0, 198.0],
-  ["M9", 150.0, 202.0],
-  ["M9", 150.0, 206.0],
-  ["M9", 200.0, 44.0],
-  ["M9", 200.0, 48.0],
-  ["M9", 200.0, 52.0],
-  ["M9", 200.0, 56.0],
-  ["M9", 200.0, 94.0],
-  ["M9", 200.0, 98.0],
-  ["M9", 200.0, 102.0],
-  ["M9", 200.0, 106.0],
-  ["M9", 200.0, 144.0],
-  ["M9", 200.0, 148.0],
-  ["M9", 200.0, 152.0],
-  ["M9", 200.0, 156.0],
-  ["M9", 200.0, 194.0],
-  ["M9", 200.0, 198.0],
-  ["M9", 200.0, 202.0],
-  ["M9", 200.0, 206.0],
-  ["M9", 250.0, 44.0],
-  ["M9", 250.0, 48.0],
-  ["M9", 250.0, 52.0],
-  ["M9", 250.0, 56.0],
-  ["M9", 250.0, 94.0],
-  ["M9", 250.0, 98.0],
-  ["M9", 250.0, 102.0],
-  ["M9", 250.0, 106.0],
-  ["M9", 250.0, 144.0],
-  ["M9", 250.0, 148.0],
-  ["M9", 250.0, 152.0],
-  ["M9", 250.0, 156.0],
-  ["M9", 250.0, 194.0],
-  ["M9", 250.0, 198.0],
-  ["M9", 250.0, 202.0],
-  ["M9", 250.0, 206.0],
-  ["M9", 300.0, 44.0],
-  ["M9", 300.0, 48.0],
-  ["M9", 300.0, 52.0],
-  ["M9", 300.0, 56.0],
-  ["M9", 300.0, 94.0],
-  ["M9", 300.0, 98.0],
-  ["M9", 300.0, 102.0],
-  ["M9", 300.0, 106.0],
-  ["M9", 300.0, 144.0],
-  ["M9", 300.0, 148.0],
-  ["M9", 300.0, 152.0],
-  ["M9", 300.0, 156.0],
-  ["M9", 300.0, 194.0],
-  ["M9", 300.0, 198.0],
-  ["M9", 300.0, 202.0],
-  ["M9", 300.0, 206.0],
-  ["M9", 350.0, 44.0],
-  ["M9", 350.0, 48.0],
-  ["M9", 350.0, 52.0],
-  ["M9", 350.0, 56.0],
-  ["M9", 350.0, 94.0],
-  ["M9", 350.0, 98.0],
-  ["M9", 350.0, 102.0],
-  ["M9", 350.0, 106.0],
-  ["M9", 400.0, 44.0],
-  ["M9", 400.0, 48.0],
-  ["M9", 400.0, 52.0],
-  ["M9", 400.0, 56.0],
-  ["M9", 400.0, 94.0],
-  ["M9", 400.0, 98.0],
-  ["M9", 400.0, 102.0],
-  ["M9", 400.0, 106.0],
-  ["M9", 450.0, 44.0],
-  ["M9", 450.0, 48.0],
-  ["M9", 450.0, 52.0],
-  ["M9", 450.0, 56.0],
-  ["M9", 450.0, 94.0],
-  ["M9", 450.0, 98.0],
-  ["M9", 450.0, 102.0],
-  ["M9", 450.0, 106.0],
-  ["M9", 500.0, 44.0],
-  ["M9", 500.0, 48.0],
-  ["M9", 500.0, 52.0],
-  ["M9", 500.0, 56.0],
-  ["M9", 500.0, 94.0],
-  ["M9", 500.0, 98.0],
-  ["M9", 500.0, 102.0],
-  ["M9", 500.0, 106.0],
-  ["M9", 550.0, 44.0],
-  ["M9", 550.0, 48.0],
-  ["M9", 550.0, 52.0],
-  ["M9", 550.0, 56.0],
-  ["M9", 550.0, 94.0],
-  ["M9", 550.0, 98.0],
-  ["M9", 550.0, 102.0],
-  ["M9", 550.0, 106.0],
+  ["M9", 50.0, 43.0],
+  ["M9", 50.0, 45.0],
+  ["M9", 50.0, 47.0],
+  ["M9", 50.0, 49.0],
+  ["M9", 50.0, 51.0],
+  ["M9", 50.0, 53.0],
+  ["M9", 50.0, 55.0],
+  ["M9", 50.0, 57.0],
+  ["M9", 50.0, 93.0],
+  ["M9", 50.0, 95.0],
+  ["M9", 50.0, 97.0],
+  ["M9", 50.0, 99.0],
+  ["M9", 50.0, 101.0],
+  ["M9", 50.0, 103.0],
+  ["M9", 50.0, 105.0],
+  ["M9", 50.0, 107.0],
+  ["M9", 50.0, 143.0],
+  ["M9", 50.0, 145.0],
+  ["M9", 50.0, 147.0],
+  ["M9", 50.0, 149.0],
+  ["M9", 50.0, 151.0],
+  ["M9", 50.0, 153.0],
+  ["M9", 50.0, 155.0],
+  ["M9", 50.0, 157.0],
+  ["M9", 50.0, 193.0],
+  ["M9", 50.0, 195.0],
+  ["M9", 50.0, 197.0],
+  ["M9", 50.0, 199.0],
+  ["M9", 50.0, 201.0],
+  ["M9", 50.0, 203.0],
+  ["M9", 50.0, 205.0],
+  ["M9", 50.0, 207.0],
+  ["M9", 100.0, 43.0],
+  ["M9", 100.0, 45.0],
+  ["M9", 100.0, 47.0],
+  ["M9", 100.0, 49.0],
+  ["M9", 100.0, 51.0],
+  ["M9", 100.0, 53.0],
+  ["M9", 100.0, 55.0],
+  ["M9", 100.0, 57.0],
+  ["M9", 100.0, 93.0],
+  ["M9", 100.0, 95.0],
+  ["M9", 100.0, 97.0],
+  ["M9", 100.0, 99.0],
+  ["M9", 100.0, 101.0],
+  ["M9", 100.0, 103.0],
+  ["M9", 100.0, 105.0],
+  ["M9", 100.0, 107.0],
+  ["M9", 100.0, 143.0],
+  ["M9", 100.0, 145.0],
+  ["M9", 100.0, 147.0],
+  ["M9", 100.0, 149.0],
+  ["M9", 100.0, 151.0],
+  ["M9", 100.0, 153.0],
+  ["M9", 100.0, 155.0],
+  ["M9", 100.0, 157.0],
+  ["M9", 100.0, 193.0],
+  ["M9", 100.0, 195.0],
+  ["M9", 100.0, 197.0],
+  ["M9", 100.0, 199.0],
+  ["M9", 100.0, 201.0],
+  ["M9", 100.0, 203.0],
+  ["M9", 100.0, 205.0],
+  ["M9", 100.0, 207.0],
+  ["M9", 150.0, 43.0],
+  ["M9", 150.0, 45.0],
+  ["M9", 150.0, 47.0],
+  ["M9", 150.0, 49.0],
+  ["M9", 150.0, 51.0],
+  ["M9", 150.0, 53.0],
+  ["M9", 150.0, 55.0],
+  ["M9", 150.0, 57.0],
+  ["M9", 150.0, 93.0],
+  ["M9", 150.0, 95.0],
+  ["M9", 150.0, 97.0],
+  ["M9", 150.0, 99.0],
+  ["M9", 150.0, 101.0],
+  ["M9", 150.0, 103.0],
+  ["M9", 150.0, 105.0],
+  ["M9", 150.0, 107.0],
+  ["M9", 150.0, 143.0],
+  ["M9", 150.0, 145.0],
+  ["M9", 150.0, 147.0],
+  ["M9", 150.0, 149.0],
+  ["M9", 150.0, 151.0],
+  ["M9", 150.0, 153.0],
+  ["M9", 150.0, 155.0],
+  ["M9", 150.0, 157.0],
+  ["M9", 150.0, 193.0],
+  ["M9", 150.0, 195.0],
+  ["M9", 150.0, 197.0],
+  ["M9", 150.0, 199.0],
+  ["M9", 150.0, 201.0],
+  ["M9", 150.0, 203.0],
+  ["M9", 150.0, 205.0],
+  ["M9", 150.0, 207.0],
+  ["M9", 200.0, 43.0],
+  ["M9", 200.0, 45.0],
+  ["M9", 200.0, 47.0],
+  ["M9", 200.0, 49.0],
+  ["M9", 200.0, 51.0],
+  ["M9", 200.0, 53.0],
+  ["M9", 200.0, 55.0],
+  ["M9", 200.0, 57.0],
+  ["M9", 200.0, 93.0],
+  ["M9", 200.0, 95.0],
+  ["M9", 200.0, 97.0],
+  ["M9", 200.0, 99.0],
+  ["M9", 200.0, 101.0],
+  ["M9", 200.0, 103.0],
+  ["M9", 200.0, 105.0],
+  ["M9", 200.0, 107.0],
+  ["M9", 200.0, 143.0],
+  ["M9", 200.0, 145.0],
+  ["M9", 200.0, 147.0],
+  ["M9", 200.0, 149.0],
+  ["M9", 200.0, 151.0],
+  ["M9", 200.0, 153.0],
+  ["M9", 200.0, 155.0],
+  ["M9", 200.0, 157.0],
+  ["M9", 200.0, 193.0],
+  ["M9", 200.0, 195.0],
+  ["M9", 200.0, 197.0],
+  ["M9", 200.0, 199.0],
+  ["M9", 200.0, 201.0],
+  ["M9", 200.0, 203.0],
+  ["M9", 200.0, 205.0],
+  ["M9", 200.0, 207.0],
+  ["M9", 250.0, 43.0],
+  ["M9", 250.0, 45.0],
+  ["M9", 250.0, 47.0],
+  ["M9", 250.0, 49.0],
+  ["M9", 250.0, 51.0],
+  ["M9", 250.0, 53.0],
+  ["M9", 250.0, 55.0],
+  ["M9", 250.0, 57.0],
+  ["M9", 250.0, 93.0],
+  ["M9", 250.0, 95.0],
+  ["M9", 250.0, 97.0],
+  ["M9", 250.0, 99.0],
+  ["M9", 250.0, 101.0],
+  ["M9", 250.0, 103.0],
+  ["M9", 250.0, 105.0],
+  ["M9", 250.0, 107.0],
+  ["M9", 250.0, 143.0],
+  ["M9", 250.0, 145.0],
+  ["M9", 250.0, 147.0],
+  ["M9", 250.0, 149.0],
+  ["M9", 250.0, 151.0],
+  ["M9", 250.0, 153.0],
+  ["M9", 250.0, 155.0],
+  ["M9", 250.0, 157.0],
+  ["M9", 250.0, 193.0],
+  ["M9", 250.0, 195.0],
+  ["M9", 250.0, 197.0],
+  ["M9", 250.0, 199.0],
+  ["M9", 250.0, 201.0],
+  ["M9", 250.0, 203.0],
+  ["M9", 250.0, 205.0],
+  ["M9", 250.0, 207.0],
+  ["M9", 300.0, 43.0],
+  ["M9", 300.0, 45.0],
+  ["M9", 300.0, 47.0],
+  ["M9", 300.0, 49.0],
+  ["M9", 300.0, 51.0],
+  ["M9", 300.0, 53.0],
+  ["M9", 300.0, 55.0],
+  ["M9", 300.0, 57.0],
+  ["M9", 300.0, 93.0],
+  ["M9", 300.0, 95.0],
+  ["M9", 300.0, 97.0],
+  ["M9", 300.0, 99.0],
+  ["M9", 300.0, 101.0],
+  ["M9", 300.0, 103.0],
+  ["M9", 300.0, 105.0],
+  ["M9", 300.0, 107.0],
+  ["M9", 300.0, 143.0],
+  ["M9", 300.0, 145.0],
+  ["M9", 300.0, 147.0],
+  ["M9", 300.0, 149.0],
+  ["M9", 300.0, 151.0],
+  ["M9", 300.0, 153.0],
+  ["M9", 300.0, 155.0],
+  ["M9", 300.0, 157.0],
+  ["M9", 300.0, 193.0],
+  ["M9", 300.0, 195.0],
+  ["M9", 300.0, 197.0],
+  ["M9", 300.0, 199.0],
+  ["M9", 300.0, 201.0],
+  ["M9", 300.0, 203.0],
+  ["M9", 300.0, 205.0],
+  ["M9", 300.0, 207.0],
+  ["M9", 350.0, 43.0],
+  ["M9", 350.0, 45.0],
+  ["M9", 350.0, 47.0],
+  ["M9", 350.0, 49.0],
+  ["M9", 350.0, 51.0],
+  ["M9", 350.0, 53.0],
+  ["M9", 350.0, 55.0],
+  ["M9", 350.0, 57.0],
+  ["M9", 350.0, 93.0],
+  ["M9", 350.0, 95.0],
+  ["M9", 350.0, 97.0],
+  ["M9", 350.0, 99.0],
+  ["M9", 350.0, 101.0],
+  ["M9", 350.0, 103.0],
+  ["M9", 350.0, 105.0],
+  ["M9", 350.0, 107.0],
+  ["M9", 400.0, 43.0],
+  ["M9", 400.0, 45.0],
+  ["M9", 400.0, 47.0],
+  ["M9", 400.0, 49.0],
+  ["M9", 400.0, 51.0],
+  ["M9", 400.0, 53.0],
+  ["M9", 400.0, 55.0],
+  ["M9", 400.0, 57.0],
+  ["M9", 400.0, 93.0],
+  ["M9", 400.0, 95.0],
+  ["M9", 400.0, 97.0],
+  ["M9", 400.0, 99.0],
+  ["M9", 400.0, 101.0],
+  ["M9", 400.0, 103.0],
+  ["M9", 400.0, 105.0],
+  ["M9", 400.0, 107.0],
+  ["M9", 450.0, 43.0],
+  ["M9", 450.0, 45.0],
+  ["M9", 450.0, 47.0],
+  ["M9", 450.0, 49.0],
+  ["M9", 450.0, 51.0],
+  ["M9", 450.0, 53.0],
+  ["M9", 450.0, 55.0],
+  ["M9", 450.0, 57.0],
+  ["M9", 450.0, 93.0],
+  ["M9", 450.0, 95.0],
+  ["M9", 450.0, 97.0],
+  ["M9", 450.0, 99.0],
+  ["M9", 450.0, 101.0],
+  ["M9", 450.0, 103.0],
+  ["M9", 450.0, 105.0],
+  ["M9", 450.0, 107.0],
+  ["M9", 500.0, 43.0],
+  ["M9", 500.0, 45.0],
+  ["M9", 500.0, 47.0],
+  ["M9", 500.0, 49.0],
+  ["M9", 500.0, 51.0],
+  ["M9", 500.0, 53.0],
+  ["M9", 500.0, 55.0],
+  ["M9", 500.0, 57.0],
+  ["M9", 500.0, 93.0],
+  ["M9", 500.0, 95.0],
+  ["M9", 500.0, 97.0],
+  ["M9", 500.0, 99.0],
+  ["M9", 500.0, 101.0],
+  ["M9", 500.0, 103.0],
+  ["M9", 500.0, 105.0],
+  ["M9", 500.0, 107.0],
 ]
