@@ -96,7 +96,7 @@ proc keep_row_part {block row x_low x_high} {
 }
 
 # Clear a band of the spine of rows
-# The middle 15 rows of the spine west of the notch lose their rows, so that M2 there has no rails and stays free for the fill bus.
+# Rows 15 to 29 of the spine are removed west of the notch, so that M2 there carries no rails and stays free for the fill bus.
 set band_low [expr {$south_y + [snap $slice_height $row_height] + 15 * $row_height}]
 set band_high [expr {$band_low + 15 * $row_height}]
 foreach row [$block getRows] {

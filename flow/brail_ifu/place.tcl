@@ -80,8 +80,6 @@ report_tns -digits 1
 report_design_area
 
 # Report utilization with and without the slices
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
