@@ -62,7 +62,10 @@ puts "Cells outside the fences: $loose"
 # Spread the top's cells over the strips
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 estimate_parasitics -placement
-repair_design
+
+# Repair slew and load, the test controls' nets included
+# Case analysis holds scan_en and test_mode constant, and without -case_ports their nets would keep every load on one buffer.
+repair_design -case_ports
 detailed_placement
 check_placement
 
