@@ -17,6 +17,8 @@ module ifu_reset_sync (
   );
 
   // Hand reset to the tester in test mode
-  assign rst_n = test_mode ? rst_pin_n : rst_synced_n;
+  // Written as a sum of products because the plain mux came out of synthesis
+  // with a consensus term that lets the raw pin through in functional mode.
+  assign rst_n = (test_mode & rst_pin_n) | (!test_mode & rst_synced_n);
 
 endmodule
