@@ -565,7 +565,14 @@ The modes are ``func`` (``scan_en`` and ``test_mode`` low), ``shift``
 (both high, both clocks at 10 ns) and ``capture`` (``scan_en`` low,
 ``test_mode`` high, clocks at their functional periods). In shift mode the
 scan inputs and outputs have 2.0 ns of budget each way against a 10 ns
-clock, and ``scan_en`` and ``test_mode`` are static.
+clock, every functional port also has 2.0 ns, and ``scan_en`` and
+``test_mode`` are static. In func and capture the scan inputs and outputs
+have 222 ps each way (20% of the ``clk_core`` period).
+
+The ASAP7 scan flop has an inverting output only, so the data is inverted at
+every flop of a chain. Whether a chain as a whole inverts depends on its
+length and on the inverters between flops. Flush each chain with a known
+pattern first to learn its polarity.
 
 Slice ports
 -----------
@@ -681,7 +688,9 @@ index), are these.
    * - ``scan_en``, ``test_mode``
      - 1
      - in
-     - as at the top
+     - as at the top. The slice has no reset synchronizer, so no logic of
+       the slice reads ``test_mode``. The port is kept so that every slice
+       has the same test pins.
    * - ``scan_in``, ``scan_out``
      - 4
      - in, out
