@@ -214,5 +214,28 @@ same review yet.
      - medium
      - A start event also clears the warp's loads in the fetch stages, so no
        load meets more than one start.
-     - No run yet. ``redirect`` sends redirects in traffic but does not aim
-       four at one load.
+     - the fetch pipeline model (its broken variant 4, which leaves stale
+       loads to the generation compare, fails). No bench run aims four
+       redirects at one load.
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MF-1
+     - The fetch pipeline model, with two warps in one set, finds fills to
+       that set evicting each other's lines before the woken loads reach the
+       tag read again. One load misses without end.
+     - high
+     - A one-line fill buffer keeps the last filled line while a live load
+       of it still waits. It is not yet in the model or the RTL.
+     - the fetch pipeline model, ``gated`` (three warps and fills in one L0
+       set)

@@ -1026,11 +1026,56 @@ in the RTL with the outputs tied low and are listed as inserted.
 Protocol models
 ---------------
 
-Two small Murphi models check the fill rules before the L0 and prefetcher RTL
-is written. The first covers the fill and miss messages, and the second the
-fetch pipeline cycle by cycle with the tag stage, first-beat timing, two
-loads in flight and back-to-back fills to one set. They check ownership,
-data, order and deadlock. Their results are not yet in.
+Two small Murphi models check the fill rules ahead of the L0 and prefetcher
+RTL. They run outside CI with ``make model`` (Rumur, C compiled with
+``-O2 -mcx16``), each within five minutes, and ``make -C model broken``
+checks that every deliberately broken variant fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 22 22
+
+   * - model
+     - covers
+     - size
+     - result
+   * - fill and miss
+     - miss queue allocate and merge, the request tree, tagged returns of
+       four beats, the four credits, an invalidate with fills outstanding,
+       a core reset in mid-traffic
+     - 2 slices, 2 entries, 2 warps, 2 lines
+     - passes, 1,346,445 states in 47 s. Its four broken variants fail.
+   * - fetch pipeline
+     - one L0 set cycle by cycle: select, tag read, hit register, data read
+       of pairs, clause buffer write, the way choice at the first beat, the
+       replays, the wake and the generations
+     - 2 warps, 3 lines, 2 ways, 2 entries, 2 pairs a line, 2 generations
+     - fails its bound on repeated misses of one load
+
+The fetch pipeline model finds the livelock that the second fill rule
+foresaw. Fills to one set evict each other's lines before the woken loads
+reach the tag read again, and one load misses without end. The answer is the
+one-line fill buffer that the plan holds in reserve, which keeps the last
+filled line while a live load of that line still waits. The buffer is not
+yet in the model or the RTL, so this rule is open.
+
+The models' writer had to decide these points, and the RTL follows them:
+
+- A load that merges with an entry in the cycle of its last beat would
+  never be woken, so it replays instead of parking.
+- A tag read in the cycle in which the last beat writes the tag would read a
+  changing tag, so the select stage leaves that cycle out.
+- The generation compare alone does not stop a stale load, so a start event
+  also clears the warp's loads in the pipeline.
+- Beats that arrive while the IFU is in reset and the memory side is not are
+  dropped at the hub. Credits granted before the memory side can count them
+  are lost, which is why the first grant comes after the memory side's
+  latest exit.
+
+The models leave out the request tree's arbitration (it is a channel), the
+order of the four credit pulses (taken as one step), more than one set and
+more than two warps. Liveness is judged after one core reset in mid-traffic,
+so that a reset cannot be what clears the waiters.
 
 Second review
 -------------
