@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before any design work,
-and again after it was corrected. Every finding below has been fixed in the
-plan and in the specification. DR-1 to DR-13 come from the first review and
-DR-14 to DR-17 from the second.
+and again after it was corrected. Every finding of the two reviews has been
+fixed in the plan and in the specification. DR-1 to DR-13 come from the first
+review and DR-14 to DR-17 from the second.
 
 .. list-table::
    :header-rows: 1
