@@ -79,9 +79,12 @@ module ifu_slice #(
   logic               launch_push_head;
   logic               launch_push_tail;
   logic               invalidate_req_q;
-  logic               redirect_valid_q;
-  logic [2:0]         redirect_warp_q;
-  logic [43:0]        redirect_pc_q;
+  logic [1:0]         redirect_valid_q;
+  logic [1:0][2:0]    redirect_warp_q;
+  logic [1:0][43:0]   redirect_pc_q;
+  logic               redirect_pop;
+  logic               redirect_push_head;
+  logic               redirect_push_tail;
   logic               release_valid_q;
   logic [2:0]         release_warp_q;
   logic [7:0]         release_dep_q;
@@ -140,12 +143,13 @@ module ifu_slice #(
     rst_q <= rst_n;
   end
 
-  // Launch, invalidate and prefetch enable pin registers
+  // Launch, redirect, invalidate and prefetch enable pin registers
   // These run on the free-running clock behind their own gate, so a command
   // that reaches a gated slice is held and wakes it, and the prefetch enable
-  // is never stale when the slice wakes. The launch stage holds two entries
-  // because the gated logic takes its first edge two cycles after a capture.
-  assign pin_enable = ~rst_q | launch_valid | launch_valid_q[0] | (invalidate_req ^ invalidate_req_q) | (prefetch_enable ^ prefetch_enable_q);
+  // is never stale when the slice wakes. The launch and redirect stages hold
+  // two entries because the gated logic takes its first edge two cycles
+  // after a capture, and the engine can redirect a warp in that time.
+  assign pin_enable = ~rst_q | launch_valid | launch_valid_q[0] | redirect_valid | redirect_valid_q[0] | (invalidate_req ^ invalidate_req_q) | (prefetch_enable ^ prefetch_enable_q);
 
   ifu_clock_gate u_pin_gate (
     .clk         (clk_core),
@@ -154,19 +158,25 @@ module ifu_slice #(
     .gclk        (pin_gclk)
   );
 
-  // Pop the head when the slice clock takes it
+  // Pop each head when the slice clock takes it
   assign launch_pop = launch_valid_q[0] & gclk_enable;
   assign launch_push_head = launch_valid & (launch_pop ? ~launch_valid_q[1] : ~launch_valid_q[0]);
   assign launch_push_tail = launch_valid & ~launch_push_head;
+  assign redirect_pop = redirect_valid_q[0] & gclk_enable;
+  assign redirect_push_head = redirect_valid & (redirect_pop ? ~redirect_valid_q[1] : ~redirect_valid_q[0]);
+  assign redirect_push_tail = redirect_valid & ~redirect_push_head;
 
   always_ff @(posedge pin_gclk) begin
     if (!rst_q) begin
       launch_valid_q <= 2'b00;
+      redirect_valid_q <= 2'b00;
       invalidate_req_q <= 1'b0;
       prefetch_enable_q <= 1'b0;
     end else begin
       launch_valid_q[0] <= launch_push_head | (launch_pop ? launch_valid_q[1] : launch_valid_q[0]);
       launch_valid_q[1] <= launch_push_tail | (launch_valid_q[1] & ~launch_pop);
+      redirect_valid_q[0] <= redirect_push_head | (redirect_pop ? redirect_valid_q[1] : redirect_valid_q[0]);
+      redirect_valid_q[1] <= redirect_push_tail | (redirect_valid_q[1] & ~redirect_pop);
       invalidate_req_q <= invalidate_req;
       prefetch_enable_q <= prefetch_enable;
     end
@@ -186,6 +196,20 @@ module ifu_slice #(
     end
   end
 
+  always_ff @(posedge pin_gclk) begin
+    if (redirect_push_head) begin
+      redirect_warp_q[0] <= redirect_warp;
+      redirect_pc_q[0] <= redirect_pc;
+    end else if (redirect_pop) begin
+      redirect_warp_q[0] <= redirect_warp_q[1];
+      redirect_pc_q[0] <= redirect_pc_q[1];
+    end
+    if (redirect_push_tail) begin
+      redirect_warp_q[1] <= redirect_warp;
+      redirect_pc_q[1] <= redirect_pc;
+    end
+  end
+
   // Root clock gate
   slice_clock_ctrl u_clock_ctrl (
     .clk             (clk_core),
@@ -194,26 +218,22 @@ module ifu_slice #(
     .warp_busy       (warp_busy),
     .fetch_busy      (fetch_busy),
     .issue_busy      (issue_busy),
-    .command_waiting (launch_valid_q[0] | redirect_valid_q | release_valid_q),
+    .command_waiting (launch_valid_q[0] | redirect_valid_q[0] | release_valid_q),
     .invalidate_busy (invalidate_req_q | invalidate_done | invalidate_ack),
     .enable          (gclk_enable),
     .gclk            (gclk)
   );
 
-  // Engine and control pin registers
+  // Release pin registers
   always_ff @(posedge gclk) begin
     if (!rst_q) begin
-      redirect_valid_q <= 1'b0;
       release_valid_q <= 1'b0;
     end else begin
-      redirect_valid_q <= redirect_valid;
       release_valid_q <= release_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    redirect_warp_q <= redirect_warp;
-    redirect_pc_q <= redirect_pc;
     release_warp_q <= release_warp;
     release_dep_q <= release_dep;
     release_end_q <= release_end;
@@ -244,9 +264,9 @@ module ifu_slice #(
     .launch_valid    (launch_valid_q[0]),
     .launch_warp     (launch_warp_q[0]),
     .launch_pc       (launch_pc_q[0]),
-    .redirect_valid  (redirect_valid_q),
-    .redirect_warp   (redirect_warp_q),
-    .redirect_pc     (redirect_pc_q),
+    .redirect_valid  (redirect_valid_q[0]),
+    .redirect_warp   (redirect_warp_q[0]),
+    .redirect_pc     (redirect_pc_q[0]),
     .release_valid   (release_valid_q),
     .release_warp    (release_warp_q),
     .release_dep     (release_dep_q),

@@ -91,6 +91,8 @@ module slice_sequencer #(
   logic [1:0][43:0]  queue_pc_next;
   logic              redirect_taken;
   logic              launch_starting;
+  logic              launch_redirected;
+  logic              start_redirected;
   logic              queue_taken;
   logic              launch_held;
 
@@ -159,9 +161,12 @@ module slice_sequencer #(
   // Choose the start event
   // A launch that meets a redirect waits in the launch queue, because the
   // redirect pin register holds its command for one cycle only. A warp whose
-  // launch start is being applied already counts as resident for a redirect.
+  // launch start is being applied already counts as resident for a redirect,
+  // and a redirect that arrives together with its warp's launch turns the
+  // launch into a redirected one.
   assign launch_starting = start_valid & ~start_redirect & (start_warp == redirect_warp);
   assign redirect_taken = redirect_valid & (resident_all[redirect_warp] | launch_starting) & ~(release_valid & release_end & release_warp == redirect_warp);
+  assign launch_redirected = redirect_valid & launch_valid & ~queue_valid_q[0] & (launch_warp == redirect_warp) & ~redirect_taken;
   assign queue_taken = ~redirect_taken & queue_valid_q[0];
   assign launch_held = launch_valid & (redirect_taken | queue_valid_q[0]);
 
@@ -175,7 +180,8 @@ module slice_sequencer #(
 
   always_ff @(posedge clk) begin
     start_redirect <= redirect_taken;
-    if (redirect_taken) begin
+    start_redirected <= redirect_taken | launch_redirected;
+    if (redirect_taken || launch_redirected) begin
       start_warp <= redirect_warp;
       start_pc <= redirect_pc;
     end else if (queue_valid_q[0]) begin
@@ -369,7 +375,7 @@ module slice_sequencer #(
 
         if (start_hit[w]) begin
           gen_q[w] <= gen_q[w] + 2'd1;
-          redirected_q[w] <= start_redirect;
+          redirected_q[w] <= start_redirected;
         end else if (picked[w]) begin
           redirected_q[w] <= 1'b0;
         end
