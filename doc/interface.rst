@@ -176,14 +176,19 @@ Redirect port
 A redirect restarts a resident warp at ``redirect_pc``. Its current and
 successor clauses are discarded, and any load of the warp that is still in
 flight or waiting for a fill writes nothing when it completes. Quadwords of
-the warp that were already picked (up to two in the pipeline and two in the
+the warp that were already picked (at most three, in the read stage and the
 skid buffer) still leave the slice, because their ``set`` slots are already
 busy. The first quadword of the new path carries ``issue_redirected``. From a
 redirect until that quadword, the engine must discard the warp's quadwords
 but still release the ``set`` slots that they carry.
 
-A redirect of a warp slot that is not resident is ignored. A redirect and a
-release for one warp in one cycle are both taken.
+A redirect of a warp slot that is not resident is ignored. The engine must
+redirect only a warp from which it has taken a quadword, because a redirect
+of a warp whose launch has not yet reached its sequencer is dropped. A
+redirect after ``issue_end`` but before ``release_end`` restarts the warp,
+and a later ``release_end`` frees it. A redirect and a release of one warp in
+one cycle are both taken, except that with ``release_end`` the warp is freed
+and the redirect is dropped.
 
 Release port
 ------------
