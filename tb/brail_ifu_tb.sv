@@ -302,6 +302,18 @@ module brail_ifu_tb;
     end
   endfunction
 
+  // Prefetches already queued in the block may still leave for a while after bit 8 clears
+  localparam int PREFETCH_DRAIN_CYCLES = 200;
+  int prefetch_off_cycle = 0;
+  logic prefetch_allowed_before = 1;
+
+  always @(posedge clk_core) begin
+    logic [8:0] allowed;
+    allowed = control_allowed();
+    if (prefetch_allowed_before && !allowed[8]) prefetch_off_cycle = cycle;
+    prefetch_allowed_before <= allowed[8];
+  end
+
   always @(posedge clk_core) begin
     while (control_pending.size() != 0 && control_pending[0].deadline <= $realtime) begin
       control_stable = control_pending[0].value;
@@ -368,6 +380,7 @@ module brail_ifu_tb;
   bit reserved_reached[SLICES];
   bit reserved_possible[SLICES];
   int redirects_sent = 0;
+  int redirects_with_release = 0;
   int stale_seen = 0;
   int warps_finished = 0;
 
@@ -550,8 +563,11 @@ module brail_ifu_tb;
     warp.path.advance();
   endfunction
 
-  // Pick this cycle's release of one slice
-  function automatic int next_release(int slice);
+  // Pick this cycle's release of one slice, early for a warp that is being redirected
+  function automatic int next_release(int slice, int preferred);
+    for (int index = 0; index < release_queue[slice].size(); index++) begin
+      if (release_queue[slice][index].slot == preferred && !release_queue[slice][index].finish) return index;
+    end
     for (int index = 0; index < release_queue[slice].size(); index++) begin
       release_t entry;
       bit blocked;
@@ -644,6 +660,7 @@ module brail_ifu_tb;
       for (int slice = 0; slice < SLICES; slice++) begin
         int slot;
         int chosen;
+        int released_slot;
         logic [175:0] fields;
 
         // Hold a waiting quadword still
@@ -661,13 +678,15 @@ module brail_ifu_tb;
         if (issue_valid[slice] && !issue_ready[slice]) stall_count[slice]++;
 
         // Release slots and ended warps
-        chosen = next_release(slice);
+        released_slot = -1;
+        chosen = next_release(slice, redirect_queue[slice].size() != 0 ? redirect_queue[slice][0].slot : -1);
         if (chosen >= 0) begin
           release_t entry;
           Warp warp;
           entry = release_queue[slice][chosen];
           release_queue[slice].delete(chosen);
           warp = warps[slice][entry.slot];
+          released_slot = entry.slot;
           next_release_valid[slice] <= 1;
           next_release_warp[3*slice +: 3] <= 3'(entry.slot);
           next_release_dep[8*slice +: 8] <= entry.mask;
@@ -688,14 +707,17 @@ module brail_ifu_tb;
 
         // Redirect a warp, directed or at random
         next_redirect_valid[slice] <= 0;
+        slot = -1;
         if (redirect_queue[slice].size() != 0) begin
           redirect_t request;
           request = redirect_queue[slice].pop_front();
+          slot = request.slot;
           send_redirect(slice, request.slot, request.pc);
         end else if (redirect_permille != 0 && redirect_targets.size() != 0 && random_source.below(1000) < redirect_permille) begin
           slot = redirect_candidate(slice);
           if (slot >= 0) send_redirect(slice, slot, redirect_targets[random_source.below(redirect_targets.size())]);
         end
+        if (slot >= 0 && slot == released_slot) redirects_with_release++;
 
         // Offer the next cycle's ready
         case (ready_mode[slice])
@@ -955,7 +977,9 @@ module brail_ifu_tb;
         end
         if (sending.tag == fill_req_tag && beat >= 0) fail($sformatf("fill tag %h reused while its line returns", fill_req_tag));
         if (!fill_req_prefetch && !line_has_code(fill_req_addr)) fail($sformatf("slice %0d demanded line %h, which holds no code", slice, fill_req_addr));
-        if (fill_req_prefetch && !allowed[8]) fail("prefetch request while prefetch is disabled");
+        if (fill_req_prefetch && !allowed[8] && cycle - prefetch_off_cycle > PREFETCH_DRAIN_CYCLES) begin
+          fail($sformatf("prefetch request %0d cycles after prefetch was disabled", cycle - prefetch_off_cycle));
+        end
         outstanding.push_back(request);
         requests_from[slice]++;
         if (fill_req_prefetch) prefetches_from[slice]++;

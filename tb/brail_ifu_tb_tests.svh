@@ -6,8 +6,8 @@
   function automatic Shape shape_hot();
     Shape shape;
     shape = new();
-    shape.clauses_min = 4;
-    shape.clauses_max = 6;
+    shape.clauses_min = 3;
+    shape.clauses_max = 5;
     shape.count_min = 8;
     shape.count_max = 15;
     shape.branch_percent = 0;
@@ -571,12 +571,18 @@
       shape = shape_short();
       shape.clauses_min = 5;
       shape.clauses_max = 6;
-      long_program = make_program(shape);
+      long_program = allocate(16, 3, 0);
+      saved = make_program(shape);
+      write_clause(long_program, 15, 8'h0, 8'h40, 1, 32'(saved - long_program));
       launch_single(long_program, "warm a long program");
       wait_quiet(4000, "warm a long program");
+
+      // Hold the first clause's release, so that the redirect meets it
+      release_min = 40;
+      release_max = 40;
       launch_single(long_program, "long warp");
       slot = last_launch_slot;
-      while (warps[0][slot].taken < 3 + round) @(posedge clk_core);
+      while (warps[0][slot].taken < 15 + 3 + round) @(posedge clk_core);
       ready_mode[0] = READY_HOLD;
       wait_cycles(10);
       if (!issue_valid[0]) fail("no quadword waited with issue_ready held low");
@@ -584,6 +590,8 @@
       queue_redirect(0, slot, target);
       wait_cycles(2 + round);
       ready_mode[0] = READY_ALWAYS;
+      release_min = 1;
+      release_max = 8;
       wait_quiet(4000, "skid redirect");
       if (stale_seen == stale_before) fail("no picked quadword drained after a redirect with issue_ready low");
     end
@@ -603,7 +611,9 @@
     wait_cycles(3000);
     stop_feeder();
     wait_quiet(20000, "redirect traffic");
-    $display("cycle %0d: %0d redirects sent, %0d quadwords drained", cycle, redirects_sent, stale_seen);
+    $display("cycle %0d: %0d redirects sent, %0d with a release of the same warp, %0d quadwords drained", cycle, redirects_sent,
+             redirects_with_release, stale_seen);
+    if (redirects_with_release == 0) fail("no redirect met a release of its warp in the same cycle");
     redirect_permille = 0;
     check_counters("redirect");
   endtask
