@@ -1036,6 +1036,8 @@ module slice_loader #(
     always_ff @(posedge clk) begin
       if (from_hit && hit_park) begin
         park_entry[w] <= hit_match != '0 ? hit_entry : alloc_entry;
+      end
+      if (from_hit && (hit_park || hit_park_any)) begin
         park_gen[w] <= hit_gen;
       end
     end
