@@ -9,7 +9,7 @@ CFLAGS ?= -std=c11 -O2 -mcx16
 
 MODELS := fill_miss fetch_pipe
 FILL_MISS_BROKEN := 1 2 3 4
-FETCH_PIPE_BROKEN := 1 2 3 4 5
+FETCH_PIPE_BROKEN := 1 2 3 4 5 6 7
 
 .PHONY: model broken clean
 .SECONDARY:

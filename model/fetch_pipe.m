@@ -16,7 +16,7 @@ const
   -- stage, 4 a redirect leaves the warp's loads in the pipeline to the
   -- generation compare alone, 5 no wake of
   -- a load that merges in the last-beat cycle, 6 no replay of a tag read in
-  -- a last-beat cycle.
+  -- a last-beat cycle, 7 no fill buffer.
   VARIANT : 0;
 
 type
@@ -34,6 +34,7 @@ type
   want_kind_t : enum { NONE, REDIRECT, LAUNCH };
   park_state_t : enum { IDLE, PARKED, WOKEN };
   entry_state_t : enum { FREE, OUTSTANDING, FILLING };
+  buffer_state_t : enum { EMPTY, CAPTURING, FULL };
 
   want_r : record
     kind : want_kind_t;
@@ -55,6 +56,7 @@ type
     line : line_t;
     stale : boolean;
     hit : boolean;
+    buffered : boolean;
     way : way_t;
     pair : pair_t;
     data : line_t;
@@ -63,6 +65,12 @@ type
   entry_r : record
     state : entry_state_t;
     line : line_t;
+  end;
+
+  buffer_r : record
+    state : buffer_state_t;
+    line : line_t;
+    data : array [pair_t] of line_t;
   end;
 
   fill_r : record
@@ -94,6 +102,7 @@ var
   data : array [way_t] of array [pair_t] of line_t;
   queue : array [entry_t] of entry_r;
   fill : fill_r;
+  buffer : buffer_r;
 
 -- helpers
 
@@ -105,6 +114,7 @@ begin
   undefine slot.line;
   undefine slot.stale;
   undefine slot.hit;
+  undefine slot.buffered;
   undefine slot.way;
   undefine slot.pair;
   undefine slot.data;
@@ -133,6 +143,26 @@ begin
   return want[w].kind != NONE | park[w].state != IDLE
     | live_in(tag_stage, w) | live_in(hit_stage, w)
     | live_in(read_stage, w) | live_in(write_stage, w);
+end;
+
+procedure clear_buffer();
+begin
+  buffer.state := EMPTY;
+  undefine buffer.line;
+  undefine buffer.data;
+end;
+
+-- The fill buffer stays with its line while any live load of that line waits
+-- for selection or is in the tag, hit or data-read stage.
+function buffer_locked() : boolean;
+begin
+  return buffer.state = FULL
+    & exists w : warp_t do
+        (park[w].state = WOKEN & park[w].line = buffer.line)
+        | (live_in(tag_stage, w) & tag_stage.line = buffer.line)
+        | (live_in(hit_stage, w) & hit_stage.line = buffer.line)
+        | (live_in(read_stage, w) & read_stage.line = buffer.line)
+      end;
 end;
 
 -- Send a load back to selection. A load of an older generation is dropped.
@@ -186,6 +216,7 @@ begin
   undefine fill.entry;
   undefine fill.beat;
   undefine fill.way;
+  clear_buffer();
 end;
 
 -- One clk_core cycle. f picks the line that the memory side starts (ENTRIES
@@ -215,7 +246,14 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
     next_write : slot_r;
     found : boolean;
     w : warp_t;
+    capture_blocked : boolean;
+    parked_before : array [warp_t] of boolean;
   begin
+    capture_blocked := buffer_locked();
+    for v : warp_t do
+      parked_before[v] := park[v].state = PARKED;
+    end;
+
     -- fill beat of this cycle
     beat_now := false;
     first := false;
@@ -237,7 +275,7 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
 
     -- way choice at the first beat, away from the data-read stage
     if first then
-      if read_stage.valid & VARIANT != 3 then
+      if read_stage.valid & !read_stage.buffered & VARIANT != 3 then
         way := other(read_stage.way);
       elsif !valid[0] then
         way := 0;
@@ -253,7 +291,7 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
       & ((first & VARIANT != 1) | (last & VARIANT != 6));
     replay_hit := false;
     if first & hit_stage.valid & VARIANT != 2 then
-      replay_hit := hit_stage.hit & hit_stage.way = way;
+      replay_hit := hit_stage.hit & !hit_stage.buffered & hit_stage.way = way;
     end;
 
     -- clause-buffer write
@@ -275,7 +313,11 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
     read_frees := !read_stage.valid;
     if read_stage.valid & !beat_now then
       next_write := read_stage;
-      next_write.data := data[read_stage.way][read_stage.pair];
+      if read_stage.buffered then
+        next_write.data := buffer.data[read_stage.pair];
+      else
+        next_write.data := data[read_stage.way][read_stage.pair];
+      end;
       if read_stage.pair = PAIRS - 1 then
         read_frees := true;
         clear_slot(next_read);
@@ -295,7 +337,9 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
         if read_frees then
           next_read := hit_stage;
           next_read.pair := 0;
-          lru := other(hit_stage.way);
+          if !hit_stage.buffered then
+            lru := other(hit_stage.way);
+          end;
           hit_frees := true;
         end;
       elsif hit_stage.generation != generation[hit_stage.warp] then
@@ -352,8 +396,13 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
       elsif hit_frees then
         next_hit := tag_stage;
         next_hit.hit := false;
+        next_hit.buffered := false;
+        if buffer.state = FULL & buffer.line = tag_stage.line then
+          next_hit.hit := true;
+          next_hit.buffered := true;
+        end;
         for v : way_t do
-          if valid[v] & tag[v] = tag_stage.line then
+          if valid[v] & tag[v] = tag_stage.line & !next_hit.buffered then
             assert !next_hit.hit "line held in both ways";
             next_hit.hit := true;
             next_hit.way := v;
@@ -402,7 +451,12 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
       end;
     end;
 
-    -- fill writes
+    -- fill writes, copied into the fill buffer unless it is still in use
+    if first & VARIANT != 7 & !capture_blocked then
+      buffer.state := CAPTURING;
+      buffer.line := queue[entry].line;
+      undefine buffer.data;
+    end;
     if first then
       valid[way] := false;
       undefine tag[way];
@@ -415,14 +469,22 @@ ruleset f : fill_choice_t; event : event_t; r : warp_t; l : line_t do
       fill.beat := beat;
       if beat < PAIRS then
         data[way][beat] := queue[entry].line;
+        if buffer.state = CAPTURING then
+          buffer.data[beat] := queue[entry].line;
+        end;
       end;
     end;
     if last then
+      if buffer.state = CAPTURING then
+        buffer.state := FULL;
+      end;
       tag[way] := queue[entry].line;
       valid[way] := true;
       lru := other(way);
+      -- The wake vector comes from the parked loads registered before this
+      -- cycle, so a load that parks now is not in it.
       for v : warp_t do
-        if park[v].state = PARKED & park[v].entry = entry then
+        if parked_before[v] & park[v].state = PARKED & park[v].entry = entry then
           if park[v].generation = generation[v] then
             park[v].state := WOKEN;
             undefine park[v].entry;

@@ -24,7 +24,7 @@ const
   MID_RESETS : 1;
 
   -- 0 is the design. A nonzero value breaks one rule on purpose:
-  -- 1 no merge, 2 entry freed at the first beat, 3 credits granted
+  -- 1 no merge, 2 entry freed when its last waiter is redirected, 3 credits granted
   -- before the memory side can leave reset, 4 invalidated fill wakes nobody.
   VARIANT : 0;
 
@@ -242,9 +242,7 @@ begin
       end;
     end;
   end;
-  if VARIANT != 2 then
-    clear_entry(entries[s][e]);
-  end;
+  clear_entry(entries[s][e]);
   pulses := pulses + 1;
 end;
 
@@ -285,8 +283,20 @@ ruleset s : slice_t; w : warp_t do
   rule "redirect clears the parked load"
     !ifu_reset & warps[s][w].state != IDLE
   ==>
+  var
+    e : entry_t;
   begin
-    clear_warp(warps[s][w]);
+    if VARIANT = 2 & warps[s][w].state = PARKED then
+      e := warps[s][w].entry;
+      clear_warp(warps[s][w]);
+      if !exists v : warp_t do
+           warps[s][v].state = PARKED & warps[s][v].entry = e
+         end then
+        clear_entry(entries[s][e]);
+      end;
+    else
+      clear_warp(warps[s][w]);
+    end;
   end;
 end;
 
@@ -397,14 +407,8 @@ begin
     if entries[s][e].line != returning.line then
       error "beat carries another line";
     end;
-    if VARIANT = 2 & b = 0 then
-      clear_entry(entries[s][e]);
-    end;
-    if b = BEATS - 1 & VARIANT != 2 then
+    if b = BEATS - 1 then
       finish_line(s, e);
-    end;
-    if b = BEATS - 1 & VARIANT = 2 then
-      pulses := pulses + 1;
     end;
   end;
 
