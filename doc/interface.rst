@@ -329,6 +329,7 @@ interleave. Lines can return in any order with respect to their requests. The
 memory side may start a line only while it holds a credit, and starting a line
 uses one credit. The IFU returns each credit as a pulse on
 ``fill_rsp_credit`` when it has passed the line's last beat on to its slice.
+The pulse is high in the second cycle after the cycle of that beat.
 The IFU never refuses a beat.
 
 The IFU holds four credits. After ``rst_core_n`` rises at the pin, the IFU
@@ -526,6 +527,9 @@ Where requests meet
    * - an invalidate with fills outstanding
      - every line is invalid at once. An outstanding fill writes its data,
        leaves its line invalid, and its waiting loads look up again.
+   * - a lookup of a line whose outstanding fill an invalidate has made stale
+     - the load waits for that fill, and the line is requested again after
+       it. No two requests for one line are outstanding from one slice.
    * - a write to ``CONTROL`` during a core reset
      - it completes in ``clk_reg``, and its value is the one sent when the
        core leaves reset
