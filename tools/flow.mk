@@ -5,6 +5,7 @@ export SYNTH_EFFORT ?= medium
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+export LAYOUT_HOOKS := tools/layout.tcl
 SIMULATE = poppy sim
 EQUIVALENCE = tools/equiv.sh
 LOG_CHECK = tools/check_log.sh
