@@ -185,8 +185,8 @@ review and DR-14 to DR-17 from the second.
 Changes after the reviews
 -------------------------
 
-Two changes were made while writing the specification. They have not had the
-same review yet.
+One change was made while writing the specification. It has not had the same
+review yet.
 
 .. list-table::
    :header-rows: 1
@@ -207,19 +207,12 @@ same review yet.
        spaces launches by at least three cycles.
      - ``gated`` (back-to-back launches). No run sends two launches in
        consecutive cycles, because the dispatcher never offers them.
-   * - CH-2
-     - The generation is 2 bits. If a warp is restarted four times while one
-       of its loads is still in the fetch pipeline, the generation wraps and
-       the stale load writes.
-     - medium
-     - A start event also clears the warp's loads in the fetch stages, so no
-       load meets more than one start.
-     - the fetch pipeline model (its broken variant 4, which leaves stale
-       loads to the generation compare, fails). No bench run aims four
-       redirects at one load.
 
 Protocol models
 ---------------
+
+These rows come from the protocol models. Each broken variant named below is
+the model with that rule removed, and it fails.
 
 .. list-table::
    :header-rows: 1
@@ -231,11 +224,37 @@ Protocol models
      - fix
      - covered by
    * - MF-1
-     - The fetch pipeline model, with two warps in one set, finds fills to
-       that set evicting each other's lines before the woken loads reach the
-       tag read again. One load misses without end.
+     - One warp waits for a line while another is redirected between two
+       other lines of the same set. The next first beat must take the way
+       that the waiting line has just filled, and the waiting load misses
+       again without end.
      - high
-     - A one-line fill buffer keeps the last filled line while a live load
-       of it still waits. It is not yet in the model or the RTL.
-     - the fetch pipeline model, ``gated`` (three warps and fills in one L0
-       set)
+     - A one-line fill buffer, locked while a live load of its line still
+       waits, and compared at every tag read. It is in the model but not yet
+       in the RTL.
+     - the fetch pipeline model (variant 7), ``gated`` (three warps and
+       fills in one L0 set)
+   * - MF-2
+     - Two redirects of one warp in consecutive cycles bring the generation
+       back to the value of a hit already in the data-read stage, which then
+       writes the old path's data. A wider generation does not help, because
+       fill beats can hold that stage.
+     - high
+     - A start event kills the warp's loads in the tag, hit, data-read and
+       write stages, and the generation is still compared for parked loads
+       and on every write.
+     - the fetch pipeline model (variant 4), ``redirect``. No bench case
+       sends two redirects of one warp in consecutive cycles yet.
+   * - MF-3
+     - A load that merges with an entry in the cycle of its last beat parks
+       after the wake has been formed, and is never woken.
+     - high
+     - Such a load replays instead of parking.
+     - the fetch pipeline model (variant 5). No directed bench case yet.
+   * - MF-4
+     - A tag read in the cycle in which a last beat writes the tag misses on
+       a line that is just becoming valid, and the line ends up in both ways.
+     - medium
+     - A load in the tag stage in a last-beat cycle replays, and the select
+       stage leaves that cycle out.
+     - the fetch pipeline model (variant 6). No directed bench case yet.

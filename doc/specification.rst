@@ -335,6 +335,10 @@ which its pin register is high, marks every outstanding miss queue entry so that
 fill leaves the line invalid, and holds ``invalidate_ack`` high until the
 request falls.
 
+The one-line fill buffer (1,024 data flops, the line address and a lock
+bit) sits beside the data RAMs. It is described with the protocol models,
+which required it, and the first synthesis did not include it.
+
 Fill beats are registered at the slice pins and written into the data RAMs
 ahead of loader reads, and the slice never refuses a beat. The fill's way is
 chosen at its first beat and is never the way that the data-read stage holds
@@ -351,7 +355,9 @@ protocol models check them.
 #. A lookup that meets an outstanding miss for its line merges with it.
 #. A fill never overwrites a line that a load is reading. In the cycle of a
    first beat, a registered hit on the chosen way and a tag read of that set
-   both replay. Woken replays go ahead of every new selection.
+   both replay. Woken replays go ahead of every new selection, and a
+   one-line fill buffer keeps a line that a woken load still needs (see
+   Protocol models).
 #. An invalidate clears every valid bit. A fill that is outstanding at that
    moment still writes its data but leaves its line invalid, and its parked
    loads replay.
@@ -1028,54 +1034,106 @@ Protocol models
 
 Two small Murphi models check the fill rules ahead of the L0 and prefetcher
 RTL. They run outside CI with ``make model`` (Rumur, C compiled with
-``-O2 -mcx16``), each within five minutes, and ``make -C model broken``
-checks that every deliberately broken variant fails.
+``-O2 -mcx16``, two threads, five minutes at most), and ``make -C model
+broken`` checks that every deliberately broken variant fails. Both models
+pass, and each of their properties was seen to fail on a broken variant
+(four of the fill and miss model, seven of the fetch pipeline model).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 22 22
+   :widths: 16 34 30 11 9
 
    * - model
      - covers
      - size
-     - result
+     - states
+     - time
    * - fill and miss
      - miss queue allocate and merge, the request tree, tagged returns of
        four beats, the four credits, an invalidate with fills outstanding,
        a core reset in mid-traffic
-     - 2 slices, 2 entries, 2 warps, 2 lines
-     - passes, 1,346,445 states in 47 s. Its four broken variants fail.
+     - 2 slices (the second with one warp and one entry), 2 entries, 2
+       warps, 2 lines
+     - 1,346,445
+     - 51 s
    * - fetch pipeline
      - one L0 set cycle by cycle: select, tag read, hit register, data read
-       of pairs, clause buffer write, the way choice at the first beat, the
-       replays, the wake and the generations
-     - 2 warps, 3 lines, 2 ways, 2 entries, 2 pairs a line, 2 generations
-     - fails its bound on repeated misses of one load
+       of pairs, clause buffer write, the way choice, the replays, the wake,
+       the fill buffer and the generations
+     - 1 set, 2 ways, 2 warps, 3 lines, 2 entries, clauses of 2 pairs, a
+       1-bit generation
+     - 849,646
+     - 70 s
 
-The fetch pipeline model finds the livelock that the second fill rule
-foresaw. Fills to one set evict each other's lines before the woken loads
-reach the tag read again, and one load misses without end. The answer is the
-one-line fill buffer that the plan holds in reserve, which keeps the last
-filled line while a live load of that line still waits. The buffer is not
-yet in the model or the RTL, so this rule is open.
+Fill buffer
+~~~~~~~~~~~
 
-The models' writer had to decide these points, and the RTL follows them:
+Without a fill buffer the fetch pipeline model starves a load. One warp waits
+for a line while another warp is redirected between two other lines of the
+same set. The next line's first beat must then take the way that the waiting
+line has just filled, the waiting load misses again, and the sequence
+repeats. The slice therefore holds the one-line fill buffer that the plan
+kept in reserve:
 
-- A load that merges with an entry in the cycle of its last beat would
-  never be woken, so it replays instead of parking.
-- A tag read in the cycle in which the last beat writes the tag would read a
-  changing tag, so the select stage leaves that cycle out.
-- The generation compare alone does not stop a stale load, so a start event
-  also clears the warp's loads in the pipeline.
-- Beats that arrive while the IFU is in reset and the memory side is not are
-  dropped at the hub. Credits granted before the memory side can count them
-  are lost, which is why the first grant comes after the memory side's
-  latest exit.
+- Every line is copied into the buffer as its beats are written, unless the
+  buffer is locked.
+- The buffer is locked while a live load of its line waits as a woken replay
+  or is in the tag, hit or data-read stage.
+- The tag read compares the buffer as well as both ways, and a buffer hit
+  takes precedence.
+- A buffer hit reads its pairs from the buffer, leaves LRU alone and does not
+  constrain the way choice.
 
-The models leave out the request tree's arbitration (it is a channel), the
-order of the four credit pulses (taken as one step), more than one set and
-more than two warps. Liveness is judged after one core reset in mid-traffic,
-so that a reset cannot be what clears the waiters.
+With the buffer no load parks more than three times. The buffer is not yet in
+the RTL.
+
+Replays
+~~~~~~~
+
+A load goes back to selection, with the priority of a woken replay, in
+exactly these cases:
+
+- it is in the tag stage in the cycle of a first beat to its set
+- it is in the tag stage in the cycle of any last beat, because the fill's
+  tag write takes the tag RAM's one port
+- it holds a registered hit on the way that a first beat to its set chooses
+- it misses and matches the entry whose last beat is in the same cycle,
+  because the wake is formed from the loads parked before that cycle
+- it misses and the miss queue is full
+
+The fill's way avoids a way that the data-read stage reads (a read from the
+buffer does not count), then takes the lowest invalid way, then the LRU way.
+LRU points away from a way when a hit on it enters the data-read stage and
+when a last beat is written into it.
+
+Generations and invalidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generation compare alone does not stop a stale load. With two redirects
+of one warp in consecutive cycles, a hit already in the data-read stage
+reaches the clause buffer with a generation equal to the warp's again, and no
+counter width bounds this, because fill beats can hold the data-read stage.
+A start event therefore kills the warp's loads in the tag, hit, data-read and
+write stages in the cycle in which it is taken. The generation is still
+compared at the wake, at the selection of a woken load, on a replay and on
+every write enable, because a parked load is not in the pipeline.
+
+An invalidate marks every outstanding entry stale. A lookup that misses on a
+line with a stale entry merges with it and replays after its fill, so the
+line is still requested only once at a time. The woken loads miss again and
+send a new request.
+
+Scope of the models
+~~~~~~~~~~~~~~~~~~~
+
+The fill and miss model was cut down to finish in about a minute. It has no
+prefetch or eviction rules, only the first slice is invalidated, reset
+timing is kept only as an order (internal reset end, memory side exit,
+grants), the four grant pulses are one step, and beats are ordered but
+untimed. The fetch pipeline model has one set and no clauses that span lines,
+no header decoder or issue side, no invalidates, prefetches or resets, and no
+miss port or credits. Each counterexample is a directed case of the
+testbench.
 
 Second review
 -------------
