@@ -104,7 +104,7 @@ review and DR-14 to DR-17 from the second.
        drops 2.6 to 3.2% at full load against its share.
      - high
      - Each bump feeds the M9 straps over its pad, the M8 and M9 straps are
-       wide, drop is analysed at SS, and the 2.4% at full load is shared as
+       wide, drop is analysed at SS, and the 2.4% at full load is split as
        0.4% in the slice and 2.0% at the top.
      - signoff ``ir`` at both levels, an early drop run on the placed top
        with its grid and bump sources

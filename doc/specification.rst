@@ -982,7 +982,7 @@ For IR analysis each macro draws its figure for access every cycle.
 
 At 0.63 V the SRAMs alone draw 254 mA at full load. The limit is 3% at 1.25
 times full-load power. Static drop is linear in current, so this is 2.4% at
-full-load power, shared between the levels because their drops add.
+full-load power, split between the levels because their drops add.
 
 .. list-table::
    :header-rows: 1
