@@ -11,9 +11,10 @@ the specification.
 All core-domain ports are sampled and driven on the rising edge of
 ``clk_core``. The register port is on ``clk_reg``. Every port is registered
 next to its pin, apart from the clocks, resets, ``scan_en`` and ``test_mode``,
-and apart from ``fill_req_ready`` and ``launch_valid``. These two qualify a
-registered offer through one gate, so that an offer is held exactly while it
-waits and is taken once.
+and apart from the ready inputs of the valid/ready ports (``issue_ready``,
+``fill_req_ready`` and, at the slice, ``miss_ready``) and ``launch_valid``.
+These go straight to register enables or qualify a registered offer through
+one gate, so that an offer is held exactly while it waits and is taken once.
 Vectors for slice ``i`` sit at index ``i`` of each per-slice port, for example
 ``issue_data[128*i +: 128]`` and ``issue_warp[3*i +: 3]``.
 
@@ -182,6 +183,10 @@ busy. The first quadword of the new path carries ``issue_redirected``. From a
 redirect until that quadword, the engine must discard the warp's quadwords
 but still release the ``set`` slots that they carry.
 
+The engine must not redirect a warp again before it has taken the quadword
+marked ``issue_redirected`` for the previous redirect, because a marked
+quadword already picked could otherwise end the second discard early.
+
 A redirect of a warp slot that is not resident is ignored. The engine must
 redirect only a warp from which it has taken a quadword, because a redirect
 of a warp whose launch has not yet reached its sequencer is dropped. A
@@ -221,7 +226,9 @@ Release port
 A release clears the named busy slots. A slot cleared in cycle ``t`` is seen
 by the ready flags of cycle ``t + 2`` (one cycle for the pin register). A slot
 that is set by a pick and cleared by a release in the same cycle ends busy.
-``release_end`` frees the warp slot. The slice then reports the slot on its
+``release_end`` frees the warp slot. The engine must send every
+``release_dep`` of a warp no later than its ``release_end``, because a later
+release would clear a slot of the next warp in that slot. The slice then reports the slot on its
 ``warp_free`` output and the dispatcher may give it to a new warp. The engine
 must send ``release_end`` only after the last quadword of a program, marked
 ``issue_end``, has been taken.
@@ -266,7 +273,9 @@ resident warps (the lowest index on a tie) and the lowest free slot in it.
 ``launch_ready`` is low while no enabled slice has a free slot, during a core
 reset, and after a core reset until the control set has arrived from the
 register block (see Resets). A slot is never offered twice before its
-``warp_free`` returns. After each launch ``launch_ready`` is low for two
+``warp_free`` returns. With ``WARPS`` set below 8, slots ``WARPS`` to 7 of
+every slice are never offered, and their ``warp_free`` and ``resident`` bits
+stay 0. After each launch ``launch_ready`` is low for two
 cycles while the free masks are updated, so launches are at least three
 cycles apart.
 
