@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one flow or sign-off run that decided something. The figures are
+copied from that run's reports at the commit named. Setup and hold slack are
+in picoseconds at the SS corner (hold at FF once the clock tree is built),
+with 5% OCV and 30 ps setup uncertainty. Area is standard-cell area in square
+micrometers. A dash means that the stage did not reach that figure. The
+records beside this file give the cause and the fix for each decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 8 8 8 8 8 10 10
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - slice-place-1
+     - ifu_slice
+     - placement
+     - +82
+     - 0
+     - +16
+     - \-
+     - \-
+     - 15,709
+     - 2,135
+   * - slice-trial-route
+     - ifu_slice
+     - detailed route
+     - +11
+     - 0
+     - +10
+     - 0
+     - 476, then 0
+     - \-
+     - \-
+   * - top-place-1
+     - brail_ifu
+     - global route
+     - +91
+     - 0
+     - \-
+     - 0
+     - \-
+     - 13,621
+     - \-
+
+Records
+-------
+
+- ``slice-place-1``: first synthesis and placement of the slice on its own
+  RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
+  51.9% starting utilization by the specification's definition and 75.3% by
+  the tools' figure, which counts the macros.
+- ``slice-trial-route``: a routing trial outside the flow (clock tree, hold
+  repair and routing in a scratch script). It left 476 router violations, all
+  at one clause-buffer pin edge where an M5 track ran inside the pin column.
+  Every macro is now placed so that its pins fall between M5 tracks, and the
+  floorplan check tests for it. The trial then routed with no violations.
+- ``top-place-1``: the L-shaped top on the slice's placed abstract. Global
+  routing had no overflow. Spine usage from the route guides was 57.0% on M2,
+  66.4% on M4 and 58.2% on M6 against the 70% budget. The early drop
+  analysis with the bump sources read 1.09% on VDD and 1.60% on VSS against
+  the top's 2.0% share, with an estimated 35 mW per slice.
