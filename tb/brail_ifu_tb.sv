@@ -368,7 +368,6 @@ module brail_ifu_tb;
   // Port figures since the last core reset, as the counters see them
   int taken_count[SLICES];
   int stall_count[SLICES];
-  int instruction_count[SLICES];
   int measure_taken[SLICES];
   int resident_cycles[SLICES];
   bit measure_rate = 0;
@@ -382,7 +381,6 @@ module brail_ifu_tb;
   int redirects_sent = 0;
   int redirects_with_release = 0;
   int stale_seen = 0;
-  int warps_finished = 0;
 
   // Issue outputs of the previous edge, to hold a waiting quadword still
   logic [SLICES-1:0] held_valid;
@@ -393,7 +391,6 @@ module brail_ifu_tb;
       ready_mode[slice] = READY_ALWAYS;
       taken_count[slice] = 0;
       stall_count[slice] = 0;
-      instruction_count[slice] = 0;
       measure_taken[slice] = 0;
       reserved_reached[slice] = 0;
       reserved_possible[slice] = 0;
@@ -500,7 +497,6 @@ module brail_ifu_tb;
                issue_dep_set[8*slice +: 8], redirected);
     end
     taken_count[slice]++;
-    if (!issue_empty[slice]) instruction_count[slice]++;
     if (measure_rate && !issue_empty[slice]) measure_taken[slice]++;
     if (!warp.active) begin
       fail($sformatf("slice %0d: quadword for warp %0d, which is not resident", slice, slot));
@@ -616,7 +612,6 @@ module brail_ifu_tb;
     warp.path = new();
     warp.path.start(pc);
     warp.redirect_pending = 1;
-    warp.redirect_cycle = cycle + 1;
     warp.stale = 0;
     if (warp.path.reaches_reserved()) reserved_possible[slice] = 1;
   endfunction
@@ -695,10 +690,7 @@ module brail_ifu_tb;
           for (int dependency = 0; dependency < 8; dependency++) begin
             if (entry.mask[dependency]) warp.released_cycle[dependency] = cycle + 1;
           end
-          if (entry.finish) begin
-            warp.active = 0;
-            warps_finished++;
-          end
+          if (entry.finish) warp.active = 0;
         end else begin
           next_release_valid[slice] <= 0;
           next_release_end[slice] <= 0;
@@ -748,8 +740,6 @@ module brail_ifu_tb;
   bit launch_paused = 0;
   bit exact_dispatch = 0;
   int launches_to[SLICES];
-  int launches_total = 0;
-  int last_launch_slice = 0;
   int last_launch_slot = 0;
   bit offer_before = 0;
   bit offer_taken = 0;
@@ -824,8 +814,6 @@ module brail_ifu_tb;
           if (warps[slice][slot].path.reaches_reserved()) reserved_possible[slice] = 1;
         end
         launches_to[slice]++;
-        launches_total++;
-        last_launch_slice = slice;
         last_launch_slot = slot;
       end
       next_launch_valid <= launch_queue.size() != 0 && !launch_paused;
@@ -893,8 +881,8 @@ module brail_ifu_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       taken_count[slice] = 0;
       stall_count[slice] = 0;
-      instruction_count[slice] = 0;
       requests_from[slice] = 0;
+      prefetches_from[slice] = 0;
       fills_to[slice] = 0;
       reserved_reached[slice] = 0;
       reserved_possible[slice] = 0;
@@ -933,7 +921,8 @@ module brail_ifu_tb;
           if (credits_granted == 0) begin
             int delay;
             delay = core_high_cycles;
-            if (delay <= MEMORY_LATEST_CYCLES) fail($sformatf("first credit %0d cycles after rst_core_n rose", delay));
+            if (credit_delay_seen < 0) $display("cycle %0d: first credit %0d cycles after rst_core_n rose", cycle, delay);
+            if (delay != CREDIT_START_CYCLES) fail($sformatf("first credit %0d cycles after rst_core_n rose, expected %0d", delay, CREDIT_START_CYCLES));
             if (credit_delay_seen >= 0 && delay != credit_delay_seen) fail($sformatf("first credit after %0d cycles, before after %0d", delay, credit_delay_seen));
             credit_delay_seen = delay;
             first_credit_cycle = cycle;
@@ -1214,7 +1203,8 @@ module brail_ifu_tb;
       if (reserved_reached[slice] && value[slice] !== 1'b1) fail($sformatf("%s: ERROR misses slice %0d's reserved clause kind", what, slice));
       if (!reserved_possible[slice] && value[slice] !== 1'b0) fail($sformatf("%s: ERROR flags slice %0d, which met no reserved kind", what, slice));
     end
-    $display("cycle %0d: %s counters agree (%0d quadwords, %0d requests)", cycle, what, sum(taken_count), sum(requests_from));
+    $display("cycle %0d: %s counters agree (%0d quadwords, %0d requests of which %0d prefetches)", cycle, what, sum(taken_count),
+             sum(requests_from), sum(prefetches_from));
   endtask
 
   function automatic int sum(int values[SLICES]);

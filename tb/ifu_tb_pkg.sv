@@ -13,8 +13,8 @@ package ifu_tb_pkg;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int REG_RESET_CYCLES = 8;
   localparam int CREDITS = 4;
+  // Three cycles of internal reset and then 16, counted in edges from the pin's rise
   localparam int CREDIT_START_CYCLES = 19;
-  localparam int MEMORY_LATEST_CYCLES = 12;
   localparam int ACK_BOUND_CYCLES = 4;
   localparam int CONTROL_CORE_CYCLES = 12;
   localparam int CONTROL_REG_CYCLES = 4;
@@ -77,7 +77,6 @@ package ifu_tb_pkg;
 
   // Program image, read by the memory side and the reference model
   logic [127:0] image[quad_address_t];
-  bit reserved_header[quad_address_t];
   quad_address_t clause_headers[$];
 
   // Lines already returned to the block, which new code must never touch
@@ -170,7 +169,6 @@ package ifu_tb_pkg;
     end
     image[at] = make_header(count, wait_mask, set_mask, kind, offset);
     clause_headers.push_back(at);
-    if (kind == 3) reserved_header[at] = 1;
     for (int index = 1; index <= count; index++) begin
       image[at + quad_address_t'(index)] = random_source.quad();
     end
@@ -364,12 +362,10 @@ package ifu_tb_pkg;
   class Warp;
     bit active;
     bit ended;
-    int launch_cycle;
     int progress_cycle;
     Cursor path;
     Cursor old_path;
     bit redirect_pending;
-    int redirect_cycle;
     int stale;
     logic [7:0] busy;
     int released_cycle[8];
@@ -384,7 +380,6 @@ package ifu_tb_pkg;
     function void launch(quad_address_t pc, int cycle);
       active = 1;
       ended = 0;
-      launch_cycle = cycle;
       progress_cycle = cycle;
       path = new();
       path.start(pc);
