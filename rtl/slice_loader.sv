@@ -239,7 +239,7 @@ module slice_loader #(
   logic             read_flush_after;
   logic             read_finish_last;
   logic             read_finish_idle;
-  logic             read_line_end;
+  logic             read_handed;
   logic             read_accept;
   logic             read_to_continue;
   logic             read_to_replay;
@@ -714,12 +714,14 @@ module slice_loader #(
   assign read_finish = read_finish_idle || read_finish_last;
   assign read_flush_now = read_finish_idle && read_hold_pending;
   assign read_accept = !read_busy || read_finish;
-  assign read_line_end = read_line_done || (read_now && read_next == 2'd3);
-  assign read_continues = read_line_end && read_next_line_distance <= {1'b0, read_count};
+  assign read_continues = read_next_line_distance <= {1'b0, read_count};
 
-  // Hand a continuation on, or replay the load when the register is taken
-  assign read_to_continue = read_finish && read_continues && !continue_valid && !read_dead && !read_start;
-  assign read_to_replay = read_finish && read_continues && continue_valid && !read_dead;
+  // Hand the next line on as soon as the count shows that the clause reaches it
+  // Its lookup then overlaps the reads of this line. A load that still holds
+  // its continuation when it leaves, because the register was taken all
+  // along, replays from its header.
+  assign read_to_continue = read_busy && read_known && read_continues && !read_handed && !continue_valid && !read_dead && !read_start;
+  assign read_to_replay = read_finish && read_continues && !read_handed && continue_valid && !read_dead;
 
   assign read_valid = read_now;
   assign read_way = read_way_q;
@@ -765,6 +767,7 @@ module slice_loader #(
       read_first <= hit_kind == KIND_LOAD;
       read_next <= (hit_kind == KIND_LOAD) ? hit_address[2:1] : 2'd0;
       read_line_done <= 1'b0;
+      read_handed <= 1'b0;
       read_any <= 1'b0;
       read_flushed <= 1'b0;
       read_last_odd <= 5'd0;
@@ -776,6 +779,9 @@ module slice_loader #(
       end
     end else begin
       read_clause <= read_clause_next;
+      if (read_to_continue) begin
+        read_handed <= 1'b1;
+      end
       if (read_now) begin
         read_next <= read_next + 2'd1;
         read_line_done <= read_next == 2'd3;
