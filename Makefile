@@ -19,7 +19,8 @@ VT_LIST ?= RVT LVT
 CELL_GROUPS := INVBUF SIMPLE AO OA SEQ
 MACROS := fakeram_256x128 fakeram_32x46 fakeregfile_128x64
 export LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*)))
-FAST_LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2[12]*.lib*)))
+export FAST_LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2[12]*.lib*)))
+TYPICAL_LIB_FILES := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2[12]*.lib*)))
 export ADDITIONAL_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,$(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(VT_LIST)))),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -28,11 +29,14 @@ export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro)
 # Flops only with a scan twin, no latches, and the platform's small cells kept out
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-.PHONY: synth floorplan place views slice-picture model bench early ci-flow ci signoff clean check-floorplan equiv
+.PHONY: synth floorplan place route gds views final layout-picture slice-picture model bench early ci-flow ci signoff clean check-floorplan equiv
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/1_floorplan.odb
 place: build/$(LEVEL)/placed.def
+route: build/$(LEVEL)/11_eco.odb
+gds: build/$(LEVEL)/final.gds
+final: gds views
 
 # Slice synthesis
 SLICE_RTL ?= rtl/ifu_slice.sv $(wildcard rtl/slice_*.sv rtl/ram_*.sv) rtl/ifu_clock_gate.sv
@@ -64,14 +68,55 @@ build/ifu_slice/5_stitch.odb: build/ifu_slice/4_global.odb flow/ifu_slice/scan_s
 build/ifu_slice/placed.def: build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tcl $(SLICE_COMMON)
 	$(SLICE_FLOW) -log build/ifu_slice/6_place.log flow/ifu_slice/place.tcl
 
-# Timing views of the placed slice for the top, one session a corner
-views: build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_fast.lib
+# Slice clock tree to the final layout, timed at the slow and fast corners
+SLICE_ROUTED = flow/ifu_slice/corners.tcl constraints/ifu_slice_flow.sdc constraints/ifu_slice_common.sdc \
+  constraints/ifu_slice_ports.sdc $(LAYOUT_HOOKS)
 
-build/ifu_slice/ifu_slice_slow.lib: build/ifu_slice/placed.def flow/ifu_slice/views.tcl constraints/ifu_slice_view.sdc
-	VIEW_CORNER=slow $(SLICE_FLOW) -log build/ifu_slice/7_view_slow.log flow/ifu_slice/views.tcl
+build/ifu_slice/7_cts.odb: build/ifu_slice/placed.def flow/ifu_slice/clock_tree.tcl $(SLICE_ROUTED)
+	$(SLICE_FLOW) -log build/ifu_slice/7_cts.log flow/ifu_slice/clock_tree.tcl
 
-build/ifu_slice/ifu_slice_fast.lib: build/ifu_slice/placed.def flow/ifu_slice/views.tcl constraints/ifu_slice_view.sdc
-	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/7_view_fast.log flow/ifu_slice/views.tcl
+build/ifu_slice/8_repair.odb: build/ifu_slice/7_cts.odb flow/ifu_slice/repair.tcl $(SLICE_ROUTED)
+	$(SLICE_FLOW) -log build/ifu_slice/8_repair.log flow/ifu_slice/repair.tcl
+
+build/ifu_slice/9_global.odb: build/ifu_slice/8_repair.odb flow/ifu_slice/global_route.tcl $(SLICE_ROUTED)
+	$(SLICE_FLOW) -log build/ifu_slice/9_global.log flow/ifu_slice/global_route.tcl
+
+build/ifu_slice/10_route.odb: build/ifu_slice/9_global.odb flow/ifu_slice/detail_route.tcl $(SLICE_ROUTED)
+	$(SLICE_FLOW) -log build/ifu_slice/10_route.log flow/ifu_slice/detail_route.tcl
+
+build/ifu_slice/11_eco.odb: build/ifu_slice/10_route.odb flow/ifu_slice/eco.tcl $(SLICE_ROUTED)
+	$(SLICE_FLOW) -log build/ifu_slice/11_eco.log flow/ifu_slice/eco.tcl
+
+build/ifu_slice/12_fill.odb: build/ifu_slice/11_eco.odb flow/ifu_slice/fill.tcl $(SLICE_ROUTED)
+	$(SLICE_FLOW) -log build/ifu_slice/12_fill.log flow/ifu_slice/fill.tcl
+
+# The final stage also writes final.odb, final.v, final.sdc, final.spef and the abstract ifu_slice.lef
+build/ifu_slice/final.def: build/ifu_slice/12_fill.odb flow/ifu_slice/final.tcl $(SLICE_ROUTED)
+	$(SLICE_FLOW) -log build/ifu_slice/13_final.log flow/ifu_slice/final.tcl
+
+# Slice GDS from the kit's cell layouts, with the SRAMs as black boxes
+build/ifu_slice/final.gds: build/ifu_slice/final.def flow/ifu_slice/gds.py
+	RESULTS_DIR=build/ifu_slice klayout -zz -r flow/ifu_slice/gds.py > build/ifu_slice/14_gds.log 2>&1 || { tail -5 build/ifu_slice/14_gds.log; exit 1; }
+	tail -1 build/ifu_slice/14_gds.log
+
+# Timing views of the routed slice for the top, one session a corner
+SLICE_VIEW = build/ifu_slice/final.def flow/ifu_slice/views.tcl flow/ifu_slice/setup.tcl constraints/ifu_slice_view.sdc \
+  constraints/ifu_slice_common.sdc constraints/ifu_slice_ports.sdc
+views: build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_typical.lib build/ifu_slice/ifu_slice_fast.lib
+
+build/ifu_slice/ifu_slice_slow.lib: $(SLICE_VIEW)
+	VIEW_CORNER=slow $(SLICE_FLOW) -log build/ifu_slice/15_view_slow.log flow/ifu_slice/views.tcl
+
+build/ifu_slice/ifu_slice_typical.lib: $(SLICE_VIEW)
+	VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/15_view_typical.log flow/ifu_slice/views.tcl
+
+build/ifu_slice/ifu_slice_fast.lib: $(SLICE_VIEW)
+	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/15_view_fast.log flow/ifu_slice/views.tcl
+
+# Picture of the routed slice for the documents
+layout-picture: doc/ifu_slice_layout.png
+doc/ifu_slice_layout.png: build/ifu_slice/final.def flow/ifu_slice/layout_picture.tcl
+	RESULTS_DIR=build/ifu_slice PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/ifu_slice/layout_picture.tcl > build/ifu_slice/picture.log 2>&1
 
 # Picture of the placed slice
 slice-picture: build/ifu_slice/placed.png
@@ -118,8 +163,8 @@ ci: ci-flow early
 	signoff run signoff/brail_ifu.toml --only lock,design,bench
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
-signoff-ifu_slice:
-	signoff run signoff/ifu_slice.toml
+signoff-ifu_slice: final
+	signoff run signoff/ifu_slice.toml --out build/signoff/ifu_slice
 
 clean:
 	rm -rf build/*
