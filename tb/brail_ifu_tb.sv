@@ -381,6 +381,7 @@ module brail_ifu_tb;
   int redirects_sent = 0;
   int redirects_with_release = 0;
   int stale_seen = 0;
+  int stale_most = 0;
 
   // Issue outputs of the previous edge, to hold a waiting quadword still
   logic [SLICES-1:0] held_valid;
@@ -509,6 +510,7 @@ module brail_ifu_tb;
     if (warp.redirect_pending && !redirected) begin
       warp.stale++;
       stale_seen++;
+      if (warp.stale > stale_most) stale_most = warp.stale;
       if (warp.stale > STALE_LIMIT) begin
         fail($sformatf("slice %0d warp %0d: %0d quadwords of the old path after a redirect", slice, slot, warp.stale));
       end

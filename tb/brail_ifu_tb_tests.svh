@@ -611,8 +611,8 @@
     wait_cycles(3000);
     stop_feeder();
     wait_quiet(20000, "redirect traffic");
-    $display("cycle %0d: %0d redirects sent, %0d with a release of the same warp, %0d quadwords drained", cycle, redirects_sent,
-             redirects_with_release, stale_seen);
+    $display("cycle %0d: %0d redirects sent, %0d with a release of the same warp, %0d quadwords drained, at most %0d after one redirect",
+             cycle, redirects_sent, redirects_with_release, stale_seen, stale_most);
     if (redirects_with_release == 0) fail("no redirect met a release of its warp in the same cycle");
     redirect_permille = 0;
     check_counters("redirect");
@@ -704,19 +704,23 @@
     wait_quiet(4000, "held warp");
 
     $display("cycle %0d: register port while the core is held in reset", cycle);
+    take_snapshot();
+    csr_read_register(REG_ISSUED, value);
+    if (value == 0) fail("the snapshot before the core reset holds no issued quadwords");
     fork
       pulse_core_reset(300);
       begin
         wait_cycles(8);
         repeat (STATUS_RESET_REG_CYCLES + 1) @(posedge clk_reg);
         csr_expect(REG_STATUS, 32'h100, 32'h100, "STATUS during a core reset");
-        csr_read_register(REG_ISSUED, value);
+        csr_expect(REG_ISSUED, '1, value, "ISSUED[0] during a core reset");
         write_control(9'h10C);
         csr_expect(REG_CONTROL, '1, 32'h10C, "CONTROL written during a core reset");
       end
     join
     recover("after a held core reset");
     csr_expect(REG_STATUS, 32'h200, 32'h200, "STATUS after a core reset");
+    csr_expect(REG_ISSUED, '1, value, "ISSUED[0] kept over a core reset");
     burst_and_drain("launches after a held core reset");
     check_counters("after a held core reset");
     $display("cycle %0d: longest csr_ack wait %0d clk_reg cycles", cycle, ack_waits_longest);
@@ -825,8 +829,12 @@
     engines_random(70);
     start_feeder(3, shape_cold());
     wait_cycles(300);
+    take_snapshot();
     write_control(9'h1F3);
     pulse_reg_reset(REG_RESET_CYCLES);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      csr_expect(REG_ISSUED + 8'(4 * slice), '1, 32'h0, "ISSUED after a register reset");
+    end
     wait_cycles(500);
     stop_feeder();
     wait_quiet(20000, "traffic over a register reset");
