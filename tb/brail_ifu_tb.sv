@@ -284,7 +284,7 @@ module brail_ifu_tb;
     return allowed;
   endfunction
 
-  // A value may act from its request and must act by its bound; NEVER holds it open
+  // Let a value act from its request on, and require it once its bound has passed
   function automatic int control_changed(logic [8:0] value, real extra_ns);
     control_change_t change;
     control_changes++;
@@ -751,7 +751,7 @@ module brail_ifu_tb;
 
   initial for (int slice = 0; slice < SLICES; slice++) launches_to[slice] = 0;
 
-  // Expected choice: the enabled slice with the fewest resident warps, then the lowest free slot
+  // Predict the enabled slice with the fewest resident warps, then its lowest free slot
   function automatic void predict_launch(output int slice_out, output int slot_out);
     int fewest;
     slice_out = -1;
@@ -1033,7 +1033,7 @@ module brail_ifu_tb;
     req_before <= csr_req;
   end
 
-  // One four-phase access, driven and sampled on the falling edge; false where a register reset cut it short
+  // Make one four-phase access on the falling edge, and leave completed low where a register reset cuts it short
   task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
                             output bit completed);
     int waited;
@@ -1137,7 +1137,7 @@ module brail_ifu_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk_core);

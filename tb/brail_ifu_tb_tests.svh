@@ -321,7 +321,7 @@
   task automatic run_gated();
     quad_address_t programs[$];
     quad_address_t warm;
-    quad_address_t shared;
+    quad_address_t common_code;
     quad_address_t base;
     Shape shape;
     int demands;
@@ -356,8 +356,8 @@
     if (demand_from[0] == demands) fail("a program sent no request after the L0 was invalidated");
 
     $display("cycle %0d: warps of one slice missing on one line", cycle);
-    shared = make_program(shape_cold());
-    for (int index = 0; index < 2 * SLICES; index++) launch_queue.push_back(shared);
+    common_code = make_program(shape_cold());
+    for (int index = 0; index < 2 * SLICES; index++) launch_queue.push_back(common_code);
     wait_quiet(6000, "merged misses");
 
     $display("cycle %0d: three warps and fills in one L0 set", cycle);

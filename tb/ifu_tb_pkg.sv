@@ -5,8 +5,8 @@ package ifu_tb_pkg;
   localparam int SLICES = 8;
   localparam int SLOTS = 8;
 
-  // Quadwords of a warp that may still leave after its redirect: the redirect
-  // pin register, the pick and read stages, the issue register and two skid entries.
+  // Allow six quadwords of the old path after a redirect. The redirect pin register, the pick and read
+  // stages, the issue register and the two skid entries can each hold one.
   localparam int STALE_LIMIT = 6;
 
   // Fixed numbers of the interface
@@ -133,7 +133,7 @@ package ifu_tb_pkg;
     bit backward = 1;
   endclass
 
-  // Placement of new code: upward and downward from a seeded middle
+  // Place new code upward and downward from a seeded middle
   quad_address_t upper_free;
   quad_address_t lower_free;
 
