@@ -303,8 +303,12 @@ def write_threshold_aliases(netlists, path):
     for netlist in netlists:
         with open(netlist) as handle:
             wanted.update(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL)\s", handle.read(), re.M))
+    wanted = {(base, suffix) for base, suffix in wanted if not re.match(SEQUENTIAL, base)}
     with open(path, "w") as out:
         for base, suffix in sorted(wanted):
+            if is_filler(base):
+                out.write("module %s_ASAP7_75t_%s;\nendmodule\n\n" % (base, suffix))
+                continue
             if base not in headers:
                 raise SystemExit("no RVT model for %s_ASAP7_75t_%s" % (base, suffix))
             ports = headers[base]
@@ -314,6 +318,42 @@ def write_threshold_aliases(netlists, path):
             out.write("  %s_ASAP7_75t_R rvt (%s);\n" % (base, ", ".join(".%s(%s)" % (port, port) for port, _ in ports)))
             out.write("endmodule\n\n")
     return sorted(wanted)
+
+
+SEQUENTIAL = r"(DFFHQN|DFFHQ|SDFH|ICG)x"
+SEQUENTIAL_BODIES = {
+    "DFFHQN": ("QN", "D, CLK", "~D"),
+    "DFFHQ": ("Q", "D, CLK", "D"),
+    "SDFH": ("QN", "D, SE, SI, CLK", "~(SE ? SI : D)"),
+}
+# An edge from or to an unknown clock, as behind a clock gate whose enable is unknown, leaves the
+# flop unknown unless it would keep its value
+FLOP_BODY = """  reg before;
+  always @(CLK) before <= CLK;
+  always @(posedge CLK) %(output)s <= (before === 1'b0 && CLK === 1'b1) || %(output)s === (%(next)s) ? (%(next)s) : 1'bx;"""
+GATE_BODY = """  reg open;
+  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;
+  always @(CLK or open) GCLK = CLK & open;"""
+
+
+def write_sequential_models(netlists, path):
+    """Write flop and clock gate models that update after the edge, in place of the kit's"""
+    # The kit's flops change their outputs in the same step as the clock edge, so a flop behind a
+    # clock gate samples its neighbour's new value; these models write with a nonblocking assignment.
+    wanted = set()
+    for netlist in netlists:
+        with open(netlist) as handle:
+            wanted.update(re.findall(r"^\s*(%s\w*_ASAP7_75t_(?:R|L|SL))\s" % SEQUENTIAL, handle.read(), re.M))
+    with open(path, "w") as out:
+        for cell in sorted(name for name, _ in wanted):
+            kind = re.match(SEQUENTIAL, cell).group(1)
+            if kind == "ICG":
+                output, inputs, body = "GCLK", "ENA, SE, CLK", GATE_BODY
+            else:
+                output, inputs, next_state = SEQUENTIAL_BODIES[kind]
+                body = FLOP_BODY % {"output": output, "next": next_state}
+            out.write("module %s (%s, %s);\n  output reg %s;\n  input %s;\n%s\nendmodule\n\n"
+                      % (cell, output, inputs, output, inputs, body))
 
 
 def report(message):
@@ -342,10 +382,13 @@ def connect_ports(module):
 
 
 def write_file_list(path, netlists, sources, aliases):
+    sequential = os.path.join(os.path.dirname(aliases), "sequential_models.v")
+    write_sequential_models(netlists, sequential)
     with open(path, "w") as out:
         for model in kit_models():
             out.write("-v %s\n" % model)
         out.write("-v %s\n" % aliases)
+        out.write("%s\n" % os.path.abspath(sequential))
         for source in sources + netlists:
             out.write("%s\n" % os.path.abspath(source))
 
