@@ -15,10 +15,11 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M7 straps repeat twenty times a slice pitch, 1.5 um into every slice, so none straddles a slice edge, and the pattern
-# starts one pitch early to cover the west margin.
-set m7_pitch [expr {$pitch_x / 20}]
+# starts one pitch early to cover the west margin. The pitch is cut to the 2 nm grid, so that two straps and their
+# spacings never come out wider than it.
+set m7_pitch [expr {floor($pitch_x / 20 / 0.002) * 0.002}]
 set m7_offset [expr {$west_margin + 1.5 - $m7_pitch - $inset_x}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {floor(($m7_pitch / 2 - 0.544) / 0.002) * 0.002}] -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset [expr {4.0 - $inset_y}]
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset [expr {4.0 - $inset_x}]
 
