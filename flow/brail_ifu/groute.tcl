@@ -1,0 +1,26 @@
+# Brail-IFU top global route and repair on routes
+
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/6_repair.odb
+source [file join [file dirname [info script]] corners.tcl]
+
+# Route on the grid and report the congestion
+# Overflow stops the stage, and the congestion report is written for the cause.
+global_route -guide_file $::env(RESULTS_DIR)/7_groute.guide -congestion_report_file $::env(RESULTS_DIR)/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners
+
+# Repair setup and hold on the route estimates, and route the changed nets again
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -end_incremental -guide_file $::env(RESULTS_DIR)/7_groute.guide
+
+estimate_parasitics -global_routing
+report_corners
+report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow
+report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast
+
+write_db $::env(RESULTS_DIR)/7_groute.odb

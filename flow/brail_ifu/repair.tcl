@@ -1,0 +1,27 @@
+# Brail-IFU top repair behind the tree
+
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/5_cts.odb
+source [file join [file dirname [info script]] corners.tcl]
+
+estimate_parasitics -placement
+report_corners
+
+# Repair slew and load, the scan enable's tree included
+repair_design -case_ports
+detailed_placement
+
+# Repair setup at SS, then hold at both corners
+# The setup margin of 20 ps is kept for the routes to come, and hold keeps 10 ps for the extracted wires.
+estimate_parasitics -placement
+set options [expr {[info exists ::repair_setup_options] ? $::repair_setup_options : {}}]
+repair_timing -setup -setup_margin 20 {*}$options
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_corners
+report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow
+report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast
+
+write_db $::env(RESULTS_DIR)/6_repair.odb
