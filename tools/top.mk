@@ -2,29 +2,44 @@
 
 TOP_SYNTHESIZE = gatesyn tools/synth_top.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+KLAYOUT_RUN = klayout -zz -r
 
 TOP := build/brail_ifu
 TOP_RTL ?= $(wildcard rtl/*.sv)
 SLICE_LEF ?= build/ifu_slice/ifu_slice.lef
 SLICE_LIBS ?= $(wildcard build/ifu_slice/ifu_slice_slow.lib)
+SLICE_FAST_LIBS ?= build/ifu_slice/ifu_slice_fast.lib
+SLICE_GDS ?= build/ifu_slice/final.gds
+SLICE_VIEWS := $(SLICE_LEF) build/ifu_slice/ifu_slice_slow.lib $(SLICE_FAST_LIBS)
 TOP_ENV = RESULTS_DIR=$(TOP) SDC_FILE=constraints/brail_ifu_func.sdc NETLIST=$(TOP)/synth.v \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIBS="$(SLICE_LIBS)"
 TOP_FLOW = $(TOP_ENV) $(LAYOUT)
 
+# Stages behind placement read both corners and the layout tool's hooks
+TOP_ROUTE_FLOW = $(TOP_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" SLICE_FAST_LIBS="$(SLICE_FAST_LIBS)" \
+  FLOW_HOOKS=tools/top_hooks.tcl $(LAYOUT)
+TOP_CORNERS = flow/brail_ifu/corners.tcl tools/top_hooks.tcl constraints/brail_ifu_func.sdc $(SLICE_VIEWS)
+
 EARLY_LEVELS += brail_ifu
 SIGNOFF_LEVELS += brail_ifu
 
-.PHONY: top-synth top-floorplan top-place top-route top-drop top-picture early-brail_ifu signoff-brail_ifu
+.PHONY: top-synth top-floorplan top-place top-spine top-scan top-cts top-route top-final top-gds top-drop top-picture \
+  early-brail_ifu signoff-brail_ifu flat-timing clock-report
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/1_floorplan.odb
 top-place: $(TOP)/placed.def
-top-route: $(TOP)/4_spine_usage.rpt
+top-spine: $(TOP)/4_spine_usage.rpt
+top-scan: $(TOP)/4_scan.odb
+top-cts: $(TOP)/6_repair.odb
+top-route: $(TOP)/9_eco.odb
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
 top-drop: $(TOP)/5_drop_VSS.csv
 top-picture: $(TOP)/placed.png
 
-# The slice abstract comes with the slice's placement
-build/ifu_slice/ifu_slice.lef: build/ifu_slice/placed.def
+# The slice abstract comes with the slice's final layout
+build/ifu_slice/ifu_slice.lef: build/ifu_slice/final.def
 	test -f $@
 
 # Top synthesis with the slice as a black box
@@ -45,6 +60,34 @@ $(TOP)/placed.def: $(TOP)/2_power_grid.odb flow/brail_ifu/place.tcl flow/brail_i
 $(TOP)/4_spine_usage.rpt: $(TOP)/placed.def flow/brail_ifu/global_route.tcl
 	$(TOP_FLOW) -log $(TOP)/4_global_route.log flow/brail_ifu/global_route.tcl
 
+# Scan chains, clock tree and repair behind it
+$(TOP)/4_scan.odb: $(TOP)/placed.def flow/brail_ifu/scan.tcl tools/top_hooks.tcl
+	$(TOP_ROUTE_FLOW) -log $(TOP)/4_scan.log flow/brail_ifu/scan.tcl
+
+$(TOP)/5_cts.odb: $(TOP)/4_scan.odb flow/brail_ifu/cts.tcl tools/top_hooks.tcl $(SLICE_VIEWS)
+	$(TOP_ROUTE_FLOW) -log $(TOP)/5_cts.log flow/brail_ifu/cts.tcl
+
+$(TOP)/6_repair.odb: $(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TOP_CORNERS)
+	$(TOP_ROUTE_FLOW) -log $(TOP)/6_repair.log flow/brail_ifu/repair.tcl
+
+# Routing, the timing ECO, fill and the final views
+$(TOP)/7_groute.odb: $(TOP)/6_repair.odb flow/brail_ifu/groute.tcl $(TOP_CORNERS)
+	$(TOP_ROUTE_FLOW) -log $(TOP)/7_groute.log flow/brail_ifu/groute.tcl
+
+$(TOP)/8_route.odb: $(TOP)/7_groute.odb flow/brail_ifu/route.tcl $(TOP_CORNERS)
+	$(TOP_ROUTE_FLOW) -log $(TOP)/8_route.log flow/brail_ifu/route.tcl
+
+$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/brail_ifu/eco.tcl $(TOP_CORNERS)
+	$(TOP_ROUTE_FLOW) -log $(TOP)/9_eco.log flow/brail_ifu/eco.tcl
+
+$(TOP)/final.def: $(TOP)/9_eco.odb flow/brail_ifu/final.tcl $(TOP_CORNERS)
+	$(TOP_ROUTE_FLOW) -log $(TOP)/10_final.log flow/brail_ifu/final.tcl
+
+# GDS of the top with the eight slices merged in
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE_GDS) $(SLICE_LEF) flow/brail_ifu/gds.py
+	RESULTS_DIR=$(TOP) SLICE_GDS=$(SLICE_GDS) SLICE_LEF=$(SLICE_LEF) $(KLAYOUT_RUN) flow/brail_ifu/gds.py > $(TOP)/11_gds.log 2>&1 || { tail -5 $(TOP)/11_gds.log; exit 1; }
+	tail -1 $(TOP)/11_gds.log
+
 $(TOP)/5_drop_VSS.csv: $(TOP)/placed.def flow/brail_ifu/drop.tcl flow/brail_ifu/bumps.tcl
 	$(TOP_FLOW) -log $(TOP)/5_drop.log flow/brail_ifu/drop.tcl
 
@@ -55,5 +98,6 @@ $(TOP)/placed.png: $(TOP)/placed.def flow/brail_ifu/picture.tcl
 early-brail_ifu: $(TOP)/placed.def
 	signoff run signoff/brail_ifu.toml --early $< --out $(TOP)/early
 
-signoff-brail_ifu:
-	signoff run signoff/brail_ifu.toml
+# Complete sign-off of the top, on the final layout
+signoff-brail_ifu: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/brail_ifu.toml --out build/signoff/brail_ifu
