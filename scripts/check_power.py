@@ -424,7 +424,9 @@ def main():
         netlist.report("    standard cells %.3f mW (leakage %.3f mW), macros %.3f mW left out" % (power[run], leakage, macro))
 
     # Ratios against full load
-    netlist.report("Standard-cell power at SS, 0.63 V, 100 C%s" % ("" if args.top_spef else ", without parasitics"))
+    parasitics = {True: "with parasitics", False: "without parasitics"}
+    netlist.report("Standard-cell power at SS, 0.63 V, 100 C, slices %s, top %s"
+                   % (parasitics[bool(args.slice_spef)], parasitics[bool(args.top_spef)]))
     if "full_load" in power and power["full_load"] > 0:
         for run, limit in RATIO_LIMITS.items():
             if run not in power:
