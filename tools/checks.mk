@@ -5,15 +5,15 @@ CHECK_SIMULATE = poppy sim -nospecify -f {files} --top {top}
 CHECK_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start}
 CHECK_POWER = openroad -exit -no_init -no_splash
 
-# The bench's runs start from a state of zeros, as signoff's two-state runs do, because the gate models
-# carry unknowns from unwritten SRAM words into the issue data
+# The bench's runs for power start from zeros, because from an unknown state the gate models carry
+# unknowns that reset does not clear into the issue data, and the bench then fails
 CHECK_BENCH_SIMULATE = poppy sim -nospecify --x-initial 0 -f {files} --top {top}
 
 # The latest netlist of each level; give final netlists and SPEF on the command line once routed
 SLICE_NETLIST ?= $(firstword $(wildcard build/ifu_slice/final.v build/ifu_slice/placed.v) build/ifu_slice/synth.v)
 TOP_NETLIST ?= $(firstword $(wildcard build/brail_ifu/final.v build/brail_ifu/placed.v) build/brail_ifu/synth.v)
-SLICE_SPEF ?= $(wildcard build/ifu_slice/final.spef)
-TOP_SPEF ?= $(wildcard build/brail_ifu/final.spef)
+SLICE_SPEF ?= $(firstword $(wildcard build/signoff/ifu_slice/parasitics/SS.spef build/ifu_slice/final.spef))
+TOP_SPEF ?= $(firstword $(wildcard build/signoff/brail_ifu/parasitics/SS.spef build/brail_ifu/final.spef))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 
 .PHONY: checks check-scan check-xprop check-power check-slvt
