@@ -136,12 +136,12 @@ def read_saif_nets(path):
                 continue
             if text.count("(") > text.count(")"):
                 head = text[1:].split(None, 1)
-                stack.append(head[1].replace("\\", "") if head[0] == "INSTANCE" else None)
+                stack.append(head[1].replace("\\/", "|").replace("\\", "") if head[0] == "INSTANCE" else None)
                 continue
             net = re.match(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TX (\d+)\)", text)
             if net:
                 scope = "/".join(name for name in stack if name)
-                nets[(scope, net.group(1).replace("\\", ""))] = (int(net.group(2)), int(net.group(3)))
+                nets[(scope, net.group(1).replace("\\/", "|").replace("\\", ""))] = (int(net.group(2)), int(net.group(3)))
     return nets
 
 
@@ -189,7 +189,7 @@ def write_pin_activity(source, flat, target, scope):
                 continue
             if text.count("(") > text.count(")"):
                 head = text[1:].split(None, 1)
-                stack.append(head[1].replace("\\", "") if head[0] == "INSTANCE" else None)
+                stack.append(head[1].replace("\\/", "|").replace("\\", "") if head[0] == "INSTANCE" else None)
                 continue
             net = re.match(r"\((\S+) (\(T0 .*)\)$", text)
             if net:
@@ -197,7 +197,7 @@ def write_pin_activity(source, flat, target, scope):
                 if not (path + "/").startswith(prefix) and path != prefix[:-1]:
                     continue
                 local = path[len(prefix):]
-                name = net.group(1).replace("\\", "")
+                name = net.group(1).replace("\\/", "|").replace("\\", "")
                 activity.setdefault(flat.find(local + "/" + name if local else name), net.group(2))
 
     # Leaf cells grouped by their place in the hierarchy

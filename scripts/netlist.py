@@ -28,7 +28,8 @@ def tokens(text):
 
 
 def plain(name):
-    return name[1:] if name.startswith("\\") else name
+    # A flattened netlist keeps the hierarchy inside escaped names, so their slashes become bars
+    return name[1:].replace("/", "|") if name.startswith("\\") else name
 
 
 def constant_bits(token):
