@@ -36,7 +36,7 @@ of a clause buffer. A first version used the leaf's cell for the clause
 buffers too, and their pins came 30 ps after the registers.
 
 The first three columns are runs on the placement of commit 503cdfa, the last
-is the final build on the placement of commit f3e9b12, whose RTL had changed in
+is the final build on the placement of commit 2cafd83, whose RTL had changed in
 between.
 
 .. list-table::
@@ -66,17 +66,17 @@ between.
      - +8.7 ps
      - +5.6 ps
      - -4.5 ps
-     - -24.4 ps
+     - +18.4 ps
    * - hold before repair
      - -99.3 ps
      - -43.8 ps
      - -43.2 ps
-     - -47.8 ps
+     - -48.1 ps
    * - hold buffers of the repair stage
      - not repaired
      - not repaired
      - 2,023
-     - 2,114
+     - 2,139
 
 The hold figure before repair is set by the inputs and the SRAM pins, not by the
 tree. Every input has a minimum delay of 0 ps from the mean clock arrival, and
@@ -86,11 +86,12 @@ Most of the 2,100 hold buffers sit on those paths.
 Latency
 -------
 
-The tree has 95 buffers in up to nine levels, with the root gate and the pin
-gate under the clock pin and one ``BUFx12f`` between the pin and both gates. At
-the slow corner the root buffer and the root gate take about 70 ps and the tree
-below them about 210 ps. Sign-off reads a mean register latency of 281 ps at SS,
-197 ps at TT and 149 ps at FF with the port's ``BUFx2`` driver. The timing views,
-written without a driver, read 262, 185 and 141 ps. With the 150 ps trunk of the
-plan, the flat insertion delay comes to about 430 ps against the 600 ps limit.
-A tree without the root buffer was not tried.
+The tree of the final build has up to nine levels, with the root gate and the
+pin gate under the clock pin and one ``BUFx12f`` between the pin and both gates.
+At the slow corner the root buffer and the root gate take about 70 ps and the
+tree below them about 200 ps. On the layout of commit 2cafd83, sign-off reads
+a mean register latency of 259 ps at SS, 178 ps at TT and 134 ps at FF with the
+port's ``BUFx2`` driver. The timing views, written without a driver, read 242,
+167 and 126 ps. With the 150 ps trunk of the plan, the flat insertion delay
+comes to about 410 ps against the 600 ps limit. A tree without the root buffer
+was not tried.

@@ -41,12 +41,12 @@ Figures
      - +18.9 ps
      - +21.3 ps
      - +10.1 ps
-     - 2,114 hold buffers
+     - hold repaired with 10 ps in hand
    * - global route
      - +29.5 ps
      - +29.7 ps
      - +11.6 ps
-     - no overflow, 553 more hold buffers
+     - no overflow
    * - detailed route, extracted
      - +36.9 ps
      - +31.9 ps
@@ -60,9 +60,11 @@ Figures
 
 The flow's extracted figures are in ``build/ifu_slice/reports``. Sign-off read
 setup 14 ps better than the flow's own extraction and hold at FF 0.6 ps worse,
-which the 10 ps in hand covers. Global routing started with 2,706 tracks of
-overflow and ended with none. Its tightest area, west of the centre at 119% of
-what detailed routing can fill, routed clean.
+which the 10 ps in hand covers. On the later build of commit 2cafd83, global
+routing started with 2,706 tracks of overflow and ended with none, and its
+tightest area, west of the centre at 119% of what detailed routing can fill,
+routed clean. The repairs there added 2,139 hold buffers after the tree and
+559 after global routing.
 
 Sign-off
 --------
