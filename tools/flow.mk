@@ -7,5 +7,6 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 export LAYOUT_HOOKS := tools/layout.tcl
 SIMULATE = poppy sim
+BENCH_RUN = $(SIMULATE) -I tb -v $(CELL_MODELS) $(BENCH_FILES) --top brail_ifu_tb
 EQUIVALENCE = tools/equiv.sh
 LOG_CHECK = tools/check_log.sh
