@@ -143,7 +143,7 @@ bench:
 	mkdir -p build/bench
 	seed=1; for test in $(BENCH_TESTS); do \
 	  echo "Running $$test"; \
-	  $(SIMULATE) -I tb -v $(CELL_MODELS) $(BENCH_FILES) --top brail_ifu_tb +test=$$test +seed=$$seed \
+	  $(BENCH_RUN) +test=$$test +seed=$$seed \
 	    > build/bench/$$test.log 2>&1 || { tail -20 build/bench/$$test.log; exit 1; }; \
 	  tail -1 build/bench/$$test.log; \
 	  tail -1 build/bench/$$test.log | grep -qx 'BENCH PASS' || exit 1; \
