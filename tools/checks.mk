@@ -36,7 +36,7 @@ check-scan:
 	  --out $(CHECKS)/scan_top --simulate "$(CHECK_SIMULATE)" || status=1; \
 	exit $$status
 
-# Reset from an unknown state on the synthesized netlists, four states
+# Reset the synthesized netlists from an unknown state, in four states
 check-xprop:
 	status=0; \
 	python3 scripts/check_xprop.py --top ifu_slice --netlist build/ifu_slice/synth.v --models $(MACRO_MODELS) \
@@ -45,7 +45,7 @@ check-xprop:
 	  --out $(CHECKS)/xprop_top --simulate "$(CHECK_SIMULATE)" || status=1; \
 	exit $$status
 
-# Power of the bench's three workloads at SS, clock gating, and SRAM enables at idle
+# Measure the power of the bench's three workloads at SS, the clock gating and the SRAM enables at idle
 check-power:
 	python3 scripts/check_power.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) \
 	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) \
