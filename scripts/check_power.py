@@ -200,7 +200,7 @@ def write_pin_activity(source, flat, target, scope):
                 name = net.group(1).replace("\\/", "|").replace("\\", "")
                 activity.setdefault(flat.find(local + "/" + name if local else name), net.group(2))
 
-    # Leaf cells grouped by their place in the hierarchy
+    # Group the leaf cells by their place in the hierarchy
     tree = {}
     annotated = 0
     for index, (cell, name, pins) in enumerate(flat.cells):
@@ -288,7 +288,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failures = []
 
-    # Clock gating of the slice, the top's own flops and flat
+    # Trace the clock gating of the slice, the top's own flops and flat
     netlist.report("Reading %s and %s" % (args.slice, args.top))
     slice_modules = netlist.read_modules([args.slice])
     top_modules = netlist.read_modules([args.top])
@@ -313,7 +313,7 @@ def main():
     if len(macros) != 8 * SLICES:
         failures.append("the flat netlist holds %d SRAM macros, not %d" % (len(macros), 8 * SLICES))
 
-    # Simulation sources
+    # Write the simulation sources
     netlists = [args.top, args.slice]
     wrapper = os.path.join(args.out, "power_run.sv")
     write_wrapper(wrapper)
@@ -324,7 +324,7 @@ def main():
     with open(file_list, "a") as out:
         out.write("+incdir+%s\n" % os.path.abspath(os.path.dirname(args.bench[-1])))
 
-    # Each run twice: once to find its window, then again for the activity of the window alone
+    # Simulate each run twice, first to find its window and then for the activity of the window alone
     measured = {}
     for run, seed in RUNS.items():
         if run not in args.runs:
@@ -356,7 +356,7 @@ def main():
             continue
         netlist.report("    activity of %.1f ns written to %s" % ((end - start) / 1000.0, saif))
 
-        # SRAM enables during the idle window
+        # Check the SRAM enables in the idle window
         if run == "idle":
             seen, enable_failures = check_enables(saif, macros)
             netlist.report("    %d SRAM enable pins of %d macros read from the idle window" % (seen, len(macros)))
@@ -369,7 +369,7 @@ def main():
         netlist.report("    %d cell pins given their net's activity" % pins)
         measured[run] = pin_saif
 
-    # Power at the slow corner, one session a run, side by side
+    # Report power at the slow corner, one session a run, side by side
     libs = []
     used = {netlist.threshold(cell) for cell, _, _ in flat.cells}
     for vt in [name for suffix, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")) if suffix in used]:
@@ -423,7 +423,7 @@ def main():
         power[run] = total - macro
         netlist.report("    standard cells %.3f mW (leakage %.3f mW), macros %.3f mW left out" % (power[run], leakage, macro))
 
-    # Ratios against full load
+    # Compare each run with full load
     parasitics = {True: "with parasitics", False: "without parasitics"}
     netlist.report("Standard-cell power at SS, 0.63 V, 100 C, slices %s, top %s"
                    % (parasitics[bool(args.slice_spef)], parasitics[bool(args.top_spef)]))

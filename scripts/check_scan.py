@@ -150,7 +150,7 @@ def main():
             return 1
     os.makedirs(args.out, exist_ok=True)
 
-    # Chains in the netlist
+    # Trace the chains in the netlist
     netlist.report("Reading %s" % " ".join(args.netlist))
     modules = netlist.read_modules(args.netlist)
     module = modules[args.top]
@@ -178,7 +178,7 @@ def main():
             netlist.report("FAIL " + failure)
         return 1
 
-    # Shift bench
+    # Write and run the shift bench
     longest = max(traced[chain][0] for chain in stitched)
     flush = longest + 8
     shift = longest + EXTRA_CYCLES

@@ -63,14 +63,14 @@ def main():
             netlist.report("FAIL cannot run: %s is missing" % path)
             return 1
 
-    # Slice alone
+    # Count the slice alone
     netlist.report("Reading %s" % args.slice)
     modules = netlist.read_modules([args.slice])
     slice_totals = count(cell for cell, _, _ in netlist.Flat(modules, "ifu_slice").cells)
     netlist.report("SLVT share, limit %.0f%% of standard cells (taps, fillers, decaps and macros left out)" % LIMIT_PCT)
     shares = [("slice", line("slice", slice_totals))]
 
-    # Top's own cells, then eight slices and the top together
+    # Count the top's own cells, then eight slices and the top together
     if args.top:
         netlist.report("Reading %s" % args.top)
         own = top_cells(args.top)

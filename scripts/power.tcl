@@ -11,13 +11,13 @@ foreach file $::env(POWER_NETLISTS) {
 }
 link_design brail_ifu
 
-# Clocks at their functional periods, in ps
+# Define the clocks at their functional periods, in ps
 create_clock -name clk_core -period 1111 [get_ports clk_core]
 create_clock -name clk_reg -period 5000 [get_ports clk_reg]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Parasitics of the top and of every slice, where routed
+# Read the parasitics of the top and of every slice, where routed
 if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
   read_spef $::env(TOP_SPEF)
 }
