@@ -498,7 +498,9 @@ Every output is at its reset value from the fifth rising edge of
 ``clk_core`` after ``rst_core_n`` falls (two synchronizer stages, the
 re-register towards the slices, the slice's pin register and the output
 register). Outputs of the top's own units reach their reset values one edge
-earlier.
+earlier. From an unknown state at power-up, the issue outputs take one more
+edge (the sixth), because the slice's root clock gate opens only once its
+enable register has seen the reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``issue_valid``, ``fill_req_valid``, ``launch_ready`` and ``fill_rsp_credit``
