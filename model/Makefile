@@ -7,7 +7,7 @@ RUMUR ?= rumur
 CC ?= gcc
 CFLAGS ?= -std=c11 -O2 -mcx16
 
-MODELS := fill_miss fetch_pipe
+MODELS := fill_miss fetch_pipe fetch_rtl fetch_rtl_buffer fetch_rtl_buffer_live
 FILL_MISS_BROKEN := 1 2 3 4
 FETCH_PIPE_BROKEN := 1 2 3 4 5 6 7
 
@@ -32,6 +32,18 @@ $(BUILD)/fill_miss_v%.m: fill_miss.m | $(BUILD)
 
 $(BUILD)/fetch_pipe_v%.m: fetch_pipe.m | $(BUILD)
 	sed 's/^  VARIANT : 0;/  VARIANT : $*;/' $< > $@
+
+# Set constants of the RTL model
+set = -e 's/^  $(1) : [0-9]*;/  $(1) : $(2);/'
+
+$(BUILD)/fetch_rtl_buffer.m: fetch_rtl.m | $(BUILD)
+	sed $(call set,FILL_BUFFER,1) $< > $@
+
+$(BUILD)/fetch_rtl_buffer_live.m: fetch_rtl.m | $(BUILD)
+	sed $(call set,FILL_BUFFER,1) $(call set,PARK_CHECK,0) $< > $@
+
+$(BUILD)/fetch_rtl_buffer_v%.m: fetch_rtl.m | $(BUILD)
+	sed $(call set,FILL_BUFFER,1) $(call set,VARIANT,$*) $< > $@
 
 # Generate and compile the checker
 $(BUILD)/%.c: $(BUILD)/%.m
