@@ -370,6 +370,7 @@ module brail_ifu_tb;
   int stall_count[SLICES];
   int measure_taken[SLICES];
   int resident_cycles[SLICES];
+  int ready_cycles[SLICES];
   bit measure_rate = 0;
   bit measure_gap = 0;
   int largest_gap = 0;
@@ -672,6 +673,7 @@ module brail_ifu_tb;
         // Take the offered quadword
         if (issue_valid[slice] && issue_ready[slice]) take_quad(slice);
         if (measure_rate) resident_cycles[slice] += resident_in(slice);
+        if (measure_rate && issue_ready[slice]) ready_cycles[slice]++;
         if (issue_valid[slice] && !issue_ready[slice]) stall_count[slice]++;
 
         // Release slots and ended warps
@@ -922,10 +924,12 @@ module brail_ifu_tb;
         if (credits_granted < CREDITS) begin
           if (credits_granted == 0) begin
             int delay;
+            int expected;
             delay = core_high_cycles;
             if (credit_delay_seen < 0) $display("cycle %0d: first credit %0d cycles after rst_core_n rose", cycle, delay);
-            if (delay != CREDIT_START_CYCLES) fail($sformatf("first credit %0d cycles after rst_core_n rose, expected %0d", delay, CREDIT_START_CYCLES));
-            if (credit_delay_seen >= 0 && delay != credit_delay_seen) fail($sformatf("first credit after %0d cycles, before after %0d", delay, credit_delay_seen));
+            // test_mode bypasses the two synchronizer stages
+            expected = test_mode ? CREDIT_START_CYCLES - 2 : CREDIT_START_CYCLES;
+            if (delay != expected) fail($sformatf("first credit %0d cycles after rst_core_n rose, expected %0d", delay, expected));
             credit_delay_seen = delay;
             first_credit_cycle = cycle;
           end else if (cycle != first_credit_cycle + credits_granted) begin

@@ -319,12 +319,16 @@
   // Gated slices, misses, merges and the L0
 
   task automatic run_gated();
+    int lru_steps[6];
+    bit lru_misses[6];
     quad_address_t programs[$];
     quad_address_t warm;
     quad_address_t common_code;
     quad_address_t base;
     Shape shape;
     int demands;
+    lru_steps = '{0, 1, 0, 2, 0, 1};
+    lru_misses = '{1, 1, 0, 1, 0, 1};
     engines_plain();
 
     $display("cycle %0d: launches into gated slices", cycle);
@@ -381,6 +385,26 @@
       wait_cycles(30);
     end
     wait_quiet(6000, "one L0 set");
+
+    // Replace the least recently used way, with prefetch off so that only these lines enter the set
+    $display("cycle %0d: replacement in one L0 set", cycle);
+    write_control(9'h001);
+    settle_control();
+    wait_cycles(20);
+    base = upper_free + 44'h1000;
+    base[7:0] = 8'h50;
+    for (int tag = 0; tag < 3; tag++) write_clause(base + quad_address_t'(256 * tag), 6, 8'h0, 8'h0, 2, 32'h0);
+    upper_free = base + 44'h1000;
+    foreach (lru_steps[step]) begin
+      demands = demand_from[0];
+      launch_single(base + quad_address_t'(256 * lru_steps[step]), "replacement");
+      wait_quiet(2000, "replacement");
+      if ((demand_from[0] != demands) != lru_misses[step]) begin
+        fail($sformatf("replacement step %0d: line of tag %0d %s", step, lru_steps[step], lru_misses[step] ? "hit but should have missed" : "missed but should have hit"));
+      end
+    end
+    write_control(9'h101);
+    settle_control();
 
     $display("cycle %0d: clauses across three lines and across the top of memory", cycle);
     base = upper_free + 44'h100;
@@ -519,6 +543,34 @@
     wait_cycles(2500);
     stop_feeder();
     wait_quiet(20000, "toggling ready");
+
+    // The skid buffer must keep every ready cycle busy under back-pressure
+    $display("cycle %0d: quadwords per ready cycle under back-pressure", cycle);
+    release_max = 6;
+    build_hot_pool(4);
+    start_feeder(0, shape_cold());
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      if (pattern == 0) for (int slice = 0; slice < SLICES; slice++) ready_mode[slice] = READY_TOGGLE;
+      else engines_random(70);
+      wait_cycles(800);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        measure_taken[slice] = 0;
+        ready_cycles[slice] = 0;
+      end
+      measure_rate = 1;
+      wait_cycles(1500);
+      measure_rate = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        real share;
+        string kind;
+        kind = pattern == 0 ? "toggling" : "random";
+        share = 100.0 * measure_taken[slice] / ready_cycles[slice];
+        $display("slice %0d: %0.2f%% of ready cycles took a quadword with %s ready", slice, share, kind);
+        if (share < 98.0) fail($sformatf("slice %0d took a quadword in only %0.2f%% of its ready cycles", slice, share));
+      end
+    end
+    stop_feeder();
+    wait_quiet(20000, "back-pressure");
     check_counters("dependency");
   endtask
 
@@ -662,15 +714,26 @@
     check_counters("registers");
     csr_write_register(REG_ERROR, 32'hFF);
     csr_expect(REG_ERROR, 32'hFF, 32'h0, "ERROR after writing ones");
+    take_snapshot();
+    csr_expect(REG_ERROR, 32'hFF, 32'h0, "ERROR in a snapshot after writing ones");
 
+    // Fill every miss queue entry, with slow returns and code spread over many lines
     $display("cycle %0d: prefetch disabled", cycle);
     write_control(9'h0FF);
     settle_control();
     engines_plain();
-    start_feeder(0, shape_cold());
-    wait_cycles(1000);
+    latency_min = 100;
+    latency_max = 200;
+    shape = shape_cold();
+    shape.clauses_min = 4;
+    shape.clauses_max = 8;
+    shape.branch_percent = 70;
+    start_feeder(0, shape);
+    wait_cycles(1500);
     stop_feeder();
     wait_quiet(20000, "prefetch disabled");
+    latency_min = 8;
+    latency_max = 40;
     write_control(9'h1FF);
     settle_control();
 
@@ -755,6 +818,18 @@
       else csr_expect(REG_CONTROL, '1, {23'b0, value}, "CONTROL after a core reset in its transfer");
       burst_and_drain("launches after a core reset");
     end
+
+    // In capture mode the pin acts without its synchronizers
+    $display("cycle %0d: core reset with test_mode high", cycle);
+    wait_quiet(4000, "before test_mode");
+    test_mode = 1;
+    memory_late = 0;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    recover("core reset with test_mode high");
+    burst_and_drain("launches with test_mode high");
+    test_mode = 0;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    recover("core reset after test_mode");
 
     $display("cycle %0d: core reset in mid-traffic", cycle);
     build_hot_pool(4);
