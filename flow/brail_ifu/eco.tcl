@@ -9,9 +9,10 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_corners
 
 # Repair the ends that still miss, with the routes of untouched nets kept
+# Slew and load are left alone here. A repair of them on the extracted layout buffered 4,500 nets into and over the
+# slices for sharper edges that no limit asks for, and setup fell from -34 ps to -550 ps.
 read_guides $::env(RESULTS_DIR)/7_groute.guide
 global_route -start_incremental
-repair_design -case_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 detailed_placement

@@ -3,8 +3,8 @@
 set ::env(STAGE_DB) $::env(RESULTS_DIR)/9_eco.odb
 source [file join [file dirname [info script]] corners.tcl]
 
-# Fill every gap in the rows, and join the fillers to the supplies
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every gap in the rows, with fillers of both flavours, and join them to the supplies
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 

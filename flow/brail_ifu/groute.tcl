@@ -10,13 +10,15 @@ global_route -guide_file $::env(RESULTS_DIR)/7_groute.guide -congestion_report_f
 estimate_parasitics -global_routing
 report_corners
 
-# Repair setup and hold on the route estimates, and route the changed nets again
-global_route -start_incremental
+# Repair setup and hold on the route estimates
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
-global_route -end_incremental -guide_file $::env(RESULTS_DIR)/7_groute.guide
+
+# Route every net again
+# An incremental route left 4 tracks of overflow in the column east of S7, where the hold buffers had gathered.
+global_route -guide_file $::env(RESULTS_DIR)/7_groute.guide -congestion_report_file $::env(RESULTS_DIR)/7_congestion.rpt
 
 estimate_parasitics -global_routing
 report_corners

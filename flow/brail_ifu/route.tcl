@@ -3,6 +3,69 @@
 set ::env(STAGE_DB) $::env(RESULTS_DIR)/7_groute.odb
 source [file join [file dirname [info script]] corners.tcl]
 
+# Lift the notch's M5 blockage clear of the corner ports
+# The fill port and clk_core sit on M5 against the notch's lower edge, and a blockage that starts exactly there breaks
+# end-of-line spacing and counts as a short at every one of those pins. M5 runs north and south, so no wire can use
+# the strip that this opens above the edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m5 || [$box yMin] != round($notch_y * $dbu)} continue
+  set corners [list [$box xMin] [expr {[$box yMin] + round(0.25 * $dbu)}] [$box xMax] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $m5 {*}$corners
+  puts "Lifted the M5 blockage over the notch by 0.25 um"
+}
+
+# Take the grid's via stacks off the edge rails beside the ports
+# Each M7 strap meets the outermost rail with a stack whose M5 landing lies 0.05 um from the inner end of any M5 port
+# pin in front of it, which breaks M5 spacing and walls the pin in. The stack goes whole, landings included, and the
+# rail keeps the stacks at the other straps.
+set near [expr {round(0.4 * $dbu)}]
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5} {
+        lappend pins [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+      }
+    }
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  set places {}
+  set shapes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      set centre [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      lappend shapes [list $sbox $centre]
+      if {![$sbox isVia]} continue
+      set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+      if {$m5 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+      lassign $centre x y
+      foreach pin $pins {
+        lassign $pin x_low y_low x_high y_high
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+          dict set places $centre 1
+          break
+        }
+      }
+    }
+  }
+  foreach entry $shapes {
+    lassign $entry sbox centre
+    set layer [expr {[$sbox isVia] ? "" : [[$sbox getTechLayer] getName]}]
+    if {[dict exists $places $centre] && $layer ni {M1 M2 M7 M8 M9}} {
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+}
+puts "Removed $removed grid shapes beside the ports"
+
 # Route in detail on M1 to M7 along the saved guides
 read_guides $::env(RESULTS_DIR)/7_groute.guide
 detailed_route -output_drc $::env(RESULTS_DIR)/8_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
