@@ -23,7 +23,7 @@ TOP_CORNERS = flow/brail_ifu/corners.tcl tools/top_hooks.tcl constraints/brail_i
 EARLY_LEVELS += brail_ifu
 SIGNOFF_LEVELS += brail_ifu
 
-.PHONY: top-synth top-floorplan top-place top-spine top-scan top-cts top-route top-final top-gds top-drop top-picture \
+.PHONY: top-synth top-floorplan top-place top-spine top-scan top-cts top-route top-final top-gds top-drop top-picture top-layout-picture \
   early-brail_ifu signoff-brail_ifu flat-timing clock-report
 
 top-synth: $(TOP)/synth.v
@@ -37,6 +37,7 @@ top-final: $(TOP)/final.def
 top-gds: $(TOP)/final.gds
 top-drop: $(TOP)/5_drop_VSS.csv
 top-picture: $(TOP)/placed.png
+top-layout-picture: doc/brail_ifu_layout.png
 
 # The slice abstract comes with the slice's final layout
 build/ifu_slice/ifu_slice.lef: build/ifu_slice/final.def
@@ -91,6 +92,10 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE_GDS) $(SLICE_LEF) flow/brail_ifu/gds.
 $(TOP)/5_drop_VSS.csv: $(TOP)/placed.def flow/brail_ifu/drop.tcl flow/brail_ifu/bumps.tcl
 	$(TOP_FLOW) -log $(TOP)/5_drop.log flow/brail_ifu/drop.tcl
 
+# Picture of the routed top for the documents
+doc/brail_ifu_layout.png: $(TOP)/final.def flow/brail_ifu/layout_picture.tcl
+	RESULTS_DIR=$(TOP) SLICE_LEF=$(SLICE_LEF) PICTURE=$@ $(PICTURE) flow/brail_ifu/layout_picture.tcl > $(TOP)/layout_picture.log 2>&1
+
 $(TOP)/placed.png: $(TOP)/placed.def flow/brail_ifu/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(TOP_ENV) $(PICTURE) flow/brail_ifu/picture.tcl > $(TOP)/picture.log 2>&1
 
@@ -101,3 +106,24 @@ early-brail_ifu: $(TOP)/placed.def
 # Complete sign-off of the top, on the final layout
 signoff-brail_ifu: $(TOP)/final.def $(TOP)/final.gds
 	signoff run signoff/brail_ifu.toml --out build/signoff/brail_ifu
+
+# Flat timing and the flat clock tree across both levels, from each level's sign-off layout and parasitics
+TOP_SIGNOFF := build/signoff/brail_ifu
+SLICE_SIGNOFF := build/signoff/ifu_slice
+FLAT_INPUTS := $(foreach out,$(TOP_SIGNOFF) $(SLICE_SIGNOFF),$(out)/layout/final.v $(out)/parasitics/SS.spef $(out)/parasitics/FF.spef)
+FLAT_ENV = TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) PROJECT_ROOT=$(CURDIR)
+
+flat-timing: $(TOP)/flat_timing.rpt
+$(TOP)/flat_timing.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/brail_ifu_*.sdc)
+	rm -f $@ $@.part; status=0; \
+	for mode in func shift capture; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) $(LAYOUT) scripts/flat_timing.tcl > $(TOP)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(RESULT|PASS|FAIL)' $(TOP)/flat_$${mode}_$$corner.log | tee -a $@.part || { echo "FAIL: no result for $$mode at $$corner" | tee -a $@.part; status=1; }; \
+	done; done; \
+	test $$status -eq 0 && mv $@.part $@
+
+clock-report: $(TOP)/clock_tree.rpt
+$(TOP)/clock_tree.rpt: $(FLAT_INPUTS) scripts/clock_tree_report.tcl constraints/brail_ifu_func.sdc
+	$(FLAT_ENV) $(LAYOUT) scripts/clock_tree_report.tcl > $@.part 2>&1; status=$$?; \
+	grep -vE '^(read |\[)' $@.part | tail -16; \
+	test $$status -eq 0 && mv $@.part $@
