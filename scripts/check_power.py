@@ -276,6 +276,8 @@ def main():
     parser.add_argument("--bench", nargs="+", required=True, help="bench package and top, in order")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
+    parser.add_argument("--library", required=True, help="file list entry of a model library, with {file}")
+    parser.add_argument("--include", required=True, help="file list entry of an include folder, with {folder}")
     parser.add_argument("--activity", required=True, help="activity options with {file}, {scope} and {start}")
     parser.add_argument("--power", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=list(RUNS))
@@ -320,9 +322,8 @@ def main():
     aliases = os.path.join(args.out, "threshold_aliases.v")
     netlist.write_threshold_aliases(netlists, aliases)
     file_list = os.path.join(args.out, "files.f")
-    netlist.write_file_list(file_list, netlists, args.models + args.bench + [wrapper], aliases)
-    with open(file_list, "a") as out:
-        out.write("+incdir+%s\n" % os.path.abspath(os.path.dirname(args.bench[-1])))
+    netlist.write_file_list(file_list, netlists, args.models + args.bench + [wrapper], aliases, args.library,
+                            args.include, os.path.dirname(args.bench[-1]))
 
     # Simulate each run twice, first to find its window and then for the activity of the window alone
     measured = {}

@@ -141,6 +141,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
+    parser.add_argument("--library", required=True, help="file list entry of a model library, with {file}")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -187,7 +188,7 @@ def main():
     aliases = os.path.join(args.out, "threshold_aliases.v")
     netlist.write_threshold_aliases(args.netlist, aliases)
     file_list = os.path.join(args.out, "files.f")
-    netlist.write_file_list(file_list, args.netlist, args.models + [bench], aliases)
+    netlist.write_file_list(file_list, args.netlist, args.models + [bench], aliases, args.library)
     log = os.path.join(args.out, "scan_shift.log")
     netlist.report("Shifting %d chains at %.0f MHz, longest %d flops, %d cycles" % (len(stitched), 1e3 / PERIOD_NS, longest, flush + shift))
     if netlist.simulate(args.simulate, file_list, "scan_shift_tb", log) != 0:

@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
+    parser.add_argument("--library", required=True, help="file list entry of a model library, with {file}")
     args = parser.parse_args()
 
     for path in args.netlist + args.models:
@@ -107,7 +108,7 @@ def main():
     aliases = os.path.join(args.out, "threshold_aliases.v")
     netlist.write_threshold_aliases(args.netlist, aliases)
     file_list = os.path.join(args.out, "files.f")
-    netlist.write_file_list(file_list, args.netlist, args.models + [bench], aliases)
+    netlist.write_file_list(file_list, args.netlist, args.models + [bench], aliases, args.library)
     log = os.path.join(args.out, "reset_x.log")
     resets = ", ".join("%s for %d %s cycles" % (reset, cycles, clock) for reset, (clock, cycles) in sorted(level["resets"].items()))
     netlist.report("Simulating %s from an unknown state, %s" % (args.top, resets))

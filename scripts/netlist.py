@@ -382,16 +382,18 @@ def connect_ports(module):
     return ",\n".join("    .%s(%s)" % (port, port) for port in module.ports)
 
 
-def write_file_list(path, netlists, sources, aliases):
+def write_file_list(path, netlists, sources, aliases, library, include=None, folder=None):
+    """Write the simulator's file list, with the cell models as libraries in the make include's form"""
     sequential = os.path.join(os.path.dirname(aliases), "sequential_models.v")
     write_sequential_models(netlists, sequential)
     with open(path, "w") as out:
-        for model in kit_models():
-            out.write("-v %s\n" % model)
-        out.write("-v %s\n" % aliases)
+        for model in kit_models() + [aliases]:
+            out.write(library.format(file=os.path.abspath(model)) + "\n")
         out.write("%s\n" % os.path.abspath(sequential))
         for source in sources + netlists:
             out.write("%s\n" % os.path.abspath(source))
+        if include and folder:
+            out.write(include.format(folder=os.path.abspath(folder)) + "\n")
 
 
 def simulate(template, file_list, top, log, extra=""):
