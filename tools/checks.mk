@@ -2,6 +2,8 @@
 
 CHECKS := build/checks
 CHECK_SIMULATE = poppy sim -nospecify -f {files} --top {top}
+CHECK_LIBRARY = -v {file}
+CHECK_INCLUDE = +incdir+{folder}
 CHECK_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start}
 CHECK_POWER = openroad -exit -no_init -no_splash
 
@@ -31,18 +33,18 @@ checks:
 check-scan:
 	status=0; \
 	python3 scripts/check_scan.py --top ifu_slice --chains 4 --netlist $(SLICE_NETLIST) --models $(MACRO_MODELS) \
-	  --out $(CHECKS)/scan_slice --simulate "$(CHECK_SIMULATE)" || status=1; \
+	  --out $(CHECKS)/scan_slice --simulate "$(CHECK_SIMULATE)" --library "$(CHECK_LIBRARY)" || status=1; \
 	python3 scripts/check_scan.py --top brail_ifu --chains 34 --netlist $(TOP_NETLIST) $(SLICE_NETLIST) --models $(MACRO_MODELS) \
-	  --out $(CHECKS)/scan_top --simulate "$(CHECK_SIMULATE)" || status=1; \
+	  --out $(CHECKS)/scan_top --simulate "$(CHECK_SIMULATE)" --library "$(CHECK_LIBRARY)" || status=1; \
 	exit $$status
 
 # Reset the synthesized netlists from an unknown state, in four states
 check-xprop:
 	status=0; \
 	python3 scripts/check_xprop.py --top ifu_slice --netlist build/ifu_slice/synth.v --models $(MACRO_MODELS) \
-	  --out $(CHECKS)/xprop_slice --simulate "$(CHECK_SIMULATE)" || status=1; \
+	  --out $(CHECKS)/xprop_slice --simulate "$(CHECK_SIMULATE)" --library "$(CHECK_LIBRARY)" || status=1; \
 	python3 scripts/check_xprop.py --top brail_ifu --netlist build/brail_ifu/synth.v build/ifu_slice/synth.v --models $(MACRO_MODELS) \
-	  --out $(CHECKS)/xprop_top --simulate "$(CHECK_SIMULATE)" || status=1; \
+	  --out $(CHECKS)/xprop_top --simulate "$(CHECK_SIMULATE)" --library "$(CHECK_LIBRARY)" || status=1; \
 	exit $$status
 
 # Measure the power of the bench's three workloads at SS, the clock gating and the SRAM enables at idle
@@ -50,7 +52,8 @@ check-power:
 	python3 scripts/check_power.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) \
 	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) \
 	  --models $(MACRO_MODELS) --bench tb/ifu_tb_pkg.sv tb/brail_ifu_tb.sv --out $(CHECKS)/power \
-	  --simulate "$(CHECK_BENCH_SIMULATE)" --activity "$(CHECK_ACTIVITY)" --power "$(CHECK_POWER)"
+	  --simulate "$(CHECK_BENCH_SIMULATE)" \
+	  --library "$(CHECK_LIBRARY)" --include "$(CHECK_INCLUDE)" --activity "$(CHECK_ACTIVITY)" --power "$(CHECK_POWER)"
 
 check-slvt:
 	python3 scripts/check_slvt.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST)
