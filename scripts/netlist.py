@@ -1,4 +1,4 @@
-"""Gate netlist reader shared by the target checks"""
+"""Gate netlist reader of the target checks"""
 
 import glob
 import os
