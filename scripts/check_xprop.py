@@ -16,6 +16,9 @@ LEVELS = {
         "clocks": {"clk_core": 1.111, "clk_reg": 5.0},
         "resets": {"rst_core_n": ("clk_core", 32), "rst_reg_n": ("clk_reg", 8)},
         "first_edge": 5,
+        # The issue registers sit behind the slice's root gate, whose enable
+        # register is itself unknown until the fifth edge.
+        "late_ports": (r"issue_", 6),
         "after_release": {"csr_ack": "rst_reg_n"},
     },
     "ifu_slice": {
@@ -67,7 +70,10 @@ def write_bench(path, module, level, controls):
         out.write("  int cycle;\n  int unknown;\n\n  initial begin\n    unknown = 0;\n")
         out.write("    for (cycle = 1; cycle <= %d; cycle++) begin\n      @(negedge %s);\n" % (total, main_clock))
         for port in controls:
-            start = "%s_released" % level["after_release"][port] if port in level["after_release"] else "cycle >= %d" % level["first_edge"]
+            first_edge = level["first_edge"]
+            if "late_ports" in level and re.match(level["late_ports"][0], port):
+                first_edge = level["late_ports"][1]
+            start = "%s_released" % level["after_release"][port] if port in level["after_release"] else "cycle >= %d" % first_edge
             out.write("      if (%s && $isunknown(%s)) begin\n        unknown++;\n" % (start, port))
             out.write("        $display(\"UNKNOWN %s %%b at cycle %%0d\", %s, cycle);\n      end\n" % (port, port))
         out.write("    end\n")
