@@ -5,25 +5,27 @@ source [file join [file dirname [info script]] corners.tcl]
 
 # Lift the notch's M5 blockage clear of the corner ports
 # The fill port and clk_core sit on M5 against the notch's lower edge, and a blockage that starts exactly there breaks
-# end-of-line spacing and counts as a short at every one of those pins. M5 runs north and south, so no wire can use
-# the strip that this opens above the edge.
+# end-of-line spacing and counts as a short at every one of those pins. A lift of 0.25 um still left two pins too
+# close for sign-off's spacing to the blockage. M5 runs north and south, so no wire can use the strip that this opens
+# above the edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m5 [[ord::get_db_tech] findLayer M5]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box getTechLayer] ne $m5 || [$box yMin] != round($notch_y * $dbu)} continue
-  set corners [list [$box xMin] [expr {[$box yMin] + round(0.25 * $dbu)}] [$box xMax] [$box yMax]]
+  set corners [list [$box xMin] [expr {[$box yMin] + round(0.5 * $dbu)}] [$box xMax] [$box yMax]]
   odb::dbObstruction_destroy $obstruction
   odb::dbObstruction_create $block $m5 {*}$corners
-  puts "Lifted the M5 blockage over the notch by 0.25 um"
+  puts "Lifted the M5 blockage over the notch by 0.5 um"
 }
 
 # Take the grid's via stacks off the edge rails beside the ports
 # Each M7 strap meets the outermost rail with a stack whose M5 landing lies 0.05 um from the inner end of any M5 port
-# pin in front of it, which breaks M5 spacing and walls the pin in. The stack goes whole, landings included, and the
-# rail keeps the stacks at the other straps.
+# pin in front of it, which breaks M5 spacing and walls the pin in. Only stacks on that rail within 0.4 um of a pin
+# along the edge go, whole with their landings, and the rail keeps the stacks at the other straps.
 set near [expr {round(0.4 * $dbu)}]
+set reach [expr {round(0.1 * $dbu)}]
 set pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -48,7 +50,7 @@ foreach net_name {VDD VSS} {
       lassign $centre x y
       foreach pin $pins {
         lassign $pin x_low y_low x_high y_high
-        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low + $near - $reach && $y <= $y_high - $near + $reach} {
           dict set places $centre 1
           break
         }
