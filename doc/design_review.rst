@@ -212,7 +212,8 @@ Protocol models
 ---------------
 
 These rows come from the protocol models. Each broken variant named below is
-the model with that rule removed, and it fails.
+the model with that rule removed, and it fails. The model of the fetch
+pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +231,18 @@ the model with that rule removed, and it fails.
        again without end.
      - high
      - A one-line fill buffer, locked while a live load of its line still
-       waits, and compared at every tag read. It is in the model but not yet
-       in the RTL.
-     - the fetch pipeline model (variant 7), ``gated`` (three warps and
-       fills in one L0 set)
+       waits, and compared at every tag read. The RTL was built without it. It
+       holds miss requests while a woken load waits or the data-read stage
+       was held by a beat, and prefers an invalid way. The model of the RTL
+       passes when no line returns within six cycles of its request, which
+       the request tree and the hub guarantee, and starves the load every 13
+       cycles at a one-cycle round trip. Closed for two miss queue entries.
+       The buffer passes at either round trip.
+     - the fetch pipeline model (variant 7), ``fetch_rtl`` (passes),
+       ``fetch_rtl_short`` (fails), ``fetch_rtl_buffer`` (passes), ``gated``
+       (three warps and fills in one L0 set, and one warp waiting on line A
+       while another is redirected among lines B, C and A every four or five
+       cycles, with the memory model at its shortest delay)
    * - MF-2
      - Two redirects of one warp in consecutive cycles bring the generation
        back to the value of a hit already in the data-read stage, which then
@@ -242,19 +251,30 @@ the model with that rule removed, and it fails.
      - high
      - A start event kills the warp's loads in the tag, hit, data-read and
        write stages, and the generation is still compared for parked loads
-       and on every write.
-     - the fetch pipeline model (variant 4), ``redirect``. No bench case
-       sends two redirects of one warp in consecutive cycles yet.
+       and on every write. The RTL marks them dead instead, lets them drain,
+       and lets a new load of the warp enter behind them. In
+       ``fetch_rtl`` no overtaken load writes, with the generation
+       compare left out.
+     - the fetch pipeline model (variant 4), ``fetch_rtl``,
+       ``redirect``. No bench case sends two redirects of one warp in
+       consecutive cycles yet.
    * - MF-3
      - A load that merges with an entry in the cycle of its last beat parks
        after the wake has been formed, and is never woken.
      - high
-     - Such a load replays instead of parking.
-     - the fetch pipeline model (variant 5). No directed bench case yet.
+     - Such a load replays instead of parking. The RTL replays a miss that
+       matches an entry whose last beat is in the same cycle or the cycle
+       before, and ``fetch_rtl`` finds no parked load without its
+       entry.
+     - the fetch pipeline model (variant 5), ``fetch_rtl``. No
+       directed bench case yet.
    * - MF-4
      - A tag read in the cycle in which a last beat writes the tag misses on
        a line that is just becoming valid, and the line ends up in both ways.
      - medium
      - A load in the tag stage in a last-beat cycle replays, and the select
-       stage leaves that cycle out.
-     - the fetch pipeline model (variant 6). No directed bench case yet.
+       stage leaves that cycle out. The RTL leaves that cycle out and replays
+       a tag compare held across a last beat, and ``fetch_rtl`` finds
+       no line in both ways.
+     - the fetch pipeline model (variant 6), ``fetch_rtl``. No
+       directed bench case yet.

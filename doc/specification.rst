@@ -1039,6 +1039,11 @@ broken`` checks that every deliberately broken variant fails. Both models
 pass, and each of their properties was seen to fail on a broken variant
 (four of the fill and miss model, seven of the fetch pipeline model).
 
+A third model follows the fetch pipeline as the RTL builds it, with the
+mechanisms that the RTL uses in place of the fill buffer (see Fill buffer).
+It passes at the slice's round trip. At a round trip of one cycle it fails,
+and that run is among the broken variants.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 34 30 11 9
@@ -1064,6 +1069,16 @@ pass, and each of their properties was seen to fail on a broken variant
        1-bit generation
      - 849,646
      - 70 s
+   * - fetch pipeline as built
+     - the same set cycle by cycle with the RTL's stages and registers: the
+       data RAM address at ``f + 3``, the clause buffer write at ``f + 5``,
+       dead marks on a start, the request hold, the invalid-way preference,
+       the invalidate's replays and marks, and sent and unsent entries
+     - as above, one-line clauses, no generation compare, no invalidates
+     - at a round trip of one cycle fails after 1,794,883; at six cycles
+       passes at 3,258,961; with the fill buffer at one cycle passes at
+       3,351,307
+     - 98 s, 184 s and 186 s
 
 Fill buffer
 ~~~~~~~~~~~
@@ -1086,6 +1101,36 @@ kept in reserve:
 
 With the buffer no load parks more than three times. The buffer is not yet in
 the RTL.
+
+The RTL was built without the buffer. It holds new miss requests while a
+woken load waits for selection or while the data-read stage was held by a
+beat in the cycle before, prefers an invalid way to the LRU way, and keeps
+the progress of one parked continuation. A third model follows the pipeline
+as built. If a line may start one cycle after its request, it starves a
+load, which parks again every 13 cycles while another warp of the slice is
+redirected among the lines of its set. The woken load is replayed first
+because its tag compare falls in a first-beat cycle, and then because a line
+requested after its wake starts at once and takes its hit way by LRU. If no
+line starts within six cycles of its request, the same model passes every
+invariant and the park bound, because the woken load then reaches the
+data-read stage, whose way every fill avoids, before a line requested after
+its wake arrives.
+
+The slice's round trip is longer than that, because a request passes the
+miss request register, at least one two-beat link of the request tree and the
+hub, and its line passes the hub's return register and the slice's fill pin
+register. The RTL therefore needs no fill buffer for these properties at the
+modelled size, provided that no fill beat reaches the slice's beat register
+within six cycles of the cycle in which its request was loaded into the miss
+request register. With the buffer, the model passes even at a round trip of
+one cycle. The model has two miss queue entries, so a slice with eight
+outstanding is not covered.
+
+At the slice's round trip the model also passes with the request hold
+removed, with either of its two terms removed, and without the preference
+for an invalid way. None of these is needed for the modelled properties at
+this size. At a one-cycle round trip, the model with the fill buffer fails
+the park bound when the hold or its read-stage term is removed.
 
 Replays
 ~~~~~~~
@@ -1132,7 +1177,13 @@ timing is kept only as an order (internal reset end, memory side exit,
 grants), the four grant pulses are one step, and beats are ordered but
 untimed. The fetch pipeline model has one set and no clauses that span lines,
 no header decoder or issue side, no invalidates, prefetches or resets, and no
-miss port or credits. Each counterexample is a directed case of the
+miss port or credits. The model of the pipeline as built has the same size.
+Its runs leave out two-line clauses (in one set the second line would share
+the first line's set, which the slice never does), invalidates, launches and
+successors, the generation compare (the dead marks alone are checked),
+prefetch probes and parity errors, and its miss queue has two entries. No
+liveness run of it has completed, so only the bounded park count stands for
+freedom from starvation. Each counterexample is a directed case of the
 testbench.
 
 Second review

@@ -7,9 +7,10 @@ RUMUR ?= rumur
 CC ?= gcc
 CFLAGS ?= -std=c11 -O2 -mcx16
 
-MODELS := fill_miss fetch_pipe fetch_rtl fetch_rtl_buffer fetch_rtl_buffer_live
+MODELS := fill_miss fetch_pipe fetch_rtl fetch_rtl_buffer
 FILL_MISS_BROKEN := 1 2 3 4
 FETCH_PIPE_BROKEN := 1 2 3 4 5 6 7
+FETCH_RTL_BUFFER_BROKEN := 1 2
 
 .PHONY: model broken clean
 .SECONDARY:
@@ -18,7 +19,9 @@ model: $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
 
 # Each broken variant must fail, so a pass here is an error.
 broken: $(foreach v,$(FILL_MISS_BROKEN),$(BUILD)/fill_miss_v$(v).fail) \
-        $(foreach v,$(FETCH_PIPE_BROKEN),$(BUILD)/fetch_pipe_v$(v).fail)
+        $(foreach v,$(FETCH_PIPE_BROKEN),$(BUILD)/fetch_pipe_v$(v).fail) \
+        $(foreach v,$(FETCH_RTL_BUFFER_BROKEN),$(BUILD)/fetch_rtl_buffer_v$(v).fail) \
+        $(BUILD)/fetch_rtl_short.fail
 
 $(BUILD):
 	mkdir -p $@
@@ -36,14 +39,17 @@ $(BUILD)/fetch_pipe_v%.m: fetch_pipe.m | $(BUILD)
 # Set constants of the RTL model
 set = -e 's/^  $(1) : [0-9]*;/  $(1) : $(2);/'
 
-$(BUILD)/fetch_rtl_buffer.m: fetch_rtl.m | $(BUILD)
-	sed $(call set,FILL_BUFFER,1) $< > $@
+$(BUILD)/fetch_rtl_v%.m: fetch_rtl.m | $(BUILD)
+	sed $(call set,VARIANT,$*) $< > $@
 
-$(BUILD)/fetch_rtl_buffer_live.m: fetch_rtl.m | $(BUILD)
-	sed $(call set,FILL_BUFFER,1) $(call set,PARK_CHECK,0) $< > $@
+$(BUILD)/fetch_rtl_short.m: fetch_rtl.m | $(BUILD)
+	sed $(call set,LATENCY,1) $< > $@
+
+$(BUILD)/fetch_rtl_buffer.m: fetch_rtl.m | $(BUILD)
+	sed $(call set,FILL_BUFFER,1) $(call set,LATENCY,1) $< > $@
 
 $(BUILD)/fetch_rtl_buffer_v%.m: fetch_rtl.m | $(BUILD)
-	sed $(call set,FILL_BUFFER,1) $(call set,VARIANT,$*) $< > $@
+	sed $(call set,FILL_BUFFER,1) $(call set,LATENCY,1) $(call set,VARIANT,$*) $< > $@
 
 # Generate and compile the checker
 $(BUILD)/%.c: $(BUILD)/%.m

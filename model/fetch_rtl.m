@@ -19,6 +19,10 @@ const
   -- and LINES means that every clause fits in one line.
   LONG_CLAUSE : 3;
 
+  -- Cycles from sending a request to the first beat of its line at the
+  -- earliest.
+  LATENCY : 6;
+
   -- 1 lets the environment raise an invalidate in any cycle.
   INVALIDATES : 0;
 
@@ -52,6 +56,7 @@ type
   generation_t : 0..GENERATIONS-1;
   slots_t : 0..SLOTS;
   retry_t : 0..RETRY_BOUND;
+  delay_t : 0..LATENCY-1;
   part_t : 0..1;
   event_t : 0..4;
 
@@ -122,6 +127,7 @@ type
   entry_r : record
     state : entry_state_t;
     line : line_t;
+    delay : delay_t;
     poisoned : boolean;
     old : boolean;
   end;
@@ -296,7 +302,7 @@ end;
 -- at line l, a freed clause slot of warp r, or an invalidate.
 ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
   rule "cycle"
-    (f = ENTRIES | (!fill.active & queue[f].state = SENT))
+    (f = ENTRIES | (!fill.active & queue[f].state = SENT & queue[f].delay = 0))
     & (event = 0 -> (r = 0 & l = 0))
     & (event = 1 -> warp[r].resident)
     & (event = 2 -> (LAUNCHES = 1 & !warp[r].resident))
@@ -685,8 +691,14 @@ ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
         send_entry := e;
       end;
     end;
+    for e : entry_t do
+      if queue[e].state = SENT & queue[e].delay > 0 then
+        queue[e].delay := queue[e].delay - 1;
+      end;
+    end;
     if send then
       queue[send_entry].state := SENT;
+      queue[send_entry].delay := LATENCY - 1;
     end;
     read_starved := read_stage.valid & need & beat_now;
 
@@ -796,6 +808,7 @@ ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
       fill.entry := entry;
       fill.way := way;
       queue[entry].state := FILLING;
+      undefine queue[entry].delay;
     end;
     if beat_now then
       fill.beat := beat;
