@@ -123,7 +123,11 @@ module brail_ifu_tb;
   bit trace = 0;
   int reg_cycle = 0;
 
+  // Random inputs before a reset, with every check off
+  bit scramble = 0;
+
   function automatic void fail(string text);
+    if (scramble) return;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
     if (errors >= 20) begin
@@ -188,20 +192,37 @@ module brail_ifu_tb;
   // Drive the core inputs clear of the edge, since the slices clock their pin registers through gates
   always @(posedge clk_core) begin
     #(core_period_ns / 4.0);
-    issue_ready = next_issue_ready;
-    redirect_valid = next_redirect_valid;
-    redirect_warp = next_redirect_warp;
-    redirect_pc = next_redirect_pc;
-    release_valid = next_release_valid;
-    release_warp = next_release_warp;
-    release_dep = next_release_dep;
-    release_end = next_release_end;
-    fill_req_ready = next_fill_req_ready;
-    fill_rsp_valid = next_fill_rsp_valid;
-    fill_rsp_tag = next_fill_rsp_tag;
-    fill_rsp_data = next_fill_rsp_data;
-    launch_valid = next_launch_valid;
-    launch_pc = next_launch_pc;
+    if (scramble) begin
+      issue_ready = SLICES'(random_source.next());
+      redirect_valid = SLICES'(random_source.next());
+      redirect_warp = {random_source.next(), random_source.next()};
+      redirect_pc = {11{random_source.next()}};
+      release_valid = SLICES'(random_source.next());
+      release_warp = {random_source.next(), random_source.next()};
+      release_dep = {random_source.next(), random_source.next()};
+      release_end = SLICES'(random_source.next());
+      fill_req_ready = random_source.chance(50);
+      fill_rsp_valid = random_source.chance(50);
+      fill_rsp_tag = 6'(random_source.next());
+      fill_rsp_data = {8{random_source.next()}};
+      launch_valid = random_source.chance(50);
+      launch_pc = {random_source.next(), random_source.next()};
+    end else begin
+      issue_ready = next_issue_ready;
+      redirect_valid = next_redirect_valid;
+      redirect_warp = next_redirect_warp;
+      redirect_pc = next_redirect_pc;
+      release_valid = next_release_valid;
+      release_warp = next_release_warp;
+      release_dep = next_release_dep;
+      release_end = next_release_end;
+      fill_req_ready = next_fill_req_ready;
+      fill_rsp_valid = next_fill_rsp_valid;
+      fill_rsp_tag = next_fill_rsp_tag;
+      fill_rsp_data = next_fill_rsp_data;
+      launch_valid = next_launch_valid;
+      launch_pc = next_launch_pc;
+    end
   end
 
   always @(posedge clk_core) cycle <= cycle + 1;
@@ -239,8 +260,9 @@ module brail_ifu_tb;
   end
 
   // Core logic behind the ports is certainly in reset
+  // test_mode takes the two synchronizer stages out of the path
   function automatic bit core_in_reset();
-    return (!rst_core_n && core_low_cycles >= 4) || (rst_core_n && core_high_cycles < 3);
+    return (!rst_core_n && core_low_cycles >= (test_mode ? 2 : 4)) || (rst_core_n && core_high_cycles < (test_mode ? 1 : 3));
   endfunction
 
   function automatic bit reg_in_reset();
@@ -635,7 +657,7 @@ module brail_ifu_tb;
   bit garbage_in_reset = 0;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n || scramble) begin
       // Engines are reset by the same pin
       reset_engines();
       if (garbage_in_reset && core_low_cycles >= 4) begin
@@ -773,7 +795,7 @@ module brail_ifu_tb;
 
   always @(posedge clk_core) begin
     logic [8:0] allowed;
-    if (!rst_core_n) begin
+    if (!rst_core_n || scramble) begin
       next_launch_valid <= 0;
     end else begin
       // An offer made while its slice was enabled stands until it is taken
@@ -902,7 +924,7 @@ module brail_ifu_tb;
     logic [8:0] allowed;
     int eligible[$];
     allowed = control_allowed();
-    up = rst_core_n && core_high_cycles >= memory_late;
+    up = rst_core_n && core_high_cycles >= memory_late && !scramble;
     if (!up) begin
       reset_memory();
       memory_up <= 0;
@@ -972,6 +994,9 @@ module brail_ifu_tb;
         end
         if (sending.tag == fill_req_tag && beat >= 0) fail($sformatf("fill tag %h reused while its line returns", fill_req_tag));
         if (!fill_req_prefetch && !line_has_code(fill_req_addr)) fail($sformatf("slice %0d demanded line %h, which holds no code", slice, fill_req_addr));
+        if (fill_req_prefetch && !line_has_code(fill_req_addr - 41'd1)) begin
+          fail($sformatf("slice %0d prefetched line %h, which follows no code", slice, fill_req_addr));
+        end
         if (fill_req_prefetch && !allowed[8] && cycle - prefetch_off_cycle > PREFETCH_DRAIN_CYCLES) begin
           fail($sformatf("prefetch request %0d cycles after prefetch was disabled", cycle - prefetch_off_cycle));
         end

@@ -387,20 +387,24 @@
     wait_quiet(6000, "one L0 set");
 
     // Replace the least recently used way, with prefetch off so that only these lines enter the set
-    $display("cycle %0d: replacement in one L0 set", cycle);
-    write_control(9'h001);
-    settle_control();
-    wait_cycles(20);
-    base = upper_free + 44'h1000;
-    base[7:0] = 8'h50;
-    for (int tag = 0; tag < 3; tag++) write_clause(base + quad_address_t'(256 * tag), 6, 8'h0, 8'h0, 2, 32'h0);
-    upper_free = base + 44'h1000;
-    foreach (lru_steps[step]) begin
-      demands = demand_from[0];
-      launch_single(base + quad_address_t'(256 * lru_steps[step]), "replacement");
-      wait_quiet(2000, "replacement");
-      if ((demand_from[0] != demands) != lru_misses[step]) begin
-        fail($sformatf("replacement step %0d: line of tag %0d %s", step, lru_steps[step], lru_misses[step] ? "hit but should have missed" : "missed but should have hit"));
+    $display("cycle %0d: replacement in one L0 set of each slice", cycle);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_control(9'(1 << slice));
+      settle_control();
+      wait_cycles(20);
+      base = upper_free + 44'h1000;
+      base[7:0] = 8'h50;
+      for (int tag = 0; tag < 3; tag++) write_clause(base + quad_address_t'(256 * tag), 6, 8'h0, 8'h0, 2, 32'h0);
+      upper_free = base + 44'h1000;
+      foreach (lru_steps[step]) begin
+        string outcome;
+        demands = demand_from[slice];
+        launch_single(base + quad_address_t'(256 * lru_steps[step]), "replacement");
+        wait_quiet(2000, "replacement");
+        outcome = lru_misses[step] ? "hit but should have missed" : "missed but should have hit";
+        if ((demand_from[slice] != demands) != lru_misses[step]) begin
+          fail($sformatf("slice %0d replacement step %0d: line of tag %0d %s", slice, step, lru_steps[step], outcome));
+        end
       end
     end
     write_control(9'h101);
@@ -722,14 +726,14 @@
     write_control(9'h0FF);
     settle_control();
     engines_plain();
-    latency_min = 100;
-    latency_max = 200;
+    latency_min = 150;
+    latency_max = 300;
     shape = shape_cold();
     shape.clauses_min = 4;
     shape.clauses_max = 8;
     shape.branch_percent = 70;
     start_feeder(0, shape);
-    wait_cycles(1500);
+    wait_cycles(2500);
     stop_feeder();
     wait_quiet(20000, "prefetch disabled");
     latency_min = 8;
@@ -872,6 +876,22 @@
     bit completed;
     engines_plain();
     garbage_in_reset = 1;
+
+    // Reach a random state with random inputs, then apply both resets at their minimum length
+    $display("cycle %0d: both resets from a random state", cycle);
+    scramble = 1;
+    wait_cycles(300);
+    fork
+      pulse_both_resets();
+      begin
+        wait_cycles(1);
+        scramble = 0;
+      end
+    join
+    recover("both resets from a random state");
+    burst_and_drain("launches after a reset from a random state");
+    check_counters("reset from a random state");
+
     for (int offset = 0; offset < 64; offset++) begin
       bit both;
       both = offset >= 48;
