@@ -388,7 +388,10 @@ The port is a four-phase handshake on ``clk_reg``. The requester raises
 ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, the IFU
 raises ``csr_ack``, the requester drops ``csr_req`` and the IFU then drops
 ``csr_ack``. Every access is acknowledged within 4 ``clk_reg`` cycles of
-``csr_req`` rising, also while the core is in reset. A write to a read-only or
+``csr_req`` rising, also while the core is in reset. A request raised while
+the register side is still in reset (until 3 ``clk_reg`` cycles after
+``rst_reg_n`` rises) is acknowledged within 4 cycles of that reset's end. A
+write to a read-only or
 unused address is ignored and a read of an unused address returns 0.
 
 Register map
@@ -422,12 +425,12 @@ Register map
      - ``STATUS``
      - RO
      - \-
-     - bits 7:0 slice busy (last snapshot), bit 8 core in reset, bit 9 the snapshot copy is stale (set by a register reset or a core reset, cleared when a snapshot started after the last core reset completes), bit 10 control set in transfer, bit 11 snapshot in progress
+     - bits 7:0 slice busy (last snapshot), bit 8 core in reset (seen through a two-flop synchronizer, so it rises and falls within 3 ``clk_reg`` cycles of the core's internal reset), bit 9 the snapshot copy is stale (set by a register reset or a core reset, cleared when a snapshot started after the last core reset completes), bit 10 control set in transfer, bit 11 snapshot in progress
    * - 0x04
      - ``ERROR``
      - RW1C
      - 0
-     - bits 7:0 a slice met a reserved clause kind
+     - bits 7:0 a slice met a reserved clause kind. Writing 1 clears the bit at once and clears the core's flag through the next control transfer.
    * - 0x05
      - ``SNAPSHOT``
      - RW
@@ -464,7 +467,14 @@ its ``csr_ack``, and it takes effect within 12 ``clk_core`` cycles plus 4
 ``clk_reg`` cycles of it. A second write before the first
 has reached the core is held and sent after it, so the last value written
 always wins. Launches already offered on ``launch_slice`` are not withdrawn
-when their slice is disabled, but no later offer names it.
+when their slice is disabled, but no later offer names it. Clearing
+``CONTROL`` bit 8 stops new prefetch requests from the moment the value
+reaches the slices, and a prefetch request that already waits in a miss
+queue may still be sent.
+
+After a register reset alone, ``launch_ready`` is not withdrawn. The control
+set that follows carries the reset value of ``CONTROL``, and it takes effect
+in the core as any write does.
 
 Resets
 ------
