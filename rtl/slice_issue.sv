@@ -38,7 +38,7 @@ module slice_issue (
 
   logic [Width-1:0] arrival;
   logic [Width-1:0] out_q;
-  logic [Width-1:0] skid_q [2];
+  logic [1:0][Width-1:0] skid_q;
   logic             out_valid_q;
   logic [1:0]       skid_count_q;
   logic             skid_read_q;
@@ -85,6 +85,9 @@ module slice_issue (
   // Skid entries
   // Every arrival is written into the entry at the write pointer, which the
   // credit keeps free, so issue_ready reaches only the pointers here.
+  // Hold the entries in a packed array so that every reader sees plain flops.
+  // Read as a two-entry memory with two read ports, they lost their write
+  // port at random in the opt_clean pass of Yosys 0.69.
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       skid_q[skid_write_q] <= arrival;
