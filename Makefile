@@ -9,6 +9,20 @@ SIGNOFF_LEVELS := ifu_slice
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 4
 
+# Content stamps
+# A stamp is rewritten only when its source's content changes, so a fresh
+# checkout, whose files all carry new dates, redoes only the stages whose
+# inputs really changed.
+STAMPS := build/stamps
+deps = $(filter build/%,$(1)) $(patsubst %,$(STAMPS)/%.md5,$(filter-out build/%,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 include tools/flow.mk
 -include tools/top.mk
 -include tools/checks.mk
@@ -41,7 +55,7 @@ final: gds views
 # Slice synthesis
 SLICE_RTL ?= rtl/ifu_slice.sv $(wildcard rtl/slice_*.sv rtl/ram_*.sv) rtl/ifu_clock_gate.sv
 
-build/ifu_slice/synth.v: $(SLICE_RTL) constraints/ifu_slice_flow.sdc constraints/ifu_slice_common.sdc constraints/ifu_slice_ports.sdc tools/synth.tcl
+build/ifu_slice/synth.v: $(call deps,$(SLICE_RTL) constraints/ifu_slice_flow.sdc constraints/ifu_slice_common.sdc constraints/ifu_slice_ports.sdc tools/synth.tcl)
 	mkdir -p build/ifu_slice
 	DESIGN_NAME=ifu_slice RESULTS_DIR=build/ifu_slice VERILOG_FILES="$(SLICE_RTL)" SDC_FILE=constraints/ifu_slice_flow.sdc \
 	  $(SYNTHESIZE) 2>&1 | tee build/ifu_slice/synth.log; test $${PIPESTATUS[0]} -eq 0
@@ -50,52 +64,52 @@ build/ifu_slice/synth.v: $(SLICE_RTL) constraints/ifu_slice_flow.sdc constraints
 SLICE_FLOW = RESULTS_DIR=build/ifu_slice $(LAYOUT)
 SLICE_COMMON = flow/ifu_slice/setup.tcl constraints/ifu_slice_flow.sdc
 
-build/ifu_slice/1_floorplan.odb: build/ifu_slice/synth.v flow/ifu_slice/floorplan.tcl $(SLICE_COMMON)
+build/ifu_slice/1_floorplan.odb: $(call deps,build/ifu_slice/synth.v flow/ifu_slice/floorplan.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/1_floorplan.log flow/ifu_slice/floorplan.tcl
 
-build/ifu_slice/2_scan.odb: build/ifu_slice/1_floorplan.odb flow/ifu_slice/scan_swap.tcl $(SLICE_COMMON)
+build/ifu_slice/2_scan.odb: $(call deps,build/ifu_slice/1_floorplan.odb flow/ifu_slice/scan_swap.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/2_scan.log flow/ifu_slice/scan_swap.tcl
 
-build/ifu_slice/3_grid.odb: build/ifu_slice/2_scan.odb flow/ifu_slice/power_grid.tcl $(SLICE_COMMON)
+build/ifu_slice/3_grid.odb: $(call deps,build/ifu_slice/2_scan.odb flow/ifu_slice/power_grid.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/3_grid.log flow/ifu_slice/power_grid.tcl
 
-build/ifu_slice/4_global.odb: build/ifu_slice/3_grid.odb flow/ifu_slice/global_place.tcl $(SLICE_COMMON)
+build/ifu_slice/4_global.odb: $(call deps,build/ifu_slice/3_grid.odb flow/ifu_slice/global_place.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/4_global.log flow/ifu_slice/global_place.tcl
 
-build/ifu_slice/5_stitch.odb: build/ifu_slice/4_global.odb flow/ifu_slice/scan_stitch.tcl $(SLICE_COMMON)
+build/ifu_slice/5_stitch.odb: $(call deps,build/ifu_slice/4_global.odb flow/ifu_slice/scan_stitch.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/5_stitch.log flow/ifu_slice/scan_stitch.tcl
 
-build/ifu_slice/placed.def: build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tcl $(SLICE_COMMON)
+build/ifu_slice/placed.def: $(call deps,build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/6_place.log flow/ifu_slice/place.tcl
 
 # Slice clock tree to the final layout, timed at the slow and fast corners
 SLICE_ROUTED = flow/ifu_slice/corners.tcl constraints/ifu_slice_flow.sdc constraints/ifu_slice_common.sdc \
   constraints/ifu_slice_ports.sdc $(LAYOUT_HOOKS)
 
-build/ifu_slice/7_cts.odb: build/ifu_slice/placed.def flow/ifu_slice/clock_tree.tcl $(SLICE_ROUTED)
+build/ifu_slice/7_cts.odb: $(call deps,build/ifu_slice/placed.def flow/ifu_slice/clock_tree.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/7_cts.log flow/ifu_slice/clock_tree.tcl
 
-build/ifu_slice/8_repair.odb: build/ifu_slice/7_cts.odb flow/ifu_slice/repair.tcl $(SLICE_ROUTED)
+build/ifu_slice/8_repair.odb: $(call deps,build/ifu_slice/7_cts.odb flow/ifu_slice/repair.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/8_repair.log flow/ifu_slice/repair.tcl
 
-build/ifu_slice/9_global.odb: build/ifu_slice/8_repair.odb flow/ifu_slice/global_route.tcl $(SLICE_ROUTED)
+build/ifu_slice/9_global.odb: $(call deps,build/ifu_slice/8_repair.odb flow/ifu_slice/global_route.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/9_global.log flow/ifu_slice/global_route.tcl
 
-build/ifu_slice/10_route.odb: build/ifu_slice/9_global.odb flow/ifu_slice/detail_route.tcl $(SLICE_ROUTED)
+build/ifu_slice/10_route.odb: $(call deps,build/ifu_slice/9_global.odb flow/ifu_slice/detail_route.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/10_route.log flow/ifu_slice/detail_route.tcl
 
-build/ifu_slice/11_eco.odb: build/ifu_slice/10_route.odb flow/ifu_slice/eco.tcl $(SLICE_ROUTED)
+build/ifu_slice/11_eco.odb: $(call deps,build/ifu_slice/10_route.odb flow/ifu_slice/eco.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/11_eco.log flow/ifu_slice/eco.tcl
 
-build/ifu_slice/12_fill.odb: build/ifu_slice/11_eco.odb flow/ifu_slice/fill.tcl $(SLICE_ROUTED)
+build/ifu_slice/12_fill.odb: $(call deps,build/ifu_slice/11_eco.odb flow/ifu_slice/fill.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/12_fill.log flow/ifu_slice/fill.tcl
 
 # The final stage also writes final.odb, final.v, final.sdc, final.spef and the abstract ifu_slice.lef
-build/ifu_slice/final.def: build/ifu_slice/12_fill.odb flow/ifu_slice/final.tcl $(SLICE_ROUTED)
+build/ifu_slice/final.def: $(call deps,build/ifu_slice/12_fill.odb flow/ifu_slice/final.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/13_final.log flow/ifu_slice/final.tcl
 
 # Slice GDS from the kit's cell layouts, with the SRAMs as black boxes
-build/ifu_slice/final.gds: build/ifu_slice/final.def flow/ifu_slice/gds.py
+build/ifu_slice/final.gds: $(call deps,build/ifu_slice/final.def flow/ifu_slice/gds.py)
 	RESULTS_DIR=build/ifu_slice klayout -zz -r flow/ifu_slice/gds.py > build/ifu_slice/14_gds.log 2>&1 || { tail -5 build/ifu_slice/14_gds.log; exit 1; }
 	tail -1 build/ifu_slice/14_gds.log
 
@@ -104,23 +118,23 @@ SLICE_VIEW = build/ifu_slice/final.def flow/ifu_slice/views.tcl flow/ifu_slice/s
   constraints/ifu_slice_common.sdc constraints/ifu_slice_ports.sdc
 views: build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_typical.lib build/ifu_slice/ifu_slice_fast.lib
 
-build/ifu_slice/ifu_slice_slow.lib: $(SLICE_VIEW)
+build/ifu_slice/ifu_slice_slow.lib: $(call deps,$(SLICE_VIEW))
 	VIEW_CORNER=slow $(SLICE_FLOW) -log build/ifu_slice/15_view_slow.log flow/ifu_slice/views.tcl
 
-build/ifu_slice/ifu_slice_typical.lib: $(SLICE_VIEW)
+build/ifu_slice/ifu_slice_typical.lib: $(call deps,$(SLICE_VIEW))
 	VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/15_view_typical.log flow/ifu_slice/views.tcl
 
-build/ifu_slice/ifu_slice_fast.lib: $(SLICE_VIEW)
+build/ifu_slice/ifu_slice_fast.lib: $(call deps,$(SLICE_VIEW))
 	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/15_view_fast.log flow/ifu_slice/views.tcl
 
 # Picture of the routed slice for the documents
 layout-picture: doc/ifu_slice_layout.png
-doc/ifu_slice_layout.png: build/ifu_slice/final.def flow/ifu_slice/layout_picture.tcl
+doc/ifu_slice_layout.png: $(call deps,build/ifu_slice/final.def flow/ifu_slice/layout_picture.tcl)
 	RESULTS_DIR=build/ifu_slice PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/ifu_slice/layout_picture.tcl > build/ifu_slice/picture.log 2>&1
 
 # Picture of the placed slice
 slice-picture: build/ifu_slice/placed.png
-build/ifu_slice/placed.png: build/ifu_slice/placed.def flow/ifu_slice/picture.tcl
+build/ifu_slice/placed.png: $(call deps,build/ifu_slice/placed.def flow/ifu_slice/picture.tcl)
 	RESULTS_DIR=build/ifu_slice QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/ifu_slice/picture.tcl > build/ifu_slice/picture.log 2>&1
 
 # Floorplan and scan targets of the placed slice, and constraints that match nothing
