@@ -860,6 +860,7 @@ module brail_ifu_tb;
   request_t outstanding[$];
   int slow_line_cycles[line_address_t];
   int request_ready_percent = 80;
+  int request_open_every = 0;
   int latency_min = 8;
   int latency_max = 40;
   int credits = 0;
@@ -875,6 +876,7 @@ module brail_ifu_tb;
   int fills_to[SLICES];
   int window_requests[SLICES];
   int window_prefetches[SLICES];
+  int entry_requests[SLICES][8];
   bit count_window = 0;
   line_address_t last_demand_line[SLICES];
   int last_demand_cycle[SLICES];
@@ -889,6 +891,7 @@ module brail_ifu_tb;
       prefetches_from[slice] = 0;
       fills_to[slice] = 0;
       window_requests[slice] = 0;
+      for (int entry = 0; entry < 8; entry++) entry_requests[slice][entry] = 0;
       last_demand_line[slice] = '0;
       last_demand_cycle[slice] = -1;
     end
@@ -1002,6 +1005,7 @@ module brail_ifu_tb;
         end
         outstanding.push_back(request);
         requests_from[slice]++;
+        entry_requests[slice][fill_req_tag[2:0]]++;
         if (fill_req_prefetch) prefetches_from[slice]++;
         else begin
           demand_from[slice]++;
@@ -1013,7 +1017,10 @@ module brail_ifu_tb;
       end
       held_request_valid <= fill_req_valid && !fill_req_ready;
       held_request <= {fill_req_addr, fill_req_tag, fill_req_prefetch};
-      next_fill_req_ready <= random_source.chance(request_ready_percent);
+
+      // Open the request port for two cycles in every request_open_every, or at random
+      if (request_open_every != 0) next_fill_req_ready <= (cycle + 1) % request_open_every < 2;
+      else next_fill_req_ready <= random_source.chance(request_ready_percent);
 
       // Return beats, one line at a time and out of order between lines
       if (beat < 0 && credits > 0) begin

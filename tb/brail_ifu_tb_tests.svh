@@ -736,6 +736,22 @@
     wait_cycles(2500);
     stop_feeder();
     wait_quiet(20000, "prefetch disabled");
+
+    // Shut the request port for most cycles, so that lines return and free entries while entry 7 still waits to be sent
+    $display("cycle %0d: prefetch disabled, request port open two cycles in 8", cycle);
+    for (int slice = 0; slice < SLICES; slice++) for (int entry = 0; entry < 8; entry++) entry_requests[slice][entry] = 0;
+    latency_min = 20;
+    latency_max = 120;
+    request_open_every = 8;
+    start_feeder(0, shape);
+    wait_cycles(2500);
+    stop_feeder();
+    request_open_every = 0;
+    wait_quiet(20000, "blocked request port");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("slice %0d: %0d requests from miss queue entry 7", slice, entry_requests[slice][7]);
+      if (entry_requests[slice][7] == 0) fail($sformatf("slice %0d never used all eight miss queue entries", slice));
+    end
     latency_min = 8;
     latency_max = 40;
     write_control(9'h1FF);
