@@ -839,6 +839,20 @@
       burst_and_drain("launches after a core reset");
     end
 
+    // Launch a warp 0 to 6 cycles before rst_core_n falls, which must not issue after the reset
+    for (int offset = 0; offset <= 6; offset++) begin
+      if (offset == 0) $display("cycle %0d: launches just before a core reset", cycle);
+      wait_quiet(4000, "before a launch into a core reset");
+      memory_late = 0;
+      launch_queue.push_back(make_program(shape_short()));
+      while (launch_queue.size() != 0) @(posedge clk_core);
+      repeat (offset) @(posedge clk_core);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      recover("launch into a core reset");
+      wait_cycles(100);
+      burst_and_drain("launches after a launch into a core reset");
+    end
+
     // In capture mode the pin acts without its synchronizers
     $display("cycle %0d: core reset with test_mode high", cycle);
     wait_quiet(4000, "before test_mode");
