@@ -1,16 +1,32 @@
 name,figure,value
+brail_ifu,bench_cycles,6687
+brail_ifu,bench_issue_rate_pct,99.96
+brail_ifu,bench_successor_gap_cycles,1
+brail_ifu,cell_area_um2,4306.17
+brail_ifu,core_area_um2,115216
+brail_ifu,die_area_um2,115595
+brail_ifu,excepted_endpoints,13104
+brail_ifu,exceptions,30
+brail_ifu,hold_slack_ns,0.008169
+brail_ifu,max_delays_ns,16.111
+brail_ifu,period_ns,1.111
+brail_ifu,power_mw,4.79235
+brail_ifu,setup_slack_ns,-0.016048
+brail_ifu,synth_cells,13959
+brail_ifu,timed_endpoints,44580
+brail_ifu,wire_length_um,452892
 ifu_slice,bench_cycles,6687
 ifu_slice,bench_issue_rate_pct,99.96
 ifu_slice,bench_successor_gap_cycles,1
-ifu_slice,cell_area_um2,3037.41
+ifu_slice,cell_area_um2,3018.99
 ifu_slice,core_area_um2,8567.79
 ifu_slice,die_area_um2,8972.53
 ifu_slice,excepted_endpoints,0
 ifu_slice,exceptions,3
-ifu_slice,hold_slack_ns,0.010722
+ifu_slice,hold_slack_ns,0.009924
 ifu_slice,period_ns,1.111
-ifu_slice,power_mw,51.7714
-ifu_slice,setup_slack_ns,0.044188
+ifu_slice,power_mw,51.7578
+ifu_slice,setup_slack_ns,0.047402
 ifu_slice,synth_cells,16578
 ifu_slice,timed_endpoints,26364
-ifu_slice,wire_length_um,132450
+ifu_slice,wire_length_um,130376
