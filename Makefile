@@ -171,10 +171,10 @@ early-ifu_slice: build/ifu_slice/placed.def
 
 ci-flow: build/ifu_slice/placed.def check-floorplan equiv
 
-# Landing checks: the design and bench on every level, the slice flow, and the early runs
+# Landing checks: the design, bench, coverage and mutants, the slice flow, and the early runs
 ci: ci-flow early
-	signoff run signoff/ifu_slice.toml --only lock,design
-	signoff run signoff/brail_ifu.toml --only lock,design,bench
+	signoff run signoff/ifu_slice.toml --only lock,design --out build/ci/ifu_slice
+	signoff run signoff/brail_ifu.toml --only lock,design,bench,coverage,mutants --out build/ci/brail_ifu
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-ifu_slice: final
