@@ -52,6 +52,16 @@ records beside this file give the cause and the fix for each decision.
      - \-
      - 13,621
      - \-
+   * - top-route-1
+     - brail_ifu
+     - signoff
+     - -16
+     - -82
+     - +8
+     - 0
+     - 2
+     - 30,587
+     - 4,306
 
 Records
 -------
@@ -70,3 +80,9 @@ Records
   66.4% on M4 and 58.2% on M6 against the 70% budget. The early drop
   analysis with the bump sources read 1.09% on VDD and 1.60% on VSS against
   the top's 2.0% share, with an estimated 35 mW per slice.
+- ``top-route-1``: the top routed to GDS with the eight routed slices merged,
+  scan chains stitched and the clock tree built from the corner, then signed
+  off whole. Figures are sign-off's at SS (hold at FF) and its DRC count
+  outside the stock rules was 47,475, nearly all in the grid's V6 cuts. The
+  records First routed top and First sign-off of the routed top give the
+  causes and fixes.
