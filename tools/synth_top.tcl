@@ -28,6 +28,11 @@ set_keep_hierarchy -all -across
 read_rtl -top brail_ifu -blackbox ifu_slice {*}$::env(VERILOG_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Keep the reset bypass of each domain as written. Optimized across its
+# border, the bypass gained a consensus term that let the raw reset pin past
+# the synchronizer in functional mode.
+set_dont_touch {u_core_reset u_reg_reset}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Write the netlist and the reports
