@@ -17,8 +17,22 @@ module ifu_reset_sync (
   );
 
   // Hand reset to the tester in test mode
-  // Written as a sum of products because the plain mux came out of synthesis
-  // with a consensus term that lets the raw pin through in functional mode.
-  assign rst_n = (test_mode & rst_pin_n) | (!test_mode & rst_synced_n);
+  // The bypass is built from kit cells because synthesis mapped it, in every
+  // form of the RTL, into gates with a consensus term that let the raw pin
+  // past the synchronizer in functional mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (test_mode_n),
+    .B2 (rst_synced_n),
+    .Y  (rst_n)
+  );
 
 endmodule
