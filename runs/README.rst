@@ -42,6 +42,26 @@ records beside this file give the cause and the fix for each decision.
      - 476, then 0
      - \-
      - \-
+   * - slice-route-1
+     - ifu_slice
+     - sign-off
+     - +44
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 21,140
+     - 3,037
+   * - slice-signoff-2
+     - ifu_slice
+     - sign-off, PASS
+     - +47
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 20,946
+     - 3,019
    * - top-place-1
      - brail_ifu
      - global route
@@ -75,6 +95,13 @@ Records
   at one clause-buffer pin edge where an M5 track ran inside the pin column.
   Every macro is now placed so that its pins fall between M5 tracks, and the
   floorplan check tests for it. The trial then routed with no violations.
+- ``slice-route-1``: the slice from placement to GDS, views and a whole
+  sign-off on the RTL of commit 2cafd83. It passed once the testbench reached
+  its issue rate. The records First routed slice, Slice clock tree and Slice
+  sign-off give the figures.
+- ``slice-signoff-2``: the slice rebuilt from synthesis on the RTL of commit
+  a922575 (the skid buffer as a packed array) and signed off whole with
+  ``--record``. The record Slice sign-off on the frozen RTL has the figures.
 - ``top-place-1``: the L-shaped top on the slice's placed abstract. Global
   routing had no overflow. Spine usage from the route guides was 57.0% on M2,
   66.4% on M4 and 58.2% on M6 against the 70% budget. The early drop
