@@ -83,9 +83,31 @@ Sizes
 The parameter ``WARPS`` sets the warp contexts per slice. It is 8 by default
 and may be set from 6 to 8 once the first synthesis has given the real cell
 area. Warp ids stay 3 bits wide and the issue rate does not depend on it. The
-plan counts 24,000 instances per slice and 14,000 at the top, about 206,000
+plan counted 24,000 instances per slice and 14,000 at the top, about 206,000
 in all with 64 SRAM macros. The first synthesis of the slice gave 16,334
-cells, 3,722 of them flops, and ``WARPS`` stays at 8.
+cells, 3,722 of them flops, at the largest allowed ``WARPS`` of 8, so
+``WARPS`` stays at 8 and the planned size is corrected instead. Neither
+function nor logic is added to reach the old figure.
+
+.. list-table:: Planned size, corrected from synthesis and layout
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed instances
+     - run
+   * - ``ifu_slice``
+     - 16,600
+     - 21,000, with the scan swap, clock tree and hold buffers
+     - slice-signoff-2 (16,578 and 20,946)
+   * - ``brail_ifu``, own logic
+     - 13,600
+     - 30,600, with its scan swap, clock tree and repeaters over the L
+     - top-route-1 (30,587)
+   * - whole block
+     - 146,000
+     - 198,000 and 64 SRAM macros
+     - the two runs above
 
 Operation
 ---------
