@@ -43,7 +43,7 @@ export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro)
 # Flops only with a scan twin, no latches, and the platform's small cells kept out
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-.PHONY: synth floorplan place route gds views final layout-picture slice-picture model bench early ci-flow ci signoff clean check-floorplan equiv
+.PHONY: synth floorplan place route gds views final layout-picture slice-picture model bench early ci-flow ci signoff handoff clean check-floorplan equiv
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/1_floorplan.odb
@@ -176,7 +176,32 @@ ci: ci-flow early
 	signoff run signoff/ifu_slice.toml --only lock,design --out build/ci/ifu_slice
 	signoff run signoff/brail_ifu.toml --only lock,design,bench,coverage,mutants --out build/ci/brail_ifu
 
-signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+# Every level to GDS and through the sign-off command, then the project's own
+# checks; each runs even when one before it fails, and any failure fails make
+signoff:
+	@failed=""; \
+	for target in $(addprefix signoff-,$(SIGNOFF_LEVELS)) checks flat-timing clock-report; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
+	echo "Sign-off targets passed"
+
+# Hand-off views for integration: GDS, LEF, Liberty, netlists, parasitics and constraints
+HANDOFF := build/handoff
+handoff: final top-final top-gds
+	mkdir -p $(HANDOFF)
+	cp build/ifu_slice/final.gds $(HANDOFF)/ifu_slice.gds
+	cp build/ifu_slice/ifu_slice.lef $(HANDOFF)/ifu_slice.lef
+	cp build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_typical.lib build/ifu_slice/ifu_slice_fast.lib $(HANDOFF)/
+	cp build/ifu_slice/final.v $(HANDOFF)/ifu_slice.v
+	cp build/ifu_slice/final.spef $(HANDOFF)/ifu_slice.spef
+	cp build/ifu_slice/final.sdc $(HANDOFF)/ifu_slice.sdc
+	cp build/brail_ifu/final.gds $(HANDOFF)/brail_ifu.gds
+	cp build/brail_ifu/final.v $(HANDOFF)/brail_ifu.v
+	@test -f build/signoff/brail_ifu/parasitics/SS.spef || { echo "The top's parasitics come from its sign-off run: make signoff-brail_ifu first"; exit 1; }
+	for corner in SS TT FF; do cp build/signoff/brail_ifu/parasitics/$$corner.spef $(HANDOFF)/brail_ifu_$$corner.spef; done
+	cp constraints/brail_ifu_func.sdc constraints/brail_ifu_shift.sdc constraints/brail_ifu_capture.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 signoff-ifu_slice: final
 	signoff run signoff/ifu_slice.toml --out build/signoff/ifu_slice
 
