@@ -537,7 +537,10 @@ module slice_loader #(
     end
   end
 
-  assign lookup_valid = tag_valid;
+  // Keep a stale tag read out of the parity check
+  // The tag output then holds the old word of the fill's set, and its parity
+  // must not drop a valid bit of the lookup's set.
+  assign lookup_valid = tag_valid && !tag_stale;
   assign lookup_set = tag_address[7:3];
   assign lookup_tag = tag_address[43:8];
 
