@@ -352,7 +352,9 @@ The L0 has 32 sets of two ways with 128-byte lines. The data RAMs are
 interleaved by quadword and the tags are one RAM per way. Valid bits and LRU
 are flops. An invalidate clears the whole cache in one cycle, and a hit
 needs no RAM write. A tag with a parity error drops its way's valid bit and
-counts as a miss. An invalidate clears every valid bit in the first gated cycle in
+counts as a miss. A tag read in the cycle of a fill's last beat returns the
+old word of the fill's set, so it is replayed and takes no part in the parity
+check. An invalidate clears every valid bit in the first gated cycle in
 which its pin register is high, marks every outstanding miss queue entry so that its
 fill leaves the line invalid, and holds ``invalidate_ack`` high until the
 request falls.
