@@ -359,9 +359,10 @@ which its pin register is high, marks every outstanding miss queue entry so that
 fill leaves the line invalid, and holds ``invalidate_ack`` high until the
 request falls.
 
-The one-line fill buffer (1,024 data flops, the line address and a lock
-bit) sits beside the data RAMs. It is described with the protocol models,
-which required it, and the first synthesis did not include it.
+The slice has no fill buffer. The protocol models show that the plan's
+rules alone can starve a load, and that the slice's own request hold and its
+round trip of more than six cycles prevent it at the modelled size (see Fill
+buffer).
 
 Fill beats are registered at the slice pins and written into the data RAMs
 ahead of loader reads, and the slice never refuses a beat. The fill's way is
@@ -379,9 +380,9 @@ protocol models check them.
 #. A lookup that meets an outstanding miss for its line merges with it.
 #. A fill never overwrites a line that a load is reading. In the cycle of a
    first beat, a registered hit on the chosen way and a tag read of that set
-   both replay. Woken replays go ahead of every new selection, and a
-   one-line fill buffer keeps a line that a woken load still needs (see
-   Protocol models).
+   both replay. Woken replays go ahead of every new selection, and new miss
+   requests are held while a woken load waits, so that a line it needs is
+   not evicted before its tag read (see Fill buffer).
 #. An invalidate clears every valid bit. A fill that is outstanding at that
    moment still writes its data but leaves its line invalid, and its parked
    loads replay.
@@ -1111,8 +1112,8 @@ Without a fill buffer the fetch pipeline model starves a load. One warp waits
 for a line while another warp is redirected between two other lines of the
 same set. The next line's first beat must then take the way that the waiting
 line has just filled, the waiting load misses again, and the sequence
-repeats. The slice therefore holds the one-line fill buffer that the plan
-kept in reserve:
+repeats. The plan kept a one-line fill buffer in reserve for this case, and
+the model passes with it:
 
 - Every line is copied into the buffer as its beats are written, unless the
   buffer is locked.
@@ -1123,8 +1124,7 @@ kept in reserve:
 - A buffer hit reads its pairs from the buffer, leaves LRU alone and does not
   constrain the way choice.
 
-With the buffer no load parks more than three times. The buffer is not yet in
-the RTL.
+With the buffer no load parks more than three times.
 
 The RTL was built without the buffer. It holds new miss requests while a
 woken load waits for selection or while the data-read stage was held by a
