@@ -13,6 +13,11 @@ report_corners
 # no limit asks for, and setup fell from -34 ps to -550 ps. Every other net is held while the repair runs.
 read_guides $::env(RESULTS_DIR)/7_groute.guide
 global_route -start_incremental
+
+# Lift the case analysis on the test controls while their slews are checked
+# Held constant, scan_en and test_mode carry no slew in the timer, so their trees were never listed here, although
+# sign-off holds them to the same limit.
+unset_case_analysis [get_ports {scan_en test_mode}]
 with_output_to_variable slews { report_check_types -max_slew -violators }
 set targets {}
 foreach line [split $slews \n] {
@@ -27,6 +32,7 @@ if {[dict size $targets]} {
   repair_design -case_ports
   unset_dont_touch $held
 }
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair the ends that still miss, route the changed nets and extract again
 # Sign-off read the same layout 23 ps worse than this extraction, so a second pass aims at 25 ps. Asked for 25 ps at
@@ -38,7 +44,7 @@ proc repair_and_route {round} {
   }
   repair_timing -setup -setup_margin 5
   repair_timing -setup -setup_margin 25
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -setup_margin 10
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -150,9 +150,19 @@ foreach {name boxes units} $fences {
   puts [format "Fence %s: %.0f um2 of cells in %.0f um2" $name $area $capacity]
 }
 
+# Lay out the grid's M7 strap columns for the pins and the grid
+# The straps repeat twenty times a slice pitch, 1.5 um into every slice, so none straddles a slice edge, and the pattern
+# starts one pitch early to cover the west margin. The pitch is cut to the 2 nm grid, so that two straps and their
+# spacings never come out wider than it.
+set m7_width 0.544
+set m7_pitch [expr {floor($pitch_x / 20 / 0.002) * 0.002}]
+set m7_offset [expr {$west_margin + 1.5 - $m7_pitch - $inset_x}]
+set m7_spacing [expr {floor(($m7_pitch / 2 - $m7_width) / 0.002) * 0.002}]
+
 # Save the floorplan figures for the pin and grid stages
 set figures [open $::env(RESULTS_DIR)/floorplan.vars w]
-foreach name {die_width die_height notch_x notch_y south_y north_y west_margin pitch_x slice_width slice_height strip spine inset_x inset_y} {
+foreach name {die_width die_height notch_x notch_y south_y north_y west_margin pitch_x slice_width slice_height strip spine inset_x inset_y
+  m7_width m7_pitch m7_offset m7_spacing} {
   puts $figures [format "set %s %.3f" $name [set $name]]
 }
 close $figures

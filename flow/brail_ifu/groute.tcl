@@ -12,7 +12,7 @@ report_corners
 
 # Repair setup and hold on the route estimates
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 10
 detailed_placement
 check_placement
 

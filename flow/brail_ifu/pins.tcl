@@ -4,11 +4,43 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_depth 0.192
 
+# Find the free M5 track nearest to x on an edge, or the next one east, clear of the grid's strap columns
+# Each M7 strap meets the edge rails with a via stack whose M5 landing lies 0.05 um from the inner end of a pin under
+# the strap, inside M5 spacing. Pins stay 0.1 um clear of every strap, so the stacks can stay and feed the edge rails.
+proc free_m5_track {x edge_y forward} {
+  global used_tracks m7_width m7_pitch m7_offset m7_spacing inset_x
+  set track 0.048
+  set offset 0.012
+  set keep [expr {$m7_width / 2 + 0.012 + 0.1}]
+  set first_strap [expr {$inset_x + $m7_offset}]
+  set home [expr {round(($x - $offset) / $track)}]
+  for {set step 0} {$step < 100} {incr step} {
+    set indices [expr {$forward ? [list [expr {$home + $step}]] : [list [expr {$home + $step}] [expr {$home - $step}]]}]
+    foreach index $indices {
+      if {[info exists used_tracks($edge_y,$index)]} continue
+      set candidate [expr {round(($offset + $index * $track) * 1000) / 1000.0}]
+      set phase [expr {$candidate - $first_strap}]
+      set phase [expr {$phase - floor($phase / $m7_pitch) * $m7_pitch}]
+      set clear 1
+      foreach centre [list 0 [expr {$m7_width + $m7_spacing}] $m7_pitch] {
+        if {abs($phase - $centre) < $keep} { set clear 0 }
+      }
+      if {$clear} {
+        set used_tracks($edge_y,$index) 1
+        return $candidate
+      }
+    }
+  }
+  error "no free M5 track near $x um on the edge at $edge_y um"
+}
+
 # Put a port on a vertical layer at the die's south or north edge, or on the notch's lower edge
-proc place_port {name layer x edge_y side} {
+proc place_port {name layer x edge_y side {forward 0}} {
   global pin_depth
+  if {$layer eq "M5"} { set x [free_m5_track $x $edge_y $forward] }
   set y [expr {$side eq "above" ? $edge_y + $pin_depth / 2 : $edge_y - $pin_depth / 2}]
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {$layer eq "M3" ? 0.018 : 0.024}] $pin_depth]
+  return $x
 }
 
 # Spread ports evenly over a stretch of an edge, on the layer's tracks
@@ -19,8 +51,8 @@ proc spread_ports {names layer x_low x_high edge_y side} {
   set step [expr {max(1, int(($x_high - $x_low) / $track / max(1, $count)))}]
   set first [expr {int(ceil(($x_low - $offset) / $track))}]
   foreach name $names {
-    place_port $name $layer [expr {$offset + $first * $track}] $edge_y $side
-    incr first $step
+    set x [place_port $name $layer [expr {$offset + $first * $track}] $edge_y $side 1]
+    set first [expr {round(($x - $offset) / $track) + $step}]
   }
 }
 

@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
 puts "Cells outside the fences: $loose"
 
 # Spread the top's cells over the strips
-global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+# The seed is pinned, because the placer otherwise draws a new one each run, and a changed grid then looked like a
+# placement that cost 129 ps of setup.
+global_placement -random_seed 1 -timing_driven -density 0.6 -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # Repair slew and load, the test controls' nets included

@@ -14,19 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M7 straps repeat twenty times a slice pitch, 1.5 um into every slice, so none straddles a slice edge, and the pattern
-# starts one pitch early to cover the west margin. The pitch is cut to the 2 nm grid, so that two straps and their
-# spacings never come out wider than it.
-set m7_pitch [expr {floor($pitch_x / 20 / 0.002) * 0.002}]
-set m7_offset [expr {$west_margin + 1.5 - $m7_pitch - $inset_x}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {floor(($m7_pitch / 2 - 0.544) / 0.002) * 0.002}] -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset [expr {4.0 - $inset_y}]
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset [expr {4.0 - $inset_x}]
 
 # Connect the rails up to the mesh
-# Vias between M6 and above keep the cut pitches that the kit's spacing rules need (0.078 um on V6, 0.114 um on V8).
+# Vias between M6 and above keep the cut pitches that the kit's spacing rules need (0.08 um on V6, 0.114 um on V8).
+# Without a pitch the rail stacks put their V6 cuts 34 nm apart, against the 45 nm that V6 spacing asks for.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -20,18 +20,17 @@ foreach obstruction [$block getObstructions] {
   puts "Lifted the M5 blockage over the notch by 0.5 um"
 }
 
-# Take the grid's via stacks off the edge rails beside the ports
-# Each M7 strap meets the outermost rail with a stack whose M5 landing lies 0.05 um from the inner end of any M5 port
-# pin in front of it, which breaks M5 spacing and walls the pin in. Only stacks on that rail within 0.4 um of a pin
-# along the edge go, whole with their landings, and the rail keeps the stacks at the other straps.
-set near [expr {round(0.4 * $dbu)}]
-set reach [expr {round(0.1 * $dbu)}]
+# Take off the grid's via stacks that stand within M5 spacing of a port pin
+# Pins are placed clear of the strap columns, so this should find none. A stack that still lands within 0.08 um of an
+# M5 pin (spacing and end-of-line spacing) would wall the pin in, so it goes whole, and every other stack stays to feed
+# the edge rails.
+set spacing [expr {round(0.08 * $dbu)}]
 set pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box getTechLayer] eq $m5} {
-        lappend pins [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -47,10 +46,11 @@ foreach net_name {VDD VSS} {
       if {![$sbox isVia]} continue
       set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
       if {$m5 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
-      lassign $centre x y
       foreach pin $pins {
         lassign $pin x_low y_low x_high y_high
-        if {$x >= $x_low && $x <= $x_high && $y >= $y_low + $near - $reach && $y <= $y_high - $near + $reach} {
+        set gap_x [expr {max($x_low - [$sbox xMax], [$sbox xMin] - $x_high)}]
+        set gap_y [expr {max($y_low - [$sbox yMax], [$sbox yMin] - $y_high)}]
+        if {$gap_x < $spacing && $gap_y < $spacing} {
           dict set places $centre 1
           break
         }

@@ -76,24 +76,29 @@ foreach chain {32 33} {
     } else {
       set unit [list $inst]
     }
-    lappend units [concat [centre [lindex $unit 0]] [list $unit]]
+    set clock [[[lindex $unit 0] findITerm CLK] getNet]
+    lappend units [concat [centre [lindex $unit 0]] [list $unit [expr {$clock eq "NULL" ? "" : [$clock getName]}]]]
   }
   set chain_units($chain) $units
 }
 
-# Order each chain by nearest neighbour from its scan_in pin
+# Order each chain by nearest neighbour from its scan_in pin, one clock net after another
+# A link between flops behind different clock gates spans their skew, and ordered by place alone nearly every link
+# in the register block needed a hold buffer, 5,700 in all, which overflowed the north strip. A chain now finishes
+# the flops of one clock net before it moves on to the nearest flop of the next.
 foreach chain {32 33} {
   set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
   set x [$box xMin]
   set y [$box yMin]
   set left $chain_units($chain)
   set order {}
+  set clock [lindex $left 0 3]
   while {[llength $left]} {
     set best_index 0
     set best_distance inf
     set index 0
     foreach unit $left {
-      set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+      set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y) + ([lindex $unit 3] ne $clock ? 1e12 : 0)}]
       if {$distance < $best_distance} {
         set best_distance $distance
         set best_index $index
@@ -103,6 +108,7 @@ foreach chain {32 33} {
     set unit [lindex $left $best_index]
     set left [lreplace $left $best_index $best_index]
     set order [concat $order [lindex $unit 2]]
+    set clock [lindex $unit 3]
     lassign [centre [lindex $unit 2 end]] x y
   }
   set orders($chain) $order
@@ -193,6 +199,37 @@ repair_design -case_ports
 repair_timing -setup -setup_margin 30
 detailed_placement
 check_placement
+
+# Collect the nets of the scan enable's and test mode's buffer trees
+set test_nets [dict create]
+set pending [lmap port {scan_en test_mode} { get_nets -of_objects [get_ports $port] }]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $test_nets [get_full_name $net]]} continue
+  dict set test_nets [get_full_name $net] 1
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} continue
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} { lappend pending $next }
+    }
+  }
+}
+puts "Scan enable and test mode tree: [dict size $test_nets] nets"
+
+# Buffer those trees again with room for the routes
+# The strips' routes came out longer than the placement estimate, and sign-off found 258 scan enable pins into the
+# request nodes over the 320 ps slew limit. Only these nets are repaired here, every other net is held.
+estimate_parasitics -placement
+set held [lmap net [get_nets *] { expr {[dict exists $test_nets [get_full_name $net]] ? [continue] : $net} }]
+set_dont_touch $held
+repair_design -case_ports -slew_margin 30 -max_wire_length 80
+unset_dont_touch $held
+detailed_placement
+check_placement
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
