@@ -240,9 +240,10 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        The buffer passes at either round trip.
      - the fetch pipeline model (variant 7), ``fetch_rtl`` (passes),
        ``fetch_rtl_short`` (fails), ``fetch_rtl_buffer`` (passes), ``gated``
-       (three warps and fills in one L0 set, and one warp waiting on line A
-       while another is redirected among lines B, C and A every four or five
-       cycles, with the memory model at its shortest delay)
+       (three warps and fills in one L0 set, and in two slices a warp that
+       misses on line A ends within 2,000 cycles while another is redirected
+       among lines B, C and A of its set as soon as its last marked quadword
+       is taken, 16 to 48 cycles apart, with every line returned at once)
    * - MF-2
      - Two redirects of one warp in consecutive cycles bring the generation
        back to the value of a hit already in the data-read stage, which then

@@ -318,6 +318,62 @@
   // ------------------------------------------------------------------
   // Gated slices, misses, merges and the L0
 
+  // Redirect one warp around an L0 set until told to stop, then send it to an ending clause
+  bit storm_running = 0;
+  bit storm_reaches_a = 0;
+  int storm_active = 0;
+  int storm_redirects = 0;
+  int storm_shortest = 0;
+  int storm_longest = 0;
+  int storm_period_sum = 0;
+  int storm_periods = 0;
+
+  task automatic redirect_storm(input int slice, input int slot, input quad_address_t line_a, input quad_address_t line_b,
+                                input quad_address_t line_c, input quad_address_t finish);
+    int last;
+    quad_address_t pc;
+    storm_active++;
+    last = -1;
+    pc = line_b;
+    while (warps[slice][slot].taken == 0) @(posedge clk_core);
+    forever begin
+      int since;
+      int period;
+
+      // The marked quadword of the last redirect must be taken before the next one
+      since = cycle;
+      while (warps[slice][slot].redirect_pending) begin
+        @(posedge clk_core);
+        if (cycle - since > 2000) begin
+          fail($sformatf("slice %0d warp %0d: no issue_redirected quadword within 2000 cycles of its redirect", slice, slot));
+          storm_active--;
+          return;
+        end
+      end
+      period = random_source.range(4, 5);
+      while (last >= 0 && cycle < last + period) @(posedge clk_core);
+      if (!storm_running) break;
+
+      // Visit C and B, and A as well once the other warp waits on it
+      if (pc == line_b) pc = line_c;
+      else if (pc == line_c && storm_reaches_a) pc = line_a + 44'd4;
+      else pc = line_b;
+      queue_redirect(slice, slot, pc);
+      while (redirect_queue[slice].size() != 0) @(posedge clk_core);
+      if (last >= 0) begin
+        period = cycle - last;
+        if (storm_periods == 0 || period < storm_shortest) storm_shortest = period;
+        if (period > storm_longest) storm_longest = period;
+        storm_period_sum += period;
+        storm_periods++;
+      end
+      last = cycle;
+      storm_redirects++;
+    end
+    queue_redirect(slice, slot, finish);
+    storm_active--;
+  endtask
+
   task automatic run_gated();
     int lru_steps[6];
     bit lru_misses[6];
@@ -327,6 +383,9 @@
     quad_address_t base;
     Shape shape;
     int demands;
+    int saved_latency_min;
+    int saved_latency_max;
+    int saved_ready_percent;
     lru_steps = '{0, 1, 0, 2, 0, 1};
     lru_misses = '{1, 1, 0, 1, 0, 1};
     engines_plain();
@@ -385,6 +444,89 @@
       wait_cycles(30);
     end
     wait_quiet(6000, "one L0 set");
+
+    // Answer every request at once, as the shortest round trip is where a fill can take the way of a waiting line
+    $display("cycle %0d: a warp waiting on line A while another is redirected among lines B, C and A of its set", cycle);
+    write_control(9'h003);
+    settle_control();
+    saved_latency_min = latency_min;
+    saved_latency_max = latency_max;
+    saved_ready_percent = request_ready_percent;
+    latency_min = 0;
+    latency_max = 0;
+    request_ready_percent = 100;
+    storm_redirects = 0;
+    storm_periods = 0;
+    storm_period_sum = 0;
+    storm_longest = 0;
+    for (int round = 0; round < 6; round++) begin
+      quad_address_t line_a;
+      quad_address_t line_b;
+      quad_address_t line_c;
+      int start;
+      int finished[2];
+      int redirects_before;
+
+      // Lay out lines A, B and C 4 KB apart in one set
+      base = upper_free + 44'h1000;
+      base[7:0] = 8'(8 * random_source.below(32));
+      line_a = base;
+      line_b = base + 44'd256;
+      line_c = base + 44'd512;
+      write_clause(line_a, 3, 8'h0, 8'h0, 2, 32'h0);
+      write_clause(line_a + 44'd4, 3, 8'h0, 8'h0, 1, 32'h0);
+      write_clause(line_b, 3, 8'h0, 8'h0, 1, 32'h0);
+      write_clause(line_b + 44'd4, 3, 8'h0, 8'h0, 2, 32'h0);
+      write_clause(line_c, 7, 8'h0, 8'h0, 1, 32'h0);
+      upper_free = base + 44'h400;
+
+      // Start W1 looping on B in slot 0 of both slices, and redirect it between B and C
+      programs.delete();
+      programs.push_back(line_b);
+      programs.push_back(line_b);
+      launch_burst(programs, "redirected warps");
+      storm_running = 1;
+      storm_reaches_a = 0;
+      redirects_before = storm_redirects;
+      for (int slice = 0; slice < 2; slice++) begin
+        automatic int which = slice;
+        fork
+          redirect_storm(which, 0, line_a, line_b, line_c, line_b + 44'd4);
+        join_none
+      end
+      wait_cycles(random_source.range(20, 60));
+
+      // Launch W0 on the missing line A into slot 1, then let W1 reach A too
+      programs.delete();
+      programs.push_back(line_a);
+      programs.push_back(line_a);
+      start = cycle;
+      launch_burst(programs, "waiting warps");
+      storm_reaches_a = 1;
+      finished = '{-1, -1};
+      while ((finished[0] < 0 || finished[1] < 0 || cycle - start < 300) && cycle - start < 2000) begin
+        @(posedge clk_core);
+        for (int slice = 0; slice < 2; slice++) begin
+          if (finished[slice] < 0 && warps[slice][1].ended) finished[slice] = cycle - start;
+        end
+      end
+      for (int slice = 0; slice < 2; slice++) begin
+        if (finished[slice] < 0) begin
+          fail($sformatf("slice %0d: warp waiting on line %h issued no clause within 2000 cycles of its launch at cycle %0d (%0d quadwords taken)",
+                         slice, line_a[43:3], start, warps[slice][1].taken));
+        end
+      end
+      storm_running = 0;
+      while (storm_active != 0) @(posedge clk_core);
+      wait_quiet(4000, "redirects around one set");
+      $display("cycle %0d: round %0d, line A done after %0d and %0d cycles, %0d redirects", cycle, round, finished[0], finished[1],
+               storm_redirects - redirects_before);
+    end
+    latency_min = saved_latency_min;
+    latency_max = saved_latency_max;
+    request_ready_percent = saved_ready_percent;
+    $display("cycle %0d: %0d redirects, %0d to %0d cycles apart, %0d on average", cycle, storm_redirects, storm_shortest, storm_longest,
+             storm_period_sum / (storm_periods == 0 ? 1 : storm_periods));
 
     // Replace the least recently used way, with prefetch off so that only these lines enter the set
     $display("cycle %0d: replacement in one L0 set of each slice", cycle);
