@@ -62,6 +62,16 @@ records beside this file give the cause and the fix for each decision.
      - 0
      - 20,946
      - 3,019
+   * - slice-signoff-3
+     - ifu_slice
+     - sign-off, PASS
+     - +49
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 20,547
+     - 3,011
    * - top-place-1
      - brail_ifu
      - global route
@@ -102,6 +112,9 @@ Records
 - ``slice-signoff-2``: the slice rebuilt from synthesis on the RTL of commit
   a922575 (the skid buffer as a packed array) and signed off whole with
   ``--record``. The record Slice sign-off on the frozen RTL has the figures.
+- ``slice-signoff-3``: the slice rebuilt on the RTL of commit 79c17ef (the
+  tag parity fix) and signed off whole. The record Slice sign-off after the
+  tag parity fix has the figures.
 - ``top-place-1``: the L-shaped top on the slice's placed abstract. Global
   routing had no overflow. Spine usage from the route guides was 57.0% on M2,
   66.4% on M4 and 58.2% on M6 against the 70% budget. The early drop
