@@ -92,6 +92,16 @@ records beside this file give the cause and the fix for each decision.
      - 2
      - 30,587
      - 4,306
+   * - top-route-2
+     - brail_ifu
+     - signoff
+     - -77
+     - -85
+     - +8
+     - 0
+     - 36
+     - \-
+     - 4,039
 
 Records
 -------
@@ -126,3 +136,9 @@ Records
   outside the stock rules was 47,475, nearly all in the grid's V6 cuts. The
   records First routed top and First sign-off of the routed top give the
   causes and fixes.
+- ``top-route-2``: the top rebuilt with the reset bypass cells, the V6 cut
+  pitch, port pins clear of the strap columns and chains ordered by clock net,
+  on the slice of 01:01. Setup and hold are the layout's own extraction,
+  because sign-off ran against the slice of 02:07, whose pins had moved, and
+  could not time the layout. The record Second sign-off of the routed top
+  gives the causes.
