@@ -30,7 +30,7 @@ def trace_chains(flat, chains):
                 if pin == "SI" and cell.startswith("SDF"):
                     found.append(("flop", index, inversions))
                 elif netlist.is_buffer(cell) and pin == "A":
-                    pending.append((flat.net(index, "Y"), inversions + cell.startswith("INV")))
+                    pending.append((flat.net(index, "Y"), inversions + netlist.is_inverter(cell)))
         return found
 
     traced = {}

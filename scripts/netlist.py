@@ -272,7 +272,11 @@ def is_clock_gate(cell):
 
 
 def is_buffer(cell):
-    return cell.startswith(("BUF", "INV", "HB"))
+    return cell.startswith(("BUF", "INV", "HB", "CKINV"))
+
+
+def is_inverter(cell):
+    return cell.startswith(("INV", "CKINV"))
 
 
 def is_filler(cell):
