@@ -104,7 +104,7 @@ var
   fill : fill_r;
   buffer : buffer_r;
 
--- helpers
+-- functions
 
 procedure clear_slot(var slot : slot_r);
 begin

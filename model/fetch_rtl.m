@@ -168,7 +168,7 @@ var
   ended_entry : entry_t;
   read_starved : boolean;
 
--- helpers
+-- functions
 
 procedure clear_load(var load : load_r);
 begin

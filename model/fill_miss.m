@@ -97,7 +97,7 @@ var
   credits : credit_t;
   returning : return_r;
 
--- helpers
+-- functions
 
 procedure clear_entry(var entry : entry_r);
 begin
