@@ -82,3 +82,8 @@ min = 98
 [[goal]]
 figure = "bench_successor_gap_cycles"
 max = 4
+
+# outline at RTL freeze: eight slices at 52% with channels of at most 12 um (bounding box of the L)
+[[goal]]
+figure = "die_area_um2"
+max = 116000

@@ -34,3 +34,8 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# outline at RTL freeze: 52% starting utilization of the frozen netlist (8,972.5 um2 die)
+[[goal]]
+figure = "die_area_um2"
+max = 9000
