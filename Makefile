@@ -140,6 +140,7 @@ build/ifu_slice/placed.png: $(call deps,build/ifu_slice/placed.def flow/ifu_slic
 # Floorplan and scan targets of the placed slice, and constraints that match nothing
 check-floorplan: build/ifu_slice/placed.def
 	python3 scripts/check_floorplan.py build/ifu_slice build/ifu_slice/placed.def
+	python3 scripts/check_slice_pins.py build/ifu_slice/pin_table.tsv --def build/ifu_slice/placed.def
 	$(LOG_CHECK) build/ifu_slice/synth.log build/ifu_slice/[0-9]_*.log
 
 # Equivalence of the placed slice with its RTL, scan held off

@@ -25,18 +25,18 @@ set tag_width 6.08
 set tag_height 11.2
 set clause_width 8.36
 
-# Size the core for 52% of the area left beside the macros.
-# It is at least as wide as both data RAMs, both clause-buffer pairs and three 9 um channels, and 4 um taller than a data RAM.
-set utilization 0.52
-set core_area [expr {$macro_area + $cell_area / $utilization}]
-set min_width [expr {2 * $data_width + 4 * $clause_width + 3 * 9.0}]
-set min_height [expr {$data_height + 4.0}]
-set core_height [expr {max($min_height, sqrt($core_area * $min_height / $min_width))}]
-set core_width [expr {max($min_width, $core_area / $core_height)}]
+# Fix the outline
+# The slice is placed eight times, so its outline is a constant and no longer follows each synthesis. The core of
+# 95.58 x 89.64 um was sized from the frozen RTL's netlist at 52% starting utilization of the area beside the macros;
+# it is at least as wide as both data RAMs, both clause-buffer pairs and three 9 um channels, and 4 um taller than a
+# data RAM. Width and height are whole sites and rows.
+set core_width 95.58
+set core_height 89.64
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} { error "$name $value is no multiple of $step" }
+}
 puts [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 # Leave four rows around the core for the pins
@@ -114,12 +114,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Put the engine and miss ports on the south edge and the rest on the north edge, away from the data RAMs
-set south [lmap port [get_ports {issue_* redirect_* release_* miss_*}] {get_full_name $port}]
-set north [lmap port [get_ports {fill_* launch_* warp_free* resident* busy count_* error_kind invalidate_* prefetch_enable clk_core rst_n scan_* test_mode}] {get_full_name $port}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$x0 + 4}]-[expr {$x1 - 4}]
-set_io_pin_constraint -pin_names $north -region top:[expr {$inner_west + 2}]-[expr {$inner_east - 2}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The pins stand at fixed places, engine and miss ports on the south edge and the rest on the north edge
+source [file join [file dirname [info script]] pins.tcl]
 
 # Cut the rows around the macros and place taps
 tapcell -distance 25 \
