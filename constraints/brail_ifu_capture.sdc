@@ -18,10 +18,11 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the slices by 10%, because their views rest on SRAM models that exist only at the typical corner
-set slices [get_cells -filter "ref_name == ifu_slice" *]
-set_timing_derate -cell_delay -early 0.90 $slices
-set_timing_derate -cell_delay -late 1.10 $slices
+# The slices take the same 5% as the top's cells and no more. Their views are written from the slice's routed
+# layout at each corner, with kit cells that have slow and fast libraries on every boundary arc: the view stage
+# finds no path from a slice port through an SRAM to a register or from an SRAM to a port, so no arc that the top
+# sees rests on the SRAMs' typical-only models. The SRAM derate of 10% stays inside the slice's own sign-off and
+# in its input setup and hold arcs, and flat timing applies the same split.
 
 # Budgets count from the mean register arrival
 source /opt/signoff/sdc.tcl

@@ -13,4 +13,17 @@ set handle [open $results/ifu_slice_${corner}_latency.txt w]
 puts $handle [format "clk_core %.1f ps" $latency]
 close $handle
 
+# The top derates the slices like its own cells, on the ground that no boundary arc of this view passes an SRAM,
+# whose models exist only at the typical corner. Stop if one does, or if the search finds no boundary path at all.
+set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+set into_srams [llength [find_timing_paths -from [all_inputs] -to $sram_inputs -group_path_count 10]]
+set out_of_srams [llength [find_timing_paths -through $sram_outputs -to [all_outputs] -group_path_count 10]]
+set inputs [llength [find_timing_paths -from [all_inputs] -group_path_count 10]]
+set outputs [llength [find_timing_paths -to [all_outputs] -group_path_count 10]]
+puts "Boundary paths: $inputs from the inputs and $outputs to the outputs found; through the [llength $srams] SRAMs: $into_srams in, $out_of_srams out"
+if {$inputs == 0 || $outputs == 0} { error "the boundary path search found nothing, so it cannot show the SRAMs off the boundary" }
+if {$into_srams + $out_of_srams > 0} { error "a boundary arc passes an SRAM, whose typical-only model the top does not derate" }
+
 write_timing_model -library_name ifu_slice_$corner $results/ifu_slice_$corner.lib
