@@ -33,7 +33,10 @@ set row_height 0.27
 set macro_step 0.432
 proc snap {value step} { expr {round(ceil($value / $step - 1e-6)) * $step} }
 set strip [expr {45 * $row_height}]
-set spine [expr {45 * $row_height}]
+# The spine between the two rows of slices is 44 rows (11.88 um), within the specification's 12 um for channels
+# between slices, and the slice height is a whole number of rows, so the row snap adds nothing.
+set spine [expr {44 * $row_height}]
+if {abs($slice_height / $row_height - round($slice_height / $row_height)) > 1e-6} { error "slice height $slice_height is no whole number of rows" }
 set west_margin [snap 8.0 $macro_step]
 set channel [snap 4.0 $macro_step]
 set column 10.0
@@ -151,11 +154,16 @@ foreach {name boxes units} $fences {
 }
 
 # Lay out the grid's M7 strap columns for the pins and the grid
-# The straps repeat twenty times a slice pitch, 1.5 um into every slice, so none straddles a slice edge, and the pattern
-# starts one pitch early to cover the west margin. The pitch is cut to the 2 nm grid, so that two straps and their
-# spacings never come out wider than it.
+# The straps repeat a whole number of times a slice pitch, 1.5 um into every slice, so none straddles a slice edge and
+# every slice sees them at the same places, which its fixed pins keep clear of. The count is the first from twenty up
+# that puts the pitch on the 2 nm grid (24 for the slice pitch of 102.384 um, a pitch of 4.266 um).
 set m7_width 0.544
-set m7_pitch [expr {floor($pitch_x / 20 / 0.002) * 0.002}]
+for {set m7_count 20} {$m7_count < 40} {incr m7_count} {
+  set m7_pitch [expr {$pitch_x / $m7_count}]
+  if {abs($m7_pitch / 0.002 - round($m7_pitch / 0.002)) < 1e-6} break
+}
+if {$m7_count == 40} { error "no strap count puts the pitch of $pitch_x um on the 2 nm grid" }
+set m7_pitch [expr {round($m7_pitch / 0.002) * 0.002}]
 set m7_offset [expr {$west_margin + 1.5 - $m7_pitch - $inset_x}]
 set m7_spacing [expr {floor(($m7_pitch / 2 - $m7_width) / 0.002) * 0.002}]
 
