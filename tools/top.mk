@@ -18,7 +18,7 @@ TOP_FLOW = $(TOP_ENV) $(LAYOUT)
 # Stages behind placement read both corners and the layout tool's hooks
 TOP_ROUTE_FLOW = $(TOP_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" SLICE_FAST_LIBS="$(SLICE_FAST_LIBS)" \
   FLOW_HOOKS=tools/top_hooks.tcl $(LAYOUT)
-TOP_CORNERS = flow/brail_ifu/corners.tcl tools/top_hooks.tcl constraints/brail_ifu_func.sdc $(SLICE_VIEWS)
+TOP_CORNERS = flow/brail_ifu/corners.tcl tools/top_hooks.tcl constraints/brail_ifu_func.sdc
 
 EARLY_LEVELS += brail_ifu
 SIGNOFF_LEVELS += brail_ifu
@@ -43,53 +43,59 @@ top-layout-picture: doc/brail_ifu_layout.png
 build/ifu_slice/ifu_slice.lef: build/ifu_slice/final.def
 	test -f $@
 
+# The top rebuilds when the content of the slice's abstract or views changes, not their dates. The abstract's pins
+# are checked against the slice's pin table before the top reads it.
+content = $(patsubst %,$(STAMPS)/%.md5,$(1))
+SLICE_CONTENT = $(call content,$(SLICE_LEF) build/ifu_slice/ifu_slice_slow.lib $(SLICE_FAST_LIBS))
+
 # Top synthesis with the slice as a black box
-$(TOP)/synth.v: $(TOP_RTL) constraints/brail_ifu_func.sdc tools/synth_top.tcl
+$(TOP)/synth.v: $(call deps,$(TOP_RTL) constraints/brail_ifu_func.sdc tools/synth_top.tcl)
 	mkdir -p $(TOP)
 	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" $(TOP_SYNTHESIZE) 2>&1 | tee $(TOP)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Top layout, one saved database a stage
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(SLICE_LEF) flow/brail_ifu/floorplan.tcl flow/brail_ifu/pins.tcl
+$(TOP)/1_floorplan.odb: $(call deps,$(TOP)/synth.v flow/brail_ifu/floorplan.tcl flow/brail_ifu/pins.tcl scripts/check_slice_pins.py) $(SLICE_CONTENT)
+	python3 scripts/check_slice_pins.py build/ifu_slice/pin_table.tsv --lef $(SLICE_LEF)
 	$(TOP_FLOW) -log $(TOP)/1_floorplan.log flow/brail_ifu/floorplan.tcl
 
-$(TOP)/2_power_grid.odb: $(TOP)/1_floorplan.odb flow/brail_ifu/power_grid.tcl
+$(TOP)/2_power_grid.odb: $(call deps,$(TOP)/1_floorplan.odb flow/brail_ifu/power_grid.tcl)
 	$(TOP_FLOW) -log $(TOP)/2_power_grid.log flow/brail_ifu/power_grid.tcl
 
-$(TOP)/placed.def: $(TOP)/2_power_grid.odb flow/brail_ifu/place.tcl flow/brail_ifu/load.tcl
+$(TOP)/placed.def: $(call deps,$(TOP)/2_power_grid.odb flow/brail_ifu/place.tcl flow/brail_ifu/load.tcl)
 	$(TOP_FLOW) -log $(TOP)/3_place.log flow/brail_ifu/place.tcl
 
-$(TOP)/4_spine_usage.rpt: $(TOP)/placed.def flow/brail_ifu/global_route.tcl
+$(TOP)/4_spine_usage.rpt: $(call deps,$(TOP)/placed.def flow/brail_ifu/global_route.tcl)
 	$(TOP_FLOW) -log $(TOP)/4_global_route.log flow/brail_ifu/global_route.tcl
 
 # Scan chains, clock tree and repair behind it
-$(TOP)/4_scan.odb: $(TOP)/placed.def flow/brail_ifu/scan.tcl tools/top_hooks.tcl
+$(TOP)/4_scan.odb: $(call deps,$(TOP)/placed.def flow/brail_ifu/scan.tcl tools/top_hooks.tcl)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/4_scan.log flow/brail_ifu/scan.tcl
 
-$(TOP)/5_cts.odb: $(TOP)/4_scan.odb flow/brail_ifu/cts.tcl tools/top_hooks.tcl $(SLICE_VIEWS)
+$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/cts.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/5_cts.log flow/brail_ifu/cts.tcl
 
-$(TOP)/6_repair.odb: $(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TOP_CORNERS)
+$(TOP)/6_repair.odb: $(call deps,$(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/6_repair.log flow/brail_ifu/repair.tcl
 
 # Routing, the timing ECO, fill and the final views
-$(TOP)/7_groute.odb: $(TOP)/6_repair.odb flow/brail_ifu/groute.tcl $(TOP_CORNERS)
+$(TOP)/7_groute.odb: $(call deps,$(TOP)/6_repair.odb flow/brail_ifu/groute.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/7_groute.log flow/brail_ifu/groute.tcl
 
-$(TOP)/8_route.odb: $(TOP)/7_groute.odb flow/brail_ifu/route.tcl $(TOP_CORNERS)
+$(TOP)/8_route.odb: $(call deps,$(TOP)/7_groute.odb flow/brail_ifu/route.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/8_route.log flow/brail_ifu/route.tcl
 
-$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/brail_ifu/eco.tcl $(TOP_CORNERS)
+$(TOP)/9_eco.odb: $(call deps,$(TOP)/8_route.odb flow/brail_ifu/eco.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/9_eco.log flow/brail_ifu/eco.tcl
 
-$(TOP)/final.def: $(TOP)/9_eco.odb flow/brail_ifu/final.tcl $(TOP_CORNERS)
+$(TOP)/final.def: $(call deps,$(TOP)/9_eco.odb flow/brail_ifu/final.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/10_final.log flow/brail_ifu/final.tcl
 
 # GDS of the top with the eight slices merged in
-$(TOP)/final.gds: $(TOP)/final.def $(SLICE_GDS) $(SLICE_LEF) flow/brail_ifu/gds.py
+$(TOP)/final.gds: $(call deps,$(TOP)/final.def flow/brail_ifu/gds.py) $(call content,$(SLICE_GDS)) $(SLICE_CONTENT)
 	RESULTS_DIR=$(TOP) SLICE_GDS=$(SLICE_GDS) SLICE_LEF=$(SLICE_LEF) $(KLAYOUT_RUN) flow/brail_ifu/gds.py > $(TOP)/11_gds.log 2>&1 || { tail -5 $(TOP)/11_gds.log; exit 1; }
 	tail -1 $(TOP)/11_gds.log
 
-$(TOP)/5_drop_VSS.csv: $(TOP)/placed.def flow/brail_ifu/drop.tcl flow/brail_ifu/bumps.tcl
+$(TOP)/5_drop_VSS.csv: $(call deps,$(TOP)/placed.def flow/brail_ifu/drop.tcl flow/brail_ifu/bumps.tcl)
 	$(TOP_FLOW) -log $(TOP)/5_drop.log flow/brail_ifu/drop.tcl
 
 # Picture of the routed top for the documents
