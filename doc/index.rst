@@ -9,4 +9,5 @@ built on ASAP7 at 900 MHz from eight identical slices and a top level.
 
    specification
    interface
+   integration
    design_review

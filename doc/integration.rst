@@ -1,0 +1,555 @@
+Brail-IFU integration
+=====================
+
+Brail-IFU (``brail_ifu``) is delivered as one hard block for each shader core.
+It is an L-shaped block that wraps two sides of the core's texture unit, which
+owns the notch. The block contains eight copies of one hardened slice
+(``ifu_slice``), each facing its execution engine on an outer edge, and the
+top's own logic in the strips between and around them. The fill port and the
+core clock enter at the inner corner, and warp launch, the register port, the
+resets and the test pins sit at the end of the short leg.
+
+The ports and their protocols are specified in the Brail-IFU interface. This
+page gives what you need to place, supply, clock, reset and test the block in
+the core. The layout figures come from the floorplan and pin scripts named
+below, and the measured figures from the runs recorded under ``runs/``.
+
+Outline and placement
+---------------------
+
+The top outline is derived from the slice outline by
+``flow/brail_ifu/floorplan.tcl``. The slice outline is fixed at 97.74 x 91.80
+um (a core of 95.58 x 89.64 um with four rows for the pins on every side) by
+``flow/ifu_slice/floorplan.tcl``, so the top outline does not move when the
+netlist changes. Slice origins stay on a 0.432 um grid, which is the common
+multiple of the site width and the M5 pitch, so that slice pins meet the top's
+tracks.
+
+.. list-table:: Derivation of the top outline
+   :header-rows: 1
+   :widths: 44 56
+
+   * - size
+     - derivation
+   * - slice pitch, 102.384 um
+     - slice width rounded up to 0.432 um (98.064 um) plus a 4.32 um channel
+   * - west margin, 8.208 um
+     - 8 um rounded up to 0.432 um
+   * - die width, 525.312 um
+     - the long leg (8.208 + 5 x 102.384 - 4.32 = 515.808 um) plus 9.5 um,
+       rounded up to the 0.054 um site
+   * - notch west edge, x 321.084 um
+     - the west margin and three slice pitches less a channel (311.04 um),
+       plus a 10 um column east of S7, rounded up to the site
+   * - outer strips, 12.15 um each
+     - 45 rows of 0.27 um
+   * - spine, 11.88 um
+     - 44 rows, inside the specification's 12 um for channels between slices
+   * - die height, 219.78 um
+     - two strips, two slice rows and the spine
+   * - notch lower edge, y 127.98 um
+     - the north slice row's origin (115.83 um) plus a strip
+
+The die is therefore 525.312 x 219.78 um, and the notch is 204.228 x 91.80 um,
+from x 321.084 um to the east edge and from y 127.98 um to the north edge. The
+bounding box is 115,452 um2 against the outline goal of 116,000 um2, and the L
+itself covers 96,704 um2. The floorplan stage prints these figures (``Die
+525.312 x 219.780 um less a notch of 204.228 x 91.800 um at (321.084
+127.980)``), and they were read from a run of that stage on the scripts of
+this revision.
+
+.. list-table:: Slice placement
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - slices
+     - origin (um)
+     - orientation
+     - engine side
+   * - S0 to S4
+     - x 8.208 + 102.384 i, y 12.15
+     - R0
+     - south edge
+   * - S5 to S7
+     - x 8.208 + 102.384 (i - 5), y 115.83
+     - MX
+     - north edge
+
+You place the block so that its notch is occupied by the texture unit, with
+the engines of S0 to S4 south of the long leg and those of S5 to S7 north of
+the short leg. The block's layout blocks every layer from M1 to M9 over the
+notch so that its own router stays out. Over the L, the block uses M1 to M7 for
+signals and M8 and M9 for its supply mesh, so no chip wire can cross it.
+
+Pins
+----
+
+Every signal pin stands at a fixed place on the die edge. The top's pins are
+placed by ``flow/brail_ifu/pins.tcl``. Each engine pin stands at the same x as
+the slice pin that it feeds, because the slice keeps its pins clear of the
+top's M7 straps. The west edge, the east edge and the notch's west edge carry no pins.
+The table gives the stretches from a run of the floorplan stage on the scripts
+of this revision, as pin centres in um.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 22 36 10 10 22
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - x
+   * - south, y 0
+     - issue, redirect and release of S0 to S4
+     - 1,035
+     - M5
+     - inside each slice's span, see below
+   * - north, y 219.78
+     - issue, redirect and release of S5 to S7
+     - 621
+     - M5
+     - inside each slice's span, see below
+   * - north, y 219.78
+     - ``clk_reg``, ``rst_reg_n``, register port
+     - 77
+     - M3
+     - 9.225 to 102.249
+   * - north, y 219.78
+     - launch port
+     - 52
+     - M3
+     - 111.609 to 205.245
+   * - north, y 219.78
+     - ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 71
+     - M3
+     - 213.993 to 307.233
+   * - notch lower edge, y 127.98
+     - ``clk_core``
+     - 1
+     - M5
+     - 321.612
+   * - notch lower edge, y 127.98
+     - fill response (``fill_rsp_*``)
+     - 264
+     - M5
+     - 321.804 to 396.972
+   * - notch lower edge, y 127.98
+     - fill request (``fill_req_*``)
+     - 50
+     - M5
+     - 397.164 to 411.516
+
+M5 pins are 0.024 um wide and M3 pins 0.018 um, and every pin is 0.192 um
+deep. The M3 pins of the short leg's end lie between the M5 engine pins of S5
+to S7.
+
+The slice's pins are placed by ``flow/ifu_slice/pins.tcl`` from the interface
+order alone, every pin on its own M5 track, and the script writes a table of
+them that the floorplan check compares with the abstract. Because S5 to S7 are
+mirrored about the x axis, an engine pin of slice ``i`` lies at the slice's
+origin plus the same x on both rows.
+
+.. list-table:: Slice pins, x from the slice origin in um
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - slice edge
+     - ports, west to east
+     - x
+   * - engine side
+     - redirect
+     - 5.100 to 21.612
+   * - engine side
+     - miss request
+     - 21.852 to 37.356
+   * - engine side
+     - issue
+     - 38.316 to 88.044
+   * - engine side
+     - release
+     - 88.284 to 92.460
+   * - spine side
+     - ``fill_data`` bits 0 to 127
+     - 19.836 to 41.244
+   * - spine side
+     - launch, ``warp_free``, ``resident``, ``busy``, clock, reset, test,
+       scan, configuration, counters and fill control
+     - 41.340 to 56.268
+   * - spine side
+     - ``fill_data`` bits 128 to 255
+     - 56.364 to 77.772
+
+Supplies and bumps
+------------------
+
+The block has one supply domain with the rails VDD and VSS at 0.63 V (SS). The
+bumps are laid by ``flow/brail_ifu/bumps.tcl`` on a 50 um pitch for each rail,
+with VSS offset from VDD by 25 um in both axes. A bump is kept only if its 16 um
+pad lies on the die and clear of the notch. Each bump feeds the M9 strap under
+it at eight points, 2 um apart, which are the sources of the sign-off drop
+analysis (``power.sources`` of the top's sign-off configuration).
+
+.. list-table:: Bumps
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - rail
+     - columns (x, um)
+     - rows (y, um)
+   * - VDD, 32 bumps
+     - 25 to 475, every 50
+     - 25 and 75 on every column, 125 and 175 up to x 275
+   * - VSS, 32 bumps
+     - 50 to 500, every 50
+     - 50 and 100 on every column, 150 and 200 up to x 300
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - layer
+     - top (``flow/brail_ifu/power_grid.tcl``)
+     - slice (``flow/ifu_slice/power_grid.tcl``)
+   * - M1, M2
+     - rails on every row
+     - rails on every row
+   * - M5
+     - none
+     - 0.12 um straps every 2.16 um, every 1.08 um over the SRAMs
+   * - M6
+     - none
+     - 0.288 um straps every 2.16 um, which are the slice's supply pins
+   * - M7
+     - 0.544 um straps, 24 pairs a slice pitch (4.266 um), joined to the
+       slice pins
+     - not used
+   * - M8, M9
+     - 2.0 um straps every 10 um for each rail, VDD 5 um off VSS, so that a
+       strap runs under the centre of every bump
+     - not used
+
+The specification allows a static drop of 3% at 1.25 times full-load power.
+Static drop is linear in current, so this is 2.4% at full load, shared
+between the levels because their drops add. The analysis takes each bump as an
+ideal source, so the drop in your package and bump connections is outside
+these figures.
+
+.. list-table:: Static drop at full load, SS
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - level
+     - share
+     - at 1.25 times
+     - measured
+   * - slice
+     - 0.4%
+     - 0.5%
+     - 0.22% (slice-signoff-3)
+   * - top
+     - 2.0%
+     - 2.5%
+     - open. The last reading on a routed top was 2.59% on VSS
+       (top-route-1, second sign-off run), before the grid and pin fixes.
+       Placement read 1.09% on VDD and 1.60% on VSS (top-place-1).
+   * - together
+     - 2.4%
+     - 3.0%
+     - open
+
+For the drop analysis every SRAM draws its figure for an access every cycle,
+20 mW a slice and 160 mW for the block, about 254 mA at 0.63 V. These figures
+rest on typical-only SRAM models and are estimates. The standard-cell power
+at full load is 48.00 mW by ``make check-power`` on the routed netlists, read
+without the top's parasitics because the top's last extraction could not be
+read, so it is an estimate as well.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - clock
+     - func and capture
+     - shift
+     - pin
+   * - ``clk_core``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - notch lower edge, x 321.612 um, beside the fill port
+   * - ``clk_reg``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - north edge, x 9.225 um, beside the register port
+
+The two clocks are asynchronous to each other. ``clk_core`` is distributed
+inside the block from the inner corner, west along the spine and east along
+the inner strip, to every slice's clock pin and the top's registers.
+``clk_reg`` stays in the register block in the north strip. Both are timed
+with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate.
+
+The port budgets count from the mean arrival of each clock at the block's own
+registers, not from the pin. You must therefore clock the engines and the
+memory side so that their registers see ``clk_core`` at the block's insertion
+delay. The specification caps that delay at 600 ps at SS, and the skew
+between any two ``clk_core`` registers of the block at 100 ps.
+
+.. list-table:: Insertion delay of ``clk_core`` at SS
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - figure
+     - value
+     - source
+   * - limit, and skew limit
+     - 600 ps, 100 ps
+     - specification
+   * - planned at a slice register
+     - 400 ps
+     - specification, Clocking
+   * - mean register latency inside the slice
+     - 255 ps
+     - slice-signoff-3
+   * - latest flat arrival and skew
+     - 537.9 ps and 89.1 ps
+     - ``make clock-report``, top-route-1
+   * - the same, read by the layout tool
+     - 559.0 ps and 99.8 ps
+     - top-route-2, against stale slice pins
+   * - on the final layout
+     - open
+     - the top must be rebuilt on the current slice
+
+Each slice has its own root clock gate at its clock pin, and its delay is
+part of the insertion delay above. The gate closes 4 cycles after the last of
+the slice's busy terms falls, so with no resident warps (the idle workload)
+every slice's clock stops and no SRAM enable is active. The top's units are
+gated by their own enables. With this gating the idle standard-cell power is
+5.2% of full load and the partial load 28.6% (``make check-power``, without
+the top's parasitics). Keep ``clk_core`` running at idle, because the gate
+enables, the launch and invalidate pin registers and the reset logic run on
+the ungated clock, and a launch opens a slice's clock by itself.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous at the pins.
+Each meets a two-flop synchronizer in its own domain (``ifu_reset_sync``, in
+the north strip), and the core reset is registered once more on its way to
+each slice. Both clocks must run while either reset is asserted, because the
+minimum lengths include the other domain's synchronizer and the handshakes
+across the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 26 40
+
+   * - reset
+     - pin
+     - minimum low time
+     - internal reset ends
+   * - ``rst_core_n``
+     - north edge, x 213.993 um
+     - 32 ``clk_core`` cycles (35.5 ns)
+     - 3 ``clk_core`` cycles after the pin rises
+   * - ``rst_reg_n``
+     - north edge, x 102.249 um
+     - 8 ``clk_reg`` cycles (40 ns)
+     - 3 ``clk_reg`` cycles after the pin rises
+
+The two resets can be released in either order, and each can be asserted
+alone. The engines and the memory side must be reset by ``rst_core_n`` too.
+The memory side must be out of reset and counting credits within 12
+``clk_core`` cycles of ``rst_core_n`` rising, since the block sends its four
+fill credits on consecutive cycles from the 19th. ``launch_ready`` stays low
+after either reset until the register side has sent the control set to the
+core, which it can do only once both resets have ended. The register port
+answers throughout a core reset.
+
+Test
+----
+
+.. list-table:: Test controls by mode
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 1.111 ns and 5.0 ns
+   * - shift
+     - 1
+     - 1
+     - both at 10 ns, in phase
+   * - capture
+     - 0
+     - 1
+     - 1.111 ns and 5.0 ns
+
+``test_mode`` bypasses both reset synchronizers so that the tester drives the
+resets, and ``scan_en`` is also the test enable of every clock gate. Both must
+be tied low in the core's functional operation. The block has 34 chains, each
+with its own pins, stitched by ``flow/brail_ifu/scan.tcl`` at the top and by
+the slice flow inside each slice.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - chain
+     - contents
+     - clock
+     - scan flops
+   * - 0 to 31
+     - four chains of slice ``i`` at ``4*i`` to ``4*i+3``
+     - ``clk_core``
+     - 985 or 986 each
+   * - 32
+     - the top's ``clk_core`` flops
+     - ``clk_core``
+     - 4,079
+   * - 33
+     - the top's ``clk_reg`` flops
+     - ``clk_reg``
+     - 1,144
+
+The lengths were read by ``make check-scan`` (``scripts/check_scan.py``) on
+the routed top of top-route-2 and the slice of 02:07, where every chain shifted
+4,279 bits with none wrong or unknown. They follow the netlists and must be
+read again on the final layout. Chain 32 is the longest, so
+it sets the shift time (4,079 cycles, 40.8 us at 100 MHz). The scan flops have
+an inverting output only, so whether a chain inverts depends on its length
+and on the inverters between its flops. Flush each chain first to learn its
+polarity.
+
+Port budgets
+------------
+
+The budgets below are the delays outside the block, counted from the mean
+register arrival of the port's clock, as ``constraints/brail_ifu_func.sdc``,
+``brail_ifu_shift.sdc`` and ``brail_ifu_capture.sdc`` set them and the
+``[[timing.port]]`` entries of the top's sign-off configuration check them.
+Every minimum delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every
+output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - ports
+     - clock
+     - func and capture
+     - shift
+   * - issue outputs
+     - ``clk_core``
+     - 450 ps
+     - 2.0 ns
+   * - ``issue_ready``, redirect and release inputs
+     - ``clk_core``
+     - 500 ps
+     - 2.0 ns
+   * - fill port, each way
+     - ``clk_core``
+     - 600 ps
+     - 2.0 ns
+   * - launch port, each way
+     - ``clk_core``
+     - 550 ps
+     - 2.0 ns
+   * - register port, each way
+     - ``clk_reg``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in`` and ``scan_out`` 0 to 32, each way
+     - ``clk_core``
+     - 222 ps
+     - 2.0 ns
+   * - ``scan_in[33]`` and ``scan_out[33]``
+     - ``clk_reg``
+     - 1.0 ns
+     - 2.0 ns
+   * - ``rst_core_n``, ``rst_reg_n`` to their synchronizers
+     - none
+     - at most 1.111 ns and 5.0 ns
+     - at most 10 ns
+   * - ``scan_en``, ``test_mode``
+     - none
+     - constant
+     - constant
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to GDS with their views and copies the
+views into ``build/handoff/``. Run it from a clean checkout with the machine's
+tools, as the README describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - contents, for ``ifu_slice`` and for ``brail_ifu``
+   * - GDS
+     - the routed layout. The top's GDS has the eight slices merged in. The
+       kit has no layout of its SRAMs, so every SRAM stays a black box whose
+       pins come from its LEF.
+   * - LEF abstract
+     - outline, pins and obstructions
+   * - Liberty, SS, TT and FF
+     - timing models of the routed layout, one a corner
+   * - netlist
+     - the routed Verilog netlist
+   * - SPEF, SS, TT and FF
+     - parasitics of the routed layout, one a corner
+   * - SDC, func, shift and capture
+     - the constraints of each mode
+
+The SRAMs of the kit have typical-only models. A figure in these views that
+includes the SRAMs, such as power or drop, rests on them and is an estimate.
+The slices' timing models have no arc through an SRAM, because the view stage
+finds no path from a slice port through an SRAM to a register or from an SRAM
+to a port.
+
+Estimated and open
+------------------
+
+The design is not signed off. The slice gives SIGNOFF PASS on its own
+(slice-signoff-3), and the open items of the top stand in ``signoff/pending``
+with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - state
+   * - top timing, slew, routing, DRC and LVS
+     - open. The last routed top (top-route-2) was routed against slice pins
+       that have since moved, and a rebuild on the current slice, with its
+       fixed outline and pins, is the next work.
+   * - flat timing across the hierarchy
+     - open. The last valid reading was setup -45.4 ps at SS and hold -12.0 ps
+       at FF (top-route-1).
+   * - flat insertion delay and skew on the final layout
+     - open, see Clocks
+   * - static drop of the top
+     - open, see Supplies and bumps
+   * - power ratios
+     - estimated without the top's parasitics (idle 5.2%, partial load 28.6%
+       of 48.00 mW)
+   * - SRAM power and drop
+     - estimates on typical-only models
+   * - scan chain lengths and polarity on the final layout
+     - open, see Test
+   * - the top's abstract and the notch
+     - not yet checked. Before you place the block, confirm that the top's
+       LEF leaves the notch free for the texture unit.
