@@ -26,6 +26,7 @@ FORCE:
 include tools/flow.mk
 -include tools/top.mk
 -include tools/checks.mk
+include tools/handoff.mk
 
 # Libraries of every level: the slow corner, RVT and LVT, and the SRAM views
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -188,21 +189,7 @@ signoff:
 	echo "Sign-off targets passed"
 
 # Hand-off views for integration: GDS, LEF, Liberty, netlists, parasitics and constraints
-HANDOFF := build/handoff
-handoff: final top-final top-gds
-	mkdir -p $(HANDOFF)
-	cp build/ifu_slice/final.gds $(HANDOFF)/ifu_slice.gds
-	cp build/ifu_slice/ifu_slice.lef $(HANDOFF)/ifu_slice.lef
-	cp build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_typical.lib build/ifu_slice/ifu_slice_fast.lib $(HANDOFF)/
-	cp build/ifu_slice/final.v $(HANDOFF)/ifu_slice.v
-	cp build/ifu_slice/final.spef $(HANDOFF)/ifu_slice.spef
-	cp build/ifu_slice/final.sdc $(HANDOFF)/ifu_slice.sdc
-	cp build/brail_ifu/final.gds $(HANDOFF)/brail_ifu.gds
-	cp build/brail_ifu/final.v $(HANDOFF)/brail_ifu.v
-	@test -f build/signoff/brail_ifu/parasitics/SS.spef || { echo "The top's parasitics come from its sign-off run: make signoff-brail_ifu first"; exit 1; }
-	for corner in SS TT FF; do cp build/signoff/brail_ifu/parasitics/$$corner.spef $(HANDOFF)/brail_ifu_$$corner.spef; done
-	cp constraints/brail_ifu_func.sdc constraints/brail_ifu_shift.sdc constraints/brail_ifu_capture.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+handoff: handoff-views
 signoff-ifu_slice: final
 	signoff run signoff/ifu_slice.toml --out build/signoff/ifu_slice
 
