@@ -24,7 +24,7 @@ EARLY_LEVELS += brail_ifu
 SIGNOFF_LEVELS += brail_ifu
 
 .PHONY: top-synth top-floorplan top-place top-spine top-scan top-cts top-route top-final top-gds top-drop top-picture top-layout-picture \
-  early-brail_ifu signoff-brail_ifu flat-timing clock-report
+  early-brail_ifu signoff-brail_ifu flat-timing clock-report check-top-floorplan
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/1_floorplan.odb
@@ -54,9 +54,10 @@ $(TOP)/synth.v: $(call deps,$(TOP_RTL) constraints/brail_ifu_func.sdc tools/synt
 	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" $(TOP_SYNTHESIZE) 2>&1 | tee $(TOP)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Top layout, one saved database a stage
-$(TOP)/1_floorplan.odb: $(call deps,$(TOP)/synth.v flow/brail_ifu/floorplan.tcl flow/brail_ifu/pins.tcl scripts/check_slice_pins.py) $(SLICE_CONTENT)
+$(TOP)/1_floorplan.odb: $(call deps,$(TOP)/synth.v flow/brail_ifu/floorplan.tcl flow/brail_ifu/pins.tcl scripts/check_slice_pins.py scripts/check_top_floorplan.py) $(SLICE_CONTENT)
 	python3 scripts/check_slice_pins.py build/ifu_slice/pin_table.tsv --lef $(SLICE_LEF)
 	$(TOP_FLOW) -log $(TOP)/1_floorplan.log flow/brail_ifu/floorplan.tcl
+	python3 scripts/check_top_floorplan.py $(TOP)/1_floorplan.def --slice-lef $(SLICE_LEF) --figures $(TOP)/floorplan.vars || { rm -f $@; exit 1; }
 
 $(TOP)/2_power_grid.odb: $(call deps,$(TOP)/1_floorplan.odb flow/brail_ifu/power_grid.tcl)
 	$(TOP_FLOW) -log $(TOP)/2_power_grid.log flow/brail_ifu/power_grid.tcl
@@ -104,6 +105,10 @@ doc/brail_ifu_layout.png: $(TOP)/final.def flow/brail_ifu/layout_picture.tcl
 
 $(TOP)/placed.png: $(TOP)/placed.def flow/brail_ifu/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(TOP_ENV) $(PICTURE) flow/brail_ifu/picture.tcl > $(TOP)/picture.log 2>&1
+
+# Floorplan of the placed top, with the power grid's straps
+check-top-floorplan: $(TOP)/placed.def
+	python3 scripts/check_top_floorplan.py $(TOP)/placed.def --slice-lef $(SLICE_LEF) --figures $(TOP)/floorplan.vars
 
 # Constraints and taps of the placed top
 early-brail_ifu: $(TOP)/placed.def
