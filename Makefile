@@ -171,7 +171,7 @@ early: $(addprefix early-,$(EARLY_LEVELS))
 early-ifu_slice: build/ifu_slice/placed.def
 	signoff run signoff/ifu_slice.toml --early $< --out build/ifu_slice/early
 
-ci-flow: build/ifu_slice/placed.def check-floorplan equiv
+ci-flow: build/ifu_slice/placed.def check-floorplan equiv check-top-floorplan
 
 # Landing checks: the design, bench, coverage and mutants, the slice flow, and the early runs
 ci: ci-flow early
