@@ -764,9 +764,11 @@ module brail_ifu_tb;
 
   quad_address_t launch_queue[$];
   bit launch_paused = 0;
+  bit launch_through_reset = 0;
   bit exact_dispatch = 0;
   int launches_to[SLICES];
   int last_launch_slot = 0;
+  int last_launch_cycle = 0;
   bit offer_before = 0;
   bit offer_taken = 0;
   bit offer_legal = 0;
@@ -796,7 +798,8 @@ module brail_ifu_tb;
   always @(posedge clk_core) begin
     logic [8:0] allowed;
     if (!rst_core_n || scramble) begin
-      next_launch_valid <= 0;
+      next_launch_valid <= launch_through_reset && launch_queue.size() != 0;
+      next_launch_pc <= launch_queue.size() != 0 ? launch_queue[0] : 44'b0;
     end else begin
       // An offer made while its slice was enabled stands until it is taken
       if (launch_ready && !core_in_reset()) begin
@@ -841,6 +844,7 @@ module brail_ifu_tb;
         end
         launches_to[slice]++;
         last_launch_slot = slot;
+        last_launch_cycle = cycle;
       end
       next_launch_valid <= launch_queue.size() != 0 && !launch_paused;
       next_launch_pc <= launch_queue.size() != 0 ? launch_queue[0] : 44'b0;
@@ -1359,7 +1363,8 @@ module brail_ifu_tb;
   // Stop a run that hangs
   initial begin
     int limit;
-    if (!$value$plusargs("watchdog=%d", limit)) limit = 120000;
+    // Give the registers run room to carry a counter into its upper half
+    if (!$value$plusargs("watchdog=%d", limit)) limit = $test$plusargs("test=registers") ? 640000 : 120000;
     #(limit * 1.111);
     fail($sformatf("watchdog: run did not end within %0d cycles", limit));
     finish_run();

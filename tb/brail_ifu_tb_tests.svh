@@ -316,6 +316,74 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Root clock gate
+
+  // Count the cycles from a launch transfer to the warp's first quadword
+  task automatic launch_latency(input int slice, input quad_address_t entry, output int latency);
+    int slot;
+    launch_queue.push_back(entry);
+    while (launch_queue.size() != 0) @(posedge clk_core);
+    slot = last_launch_slot;
+    latency = -1;
+    for (int count = 0; count < 400 && latency < 0; count++) begin
+      @(posedge clk_core);
+      if (issue_valid[slice] && int'(issue_warp[3*slice +: 3]) == slot) latency = cycle - last_launch_cycle;
+    end
+    if (latency < 0) fail($sformatf("slice %0d warp %0d: no quadword within 400 cycles of its launch", slice, slot));
+  endtask
+
+  // A stopped slice takes its first gated edge two cycles after it captures a launch, one cycle later than a
+  // running slice does, so the first quadword must leave exactly one cycle later. A root gate that never
+  // closes issues at the running slice's latency.
+  task automatic check_root_gate();
+    quad_address_t holder;
+    quad_address_t target;
+    int stopped;
+    int running;
+    int slot;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_control(9'(1 << slice));
+      settle_control();
+
+      // Bring both programs into the slice's L0, with prefetch off
+      holder = allocate(6, 0, 0);
+      write_clause(holder, 2, 8'h0, 8'h40, 0, 32'h0);
+      write_clause(holder + 44'd3, 2, 8'h40, 8'h0, 2, 32'h0);
+      target = allocate(4, 0, 0);
+      write_clause(target, 3, 8'h0, 8'h0, 2, 32'h0);
+      launch_single(holder, "warm the holder");
+      wait_quiet(4000, "warm the holder");
+      launch_single(target, "warm the target");
+      wait_quiet(4000, "warm the target");
+
+      // Launch into the stopped slice
+      wait_cycles(40);
+      launch_latency(slice, target, stopped);
+      wait_quiet(4000, "launch into a stopped slice");
+
+      // Hold a warp on its release to keep the clock running, then launch again
+      release_hold_slice = slice;
+      launch_single(holder, "held warp");
+      slot = last_launch_slot;
+      while (warps[slice][slot].taken < 2) @(posedge clk_core);
+      wait_cycles(40);
+      launch_latency(slice, target, running);
+      release_hold_slice = -1;
+      foreach (release_queue[slice][index]) release_queue[slice][index].due = cycle + 1;
+      wait_quiet(4000, "launch into a running slice");
+
+      $display("slice %0d: first quadword %0d cycles after a launch into the stopped slice, %0d into the running slice", slice, stopped,
+               running);
+      if (stopped != running + 1) begin
+        fail($sformatf("slice %0d: launch latency %0d stopped and %0d running, expected one cycle more when stopped", slice, stopped,
+                       running));
+      end
+    end
+    write_control(9'h1FF);
+    settle_control();
+  endtask
+
+  // ------------------------------------------------------------------
   // Gated slices, misses, merges and the L0
 
   // Redirect one warp around an L0 set until told to stop, then send it to an ending clause
@@ -389,6 +457,9 @@
     lru_steps = '{0, 1, 0, 2, 0, 1};
     lru_misses = '{1, 1, 0, 1, 0, 1};
     engines_plain();
+
+    $display("cycle %0d: launch latency of stopped and running slices", cycle);
+    check_root_gate();
 
     $display("cycle %0d: launches into gated slices", cycle);
     for (int index = 0; index < SLICES; index++) programs.push_back(make_program(shape_short()));
@@ -817,6 +888,64 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Counter carry
+
+  localparam int CARRY_SLICE = 6;
+  localparam int CARRY_LOOP_LINES = 16;
+
+  // Loop each warp of one slice over its own lines, one short clause a line, until the slice has sent more
+  // than 65,536 fill requests. Together the loops span twice the L0, so nearly every clause misses.
+  task automatic run_counter_carry();
+    quad_address_t loops[SLOTS];
+    quad_address_t finish;
+    int target;
+    int last_report;
+    write_control(9'h100 | 9'(1 << CARRY_SLICE));
+    settle_control();
+    engines_plain();
+    latency_min = 0;
+    latency_max = 0;
+    request_ready_percent = 100;
+
+    // Lay out the loops and the clause that ends them
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      quad_address_t lines[CARRY_LOOP_LINES];
+      foreach (lines[index]) lines[index] = allocate(2, 0, 0);
+      foreach (lines[index]) begin
+        quad_address_t next;
+        next = lines[(index + 1) % CARRY_LOOP_LINES];
+        write_clause(lines[index], 1, 8'h0, 8'h0, 1, 32'(next - lines[index]));
+      end
+      loops[slot] = lines[0];
+    end
+    finish = allocate(2, 0, 0);
+    write_clause(finish, 1, 8'h0, 8'h0, 2, 32'h0);
+
+    foreach (loops[slot]) launch_queue.push_back(loops[slot]);
+    target = 65536 + 64;
+    last_report = 0;
+    while (requests_from[CARRY_SLICE] < target) begin
+      @(posedge clk_core);
+      if (requests_from[CARRY_SLICE] >= last_report + 16384) begin
+        last_report = requests_from[CARRY_SLICE];
+        $display("cycle %0d: slice %0d has sent %0d fill requests", cycle, CARRY_SLICE, last_report);
+      end
+    end
+
+    // End every loop with a redirect
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (warps[CARRY_SLICE][slot].active) queue_redirect(CARRY_SLICE, slot, finish);
+    end
+    wait_quiet(20000, "loops redirected to their end");
+    latency_min = 8;
+    latency_max = 40;
+    request_ready_percent = 80;
+    write_control(9'h1FF);
+    settle_control();
+    check_counters("counter carry");
+  endtask
+
+  // ------------------------------------------------------------------
   // Register port
 
   task automatic run_registers();
@@ -948,6 +1077,9 @@
     csr_expect(REG_ISSUED, '1, value, "ISSUED[0] kept over a core reset");
     burst_and_drain("launches after a held core reset");
     check_counters("after a held core reset");
+
+    $display("cycle %0d: MISSES[%0d] past its lower 16 bits", cycle, CARRY_SLICE);
+    run_counter_carry();
     $display("cycle %0d: longest csr_ack wait %0d clk_reg cycles", cycle, ack_waits_longest);
   endtask
 
@@ -956,6 +1088,8 @@
 
   task automatic run_reset_core();
     logic [8:0] value;
+    int released;
+    int first_offer;
     garbage_in_reset = 1;
     engines_plain();
     for (int offset = 0; offset < 48; offset++) begin
@@ -994,6 +1128,32 @@
       wait_cycles(100);
       burst_and_drain("launches after a launch into a core reset");
     end
+
+    // Hold launch_valid high from the middle of a core reset until the first offer after it
+    $display("cycle %0d: launch held at the pin through a core reset", cycle);
+    wait_quiet(4000, "before a launch held through a core reset");
+    memory_late = 0;
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      begin
+        while (!core_in_reset()) @(posedge clk_core);
+        launch_through_reset = 1;
+        launch_queue.push_back(make_program(shape_short()));
+        @(posedge rst_core_n);
+        released = cycle;
+        first_offer = -1;
+        for (int count = 0; count < 400 && first_offer < 0; count++) begin
+          @(posedge clk_core);
+          if (launch_ready) first_offer = cycle;
+        end
+      end
+    join
+    launch_through_reset = 0;
+    wait_launched(400, "launch held through a core reset");
+    $display("cycle %0d: first offer %0d cycles after rst_core_n rose, held launch taken at cycle %0d", cycle, first_offer - released,
+             last_launch_cycle);
+    if (first_offer < 0) fail("no launch offer within 400 cycles of a core reset");
+    wait_quiet(4000, "launch held through a core reset");
 
     // In capture mode the pin acts without its synchronizers
     $display("cycle %0d: core reset with test_mode high", cycle);
