@@ -7,10 +7,11 @@ RUMUR ?= rumur
 CC ?= gcc
 CFLAGS ?= -std=c11 -O2 -mcx16
 
-MODELS := fill_miss fetch_pipe fetch_rtl fetch_rtl_buffer
+MODELS := fill_miss fetch_pipe fetch_rtl fetch_rtl_buffer fetch_rtl_live
 FILL_MISS_BROKEN := 1 2 3 4
 FETCH_PIPE_BROKEN := 1 2 3 4 5 6 7
 FETCH_RTL_BUFFER_BROKEN := 1 2
+FETCH_RTL_LIVE_BROKEN := 10
 
 .PHONY: model broken clean
 .SECONDARY:
@@ -21,6 +22,7 @@ model: $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
 broken: $(foreach v,$(FILL_MISS_BROKEN),$(BUILD)/fill_miss_v$(v).fail) \
         $(foreach v,$(FETCH_PIPE_BROKEN),$(BUILD)/fetch_pipe_v$(v).fail) \
         $(foreach v,$(FETCH_RTL_BUFFER_BROKEN),$(BUILD)/fetch_rtl_buffer_v$(v).fail) \
+        $(foreach v,$(FETCH_RTL_LIVE_BROKEN),$(BUILD)/fetch_rtl_live_v$(v).fail) \
         $(BUILD)/fetch_rtl_short.fail
 
 $(BUILD):
@@ -50,6 +52,15 @@ $(BUILD)/fetch_rtl_buffer.m: fetch_rtl.m | $(BUILD)
 
 $(BUILD)/fetch_rtl_buffer_v%.m: fetch_rtl.m | $(BUILD)
 	sed $(call set,FILL_BUFFER,1) $(call set,LATENCY,1) $(call set,VARIANT,$*) $< > $@
+
+# Cut the RTL model down until rumur's liveness pass ends in time
+LIVE = $(call set,PAIRS,1) $(call set,BEATS,2) $(call set,PARK_CHECK,0) $(call set,QUIET,1)
+
+$(BUILD)/fetch_rtl_live.m: fetch_rtl.m | $(BUILD)
+	sed $(LIVE) $< > $@
+
+$(BUILD)/fetch_rtl_live_v%.m: fetch_rtl.m | $(BUILD)
+	sed $(LIVE) $(call set,VARIANT,$*) $< > $@
 
 # Generate and compile the checker
 $(BUILD)/%.c: $(BUILD)/%.m

@@ -36,13 +36,18 @@ const
   -- warp is resident and idle after reset and starts only by redirects.
   LAUNCHES : 0;
 
+  -- 1 lets the inputs stop for good in any cycle, and the liveness property
+  -- then asks only that every load completes after they stop. Without it a
+  -- redirect can rescue any stuck load, so a lost wake goes unseen.
+  QUIET : 0;
+
   -- 0 is the RTL. A nonzero value removes one mechanism:
   -- 1 no miss-request hold, 2 no hold after a read stage blocked by a beat,
   -- 3 no hold while a woken load waits, 4 no preference for an invalid way,
   -- 5 a start leaves the warp's loads to the generation compare alone,
   -- 6 an invalidate replays no registered hit, 7 an invalidate marks only
   -- sent entries, 8 no saved-progress register, 9 woken replays go ahead of
-  -- the continuation.
+  -- the continuation, 10 a load parked on a full miss queue is never woken.
   VARIANT : 0;
 
 type
@@ -58,7 +63,7 @@ type
   retry_t : 0..RETRY_BOUND;
   delay_t : 0..LATENCY-1;
   part_t : 0..1;
-  event_t : 0..4;
+  event_t : 0..5;
 
   kind_t : enum { LOAD, CONTINUE };
   entry_state_t : enum { FREE, WAITING, SENT, FILLING };
@@ -167,6 +172,7 @@ var
   ended : boolean;
   ended_entry : entry_t;
   read_starved : boolean;
+  quiet : boolean;
 
 -- functions
 
@@ -295,11 +301,13 @@ begin
   ended := false;
   undefine ended_entry;
   read_starved := false;
+  quiet := false;
 end;
 
 -- One clk_core cycle. f is the sent entry whose line the memory side starts
 -- (ENTRIES for none). The event is nothing, a redirect or a launch of warp r
--- at line l, a freed clause slot of warp r, or an invalidate.
+-- at line l, a freed clause slot of warp r, an invalidate, or the inputs
+-- stopping.
 ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
   rule "cycle"
     (f = ENTRIES | (!fill.active & queue[f].state = SENT & queue[f].delay = 0))
@@ -308,6 +316,8 @@ ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
     & (event = 2 -> (LAUNCHES = 1 & !warp[r].resident))
     & (event = 3 -> (SUCCESSORS = 1 & warp[r].resident & warp[r].free < SLOTS & l = 0))
     & (event = 4 -> (INVALIDATES = 1 & r = 0 & l = 0))
+    & (event = 5 -> (QUIET = 1 & !quiet & r = 0 & l = 0))
+    & (quiet -> event = 0)
   ==>
   var
     start : boolean;
@@ -368,6 +378,9 @@ ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
   begin
     start := event = 1 | event = 2;
     invalidate := event = 4;
+    if event = 5 then
+      quiet := true;
+    end;
 
     capture := FILL_BUFFER = 1 & !buffer_locked();
 
@@ -405,7 +418,8 @@ ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
     -- The wake is formed from the loads parked before this cycle.
     for v : warp_t do
       woken[v] := last
-        & ((warp[v].parked & warp[v].park_entry = entry) | warp[v].park_any);
+        & ((warp[v].parked & warp[v].park_entry = entry)
+           | (warp[v].park_any & VARIANT != 10));
       woken_live[v] := woken[v]
         & (warp[v].park_generation = warp[v].generation);
     end;
@@ -653,6 +667,25 @@ ruleset f : match_t; event : event_t; r : warp_t; l : line_t do
       next_tag.dead := start & r = next_tag.warp;
       next_tag.overtaken := next_tag.dead;
     end;
+
+    -- collisions that every passing run must reach
+    cover "a miss merges with an outstanding entry" hit_park & !alloc;
+    cover "a miss finds the queue full" hit_park_any;
+    cover "a miss replays on its ending entry"
+      hit_replay & !hit_stage.killed & !hit_stage.hit & hit_stage.match < ENTRIES;
+    cover "a first beat meets a tag read" first & tag_stage.valid;
+    cover "a first beat takes the way of a registered hit"
+      first & hit_stage.valid & hit_stage.hit & !hit_stage.buffered
+      & way = hit_stage.way;
+    cover "a first beat meets a data read" first & read_stage.valid & !read_stage.buffered;
+    cover "a beat holds a data read" need & beat_now;
+    cover "a last beat meets a tag read" last & tag_stage.valid;
+    cover "a woken load holds a request"
+      replay_waiting & exists e : entry_t do queue[e].state = WAITING end;
+    cover "a redirect meets a load in the data-read stage"
+      start & read_stage.valid & read_stage.warp = r;
+    cover "a redirect meets a parked load" start & (warp[r].parked | warp[r].park_any);
+    cover "a redirect meets a woken load" start & warp[r].replay;
 
     -- continuation register
     if to_continue then
@@ -930,8 +963,15 @@ invariant "every parked load waits on an entry for its line"
        & queue[warp[w].park_entry].line = warp[w].park_line)
   end;
 
+cover "both warps park on one entry"
+  warp[0].parked & warp[1].parked & warp[0].park_entry = warp[1].park_entry;
+
+cover "both warps park on different entries"
+  warp[0].parked & warp[1].parked & warp[0].park_entry != warp[1].park_entry;
+
 liveness "every load completes"
   PARK_CHECK = 1
+  | (QUIET = 1 & !quiet)
   | forall w : warp_t do
     !busy(w)
   end;
