@@ -1,6 +1,10 @@
 include = "signoff/brail_ifu.limits.toml"
 design = "design.json"
 
+# The top is timed, extracted and simulated flat with eight slices (about 206,000 instances), and the registers run
+# now counts past 65,535 misses of one slice, so every tool gets three times its time-out.
+patience = 3
+
 # The slice's views, from its own flow, and the top's layout stage
 [vars]
 slice = "build/ifu_slice"
@@ -141,7 +145,7 @@ scheme = "qualified"
 from = ["u_csr.u_core.g_hold*.counts_held", "u_csr.u_core.g_hold*.busy_held", "u_csr.u_core.g_hold*.error_held"]
 reason = "the snapshot is held while its acknowledge is synchronized, and the register side copies it behind that synchronizer"
 
-# Supply bumps: VDD on a 50 um grid from (25, 25), VSS offset by 25 um in both axes, each fed at four points on the
+# Supply bumps: VDD on a 50 um grid from (25, 25), VSS offset by 25 um in both axes, each fed at eight points on the
 # M9 strap under its 16 um pad. The points are written by flow/brail_ifu/bumps.tcl from the floorplan.
 [power]
 sources.VDD = [
