@@ -11,5 +11,9 @@ source $::env(RESULTS_DIR)/floorplan.vars
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Estimate clock wires as M5, which the clock routes mostly take
+# The platform's figure for clock wires (51 ohm/um) is over twice M5's and had the tree builder deepen the trunk.
+set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $::env(DONT_USE_CELLS)

@@ -5,24 +5,32 @@ source [file join [file dirname [info script]] corners.tcl]
 
 estimate_parasitics -placement
 report_corners
+report_hold_classes "before repair"
+set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # Repair slew and load, the scan enable's tree included
 repair_design -case_ports
 detailed_placement
 
-# Repair setup at SS, then hold at both corners
-# The setup margin of 20 ps is kept for the routes to come, and hold keeps 10 ps for the extracted wires. Hold buffers
-# keep the same 20 ps of setup, because on issue_ready they had cost the flat design 45 ps of setup that the slice's
-# view did not show.
-estimate_parasitics -placement
+# Repair setup at SS, then hold at both corners, on global routes
+# The clock wires' placement estimate missed their detours by up to 120 ps, so a hold repair on it mended misses that
+# the routes do not have and left those that they do. The setup margin of 20 ps is kept for the routes to come, and
+# hold keeps 10 ps for the extracted wires. Hold buffers keep the same 20 ps of setup, because on issue_ready they had
+# cost the flat design 45 ps of setup that the slice's view did not show.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_hold_classes "on global routes"
 set options [expr {[info exists ::repair_setup_options] ? $::repair_setup_options : {}}]
 repair_timing -setup -setup_margin 20 {*}$options
 repair_timing -hold -hold_margin 10 -setup_margin 20
 detailed_placement
 check_placement
 
-estimate_parasitics -placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
 report_corners
+report_hold_classes "after repair"
+puts "Cells added by repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 report_checks -path_delay max -group_path_count 3 -digits 1 -corner slow
 report_checks -path_delay min -group_path_count 3 -digits 1 -corner fast
 
