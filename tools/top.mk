@@ -24,7 +24,7 @@ EARLY_LEVELS += brail_ifu
 SIGNOFF_LEVELS += brail_ifu
 
 .PHONY: top-synth top-floorplan top-place top-spine top-scan top-cts top-route top-final top-gds top-drop top-picture top-layout-picture \
-  early-brail_ifu signoff-brail_ifu flat-timing clock-report check-top-floorplan
+  early-brail_ifu signoff-brail_ifu flat-timing clock-report check-top-floorplan top-clock-arrivals
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/1_floorplan.odb
@@ -72,8 +72,10 @@ $(TOP)/4_spine_usage.rpt: $(call deps,$(TOP)/placed.def flow/brail_ifu/global_ro
 $(TOP)/4_scan.odb: $(call deps,$(TOP)/placed.def flow/brail_ifu/scan.tcl tools/top_hooks.tcl)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/4_scan.log flow/brail_ifu/scan.tcl
 
-$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/cts.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
-	$(TOP_ROUTE_FLOW) -log $(TOP)/5_cts.log flow/brail_ifu/cts.tcl
+# The builder's own tree by default; TOP_CLOCK_TREE=clock_trunk lays the hand trunk with its chains instead
+TOP_CLOCK_TREE ?= cts
+$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/$(TOP_CLOCK_TREE).tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
+	$(TOP_ROUTE_FLOW) -log $(TOP)/5_cts.log flow/brail_ifu/$(TOP_CLOCK_TREE).tcl
 
 $(TOP)/6_repair.odb: $(call deps,$(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/6_repair.log flow/brail_ifu/repair.tcl
@@ -105,6 +107,15 @@ doc/brail_ifu_layout.png: $(TOP)/final.def flow/brail_ifu/layout_picture.tcl
 
 $(TOP)/placed.png: $(TOP)/placed.def flow/brail_ifu/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(TOP_ENV) $(PICTURE) flow/brail_ifu/picture.tcl > $(TOP)/picture.log 2>&1
+
+# Clock arrival at the slices' registers and the top's after repair, a corner a session, on global routes
+top-clock-arrivals: $(TOP)/clock_arrivals.rpt
+$(TOP)/clock_arrivals.rpt: $(call deps,$(TOP)/6_repair.odb flow/brail_ifu/clock_arrivals.tcl)
+	ARRIVAL_ROUTE=1 ARRIVAL_GATES=1 ARRIVAL_CORNER=slow STAGE_DB=$(TOP)/6_repair.odb $(TOP_ENV) $(LAYOUT) \
+	  -log $(TOP)/clock_arrivals_slow.log flow/brail_ifu/clock_arrivals.tcl
+	ARRIVAL_ROUTE=1 ARRIVAL_GATES=1 ARRIVAL_CORNER=fast STAGE_DB=$(TOP)/6_repair.odb $(TOP_ENV) LIB_FILES="$(FAST_LIB_FILES)" \
+	  SLICE_LIBS="$(SLICE_FAST_LIBS)" $(LAYOUT) -log $(TOP)/clock_arrivals_fast.log flow/brail_ifu/clock_arrivals.tcl
+	grep -h "^Clock arrival" $(TOP)/clock_arrivals_slow.log $(TOP)/clock_arrivals_fast.log | tee $@
 
 # Floorplan of the placed top, with the power grid's straps
 check-top-floorplan: $(TOP)/placed.def
