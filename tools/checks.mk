@@ -11,11 +11,11 @@ CHECK_POWER = openroad -exit -no_init -no_splash
 # unknowns that reset does not clear into the issue data, and the bench then fails
 CHECK_BENCH_SIMULATE = poppy sim -nospecify --x-initial 0 -f {files} --top {top}
 
-# The latest netlist of each level; give final netlists and SPEF on the command line once routed
+# The latest netlist of each level, and the sign-off parasitics of each level where its sign-off has run
 SLICE_NETLIST ?= $(firstword $(wildcard build/ifu_slice/final.v build/ifu_slice/placed.v) build/ifu_slice/synth.v)
 TOP_NETLIST ?= $(firstword $(wildcard build/brail_ifu/final.v build/brail_ifu/placed.v) build/brail_ifu/synth.v)
-SLICE_SPEF ?= $(firstword $(wildcard build/ifu_slice/final.spef build/signoff/ifu_slice/parasitics/SS.spef))
-TOP_SPEF ?= $(firstword $(wildcard build/brail_ifu/final.spef build/signoff/brail_ifu/parasitics/SS.spef))
+SLICE_SPEF ?= $(firstword $(wildcard build/signoff/ifu_slice/parasitics/SS.spef build/ifu_slice/final.spef))
+TOP_SPEF ?= $(firstword $(wildcard build/signoff/brail_ifu/parasitics/SS.spef build/brail_ifu/final.spef))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 
 .PHONY: checks check-scan check-xprop check-power check-slvt
