@@ -72,6 +72,16 @@ records beside this file give the cause and the fix for each decision.
      - 0
      - 20,547
      - 3,011
+   * - slice-signoff-4
+     - ifu_slice
+     - sign-off, PASS
+     - +38
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,925
+     - 3,031
    * - top-place-1
      - brail_ifu
      - global route
@@ -125,6 +135,9 @@ Records
 - ``slice-signoff-3``: the slice rebuilt on the RTL of commit 79c17ef (the
   tag parity fix) and signed off whole. The record Slice sign-off after the
   tag parity fix has the figures.
+- ``slice-signoff-4``: the slice rebuilt with the constant outline and the
+  pin table, signed off whole with ``--record``. The records Fixed slice
+  outline and pins and Slice sign-off with fixed pins give the figures.
 - ``top-place-1``: the L-shaped top on the slice's placed abstract. Global
   routing had no overflow. Spine usage from the route guides was 57.0% on M2,
   66.4% on M4 and 58.2% on M6 against the 70% budget. The early drop

@@ -18,15 +18,15 @@ brail_ifu,wire_length_um,452892
 ifu_slice,bench_cycles,6687
 ifu_slice,bench_issue_rate_pct,99.96
 ifu_slice,bench_successor_gap_cycles,1
-ifu_slice,cell_area_um2,3010.68
+ifu_slice,cell_area_um2,3031.17
 ifu_slice,core_area_um2,8567.79
 ifu_slice,die_area_um2,8972.53
 ifu_slice,excepted_endpoints,0
 ifu_slice,exceptions,3
-ifu_slice,hold_slack_ns,0.010838
+ifu_slice,hold_slack_ns,0.009805
 ifu_slice,period_ns,1.111
-ifu_slice,power_mw,51.679
-ifu_slice,setup_slack_ns,0.04935
+ifu_slice,power_mw,51.7792
+ifu_slice,setup_slack_ns,0.038206
 ifu_slice,synth_cells,16491
 ifu_slice,timed_endpoints,26364
-ifu_slice,wire_length_um,129777
+ifu_slice,wire_length_um,134958
