@@ -10,9 +10,10 @@ global_route -guide_file $::env(RESULTS_DIR)/7_groute.guide -congestion_report_f
 estimate_parasitics -global_routing
 report_corners
 
-# Repair setup and hold on the route estimates
+# Repair setup on the route estimates
+# Hold waits for the extracted layout, because the routes' estimate of the clock's wires is no closer to it than the
+# placement's, and a hold repair here added 6,000 buffers.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 10
 detailed_placement
 check_placement
 
