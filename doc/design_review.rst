@@ -279,3 +279,112 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        no line in both ways.
      - the fetch pipeline model (variant 6), ``fetch_rtl``. No
        directed bench case yet.
+   * - MF-5
+     - A warp misses while every miss queue entry is held, one of them by a
+       miss that its warp left for a redirect, and parks on the full queue.
+       If no last beat wakes it, it stays parked once the redirects stop.
+       The liveness pass of ``fetch_rtl`` could not show this: it did not
+       end in five minutes, and its property let a redirect release any
+       stuck load.
+     - medium
+     - Every last beat wakes every load parked on a full queue (``woken`` in
+       the loader). Liveness is checked once the inputs stop, on
+       ``fetch_rtl_live``, the RTL model cut to one pair a clause and two
+       beats a line with two warps, two entries, three lines and the
+       six-cycle round trip (1,246,070 states, 127 s on two threads).
+       Eight entries, invalidates and two-line clauses are not checked for
+       liveness.
+     - ``fetch_rtl_live`` (passes), ``fetch_rtl_live_v10`` (fails). No
+       directed bench case yet.
+
+Closure findings
+----------------
+
+These rows come from reading the run records, constraints and scripts of the
+first routed tops. Each names the run or check that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CL-1
+     - The slice's outline and pins followed every synthesis, so a netlist
+       change moved pins under a top routed earlier (3,766 opens, 2,560
+       shorts and an SPEF that the timer rejected).
+     - high
+     - The outline is a constant (97.74 x 91.80 um) and a pin script puts
+       every pin on a fixed M5 track by interface and bit, clear of the
+       top's strap columns. Every top stage depends on the content of the
+       slice's abstract and views, and the abstract's pins are checked
+       against the pin table before the top reads it.
+     - ``scripts/check_slice_pins.py`` (fails on a moved pin); a rebuild
+       after a netlist-only change kept all 599 pins in place
+       (``runs/ifu_slice-fixed-pins.rst``)
+   * - CL-2
+     - The spine was 12.15 um, over the 12 um cap on channels between
+       slices.
+     - medium
+     - The spine is 44 rows (11.88 um) and the slice height a whole number
+       of rows; channels in a row are 4.644 um.
+     - ``scripts/check_top_floorplan.py`` at the top's floorplan stage and
+       in CI (fails on the earlier top and on a moved or flipped slice)
+   * - CL-3
+     - Hold repair at the top added thousands of buffers. The top's SDC
+       derated every slice by 10% on top of the 5% OCV, which made slice
+       outputs 27 to 32 ps early, and the builder's tree clocked the top's
+       registers 60 to 80 ps after the slices' registers.
+     - high
+     - The slices take the top's 5% alone, since the view stage shows that
+       no boundary path passes an SRAM. Repair times on global routes and
+       reports its hold misses by kind of path. A chain ahead of each
+       slice's clock pin brings its registers to the top's mean.
+     - the repair stage's hold report; the top's run records
+   * - CL-4
+     - The top's clock tree had no margin: 99.8 ps of flat skew against
+       100 ps and 559 ps of insertion against 600 ps.
+     - medium
+     - Three hand trunks were built and judged on global routes; the best
+       read 88.9 ps at SS and 63.6 ps at FF, but overflowed global routing
+       at the junction of the spine and the inner strip. The flow keeps the
+       builder's tree; the aim of 80 ps and 560 ps stays open.
+     - ``runs/brail_ifu-clock-tree.rst``, the flat clock report
+   * - CL-5
+     - Nothing checked that the top and slice builds belong together, and
+       one command had never built and signed off both levels.
+     - high
+     - ``make signoff`` builds the slice, then the top on it, signs off
+       both levels and runs the project's checks, flat timing and the clock
+       report. The top's sign-off has three times the tools' time-outs.
+     - the release record in ``runs/``
+   * - CL-6
+     - The locked limits gained outline goals (slice 9,000 um2, top 116,000
+       um2).
+     - low
+     - The lock's files were copied again. The slice's die is 8,972.5 um2
+       and the top's bounding box 115,453 um2.
+     - the sign-off command's ``goals`` check
+   * - CL-7
+     - Four mutants of the general draw survived: the issue stage's held
+       count, the root gate enable stuck on, the launch pin gate in reset
+       and a counter's carry after reset.
+     - low
+     - ``gated`` requires a launch into a stopped slice to issue exactly
+       one cycle later than into a running one, ``registers`` drives one
+       counter past 65,535 and ``reset_core`` holds a launch at the pin
+       through a core reset. The held-count and launch-gate mutants change
+       no port: an induction proof shows the skid buffer empty whenever the
+       output register is, and the launch gate's mutant only changes a
+       register of the slice while it is in reset.
+     - the mutants check: 28 of 30 general, 18 of 20 control
+   * - CL-8
+     - CI tested for ``verilator`` but installed only ``make``.
+     - low
+     - CI installs make, python3, g++ and verilator when their commands are
+       missing, and stops if one still is.
+     - the install section run alone with an empty HOME and each command
+       hidden in turn
