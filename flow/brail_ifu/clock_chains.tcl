@@ -60,7 +60,7 @@ proc add_stage {driven} {
   if {!$found} { lassign [$driven getLocation] x y }
   $stage setLocation $x $y
   $stage setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${base}_$index]
+  set output [odb::dbNet_create $block ${base}_${index}_clock]
   $output setSigType CLOCK
   $pin disconnect
   [$stage findITerm A] connect $input

@@ -60,7 +60,7 @@ proc add_buffer {name master_name x y input_net} {
       }
     }
   }
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output
