@@ -32,13 +32,14 @@ what = "unread_input"
 names = ["csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the writable registers hold at most bits 8 to 0 (CONTROL), so the upper write data is never stored"
 
-# Port budgets beyond the specification's functional ones. Scan ports keep the shift budget's fifth of the period in
-# the functional and capture modes, and in shift every port takes the scan ports' 2.0 ns against the 10 ns clock.
+# Port budgets beyond the specification's functional ones. Outside shift the scan ports carry each chain's last flop,
+# which the tester samples only in shift, so they take no external delay and keep the whole period; in shift every
+# port takes the scan ports' 2.0 ns against the 10 ns clock.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
-input_pct = [0, 20]
-output_pct = [0, 20]
+input_pct = [0, 0]
+output_pct = [0, 0]
 
 [[timing.port]]
 name = "scan_*"
