@@ -62,7 +62,11 @@ puts "Cells outside the fences: $loose"
 # Spread the top's cells over the strips
 # The seed is pinned, because the placer otherwise draws a new one each run, and a changed grid then looked like a
 # placement that cost 129 ps of setup.
-global_placement -random_seed 1 -timing_driven -density 0.6 -keep_resize_below_overflow 0
+# The register block's 3,300 registers gather in the north strip around x 125 to 250 um, where the router left 5,268
+# violations on M2 and M4 at a density of 0.6 with the hold buffers in. A density of 0.45 and a site of padding on
+# each side spread them along the strip and leave tracks between cells.
+set_placement_padding -global -left 1 -right 1
+global_placement -random_seed 1 -timing_driven -density 0.45 -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # Repair slew and load, the test controls' nets included
