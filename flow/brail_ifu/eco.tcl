@@ -8,30 +8,23 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners
 
-# Buffer the nets that break a slew limit, and only those
-# A slew repair over the whole extracted layout buffered 4,500 nets into and over the slices for sharper edges that
-# no limit asks for, and setup fell from -34 ps to -550 ps. Every other net is held while the repair runs.
+# Report the nets that break a slew limit
+# Their repair is left out here: on the extracted layout it strung 20 buffers on slice 7's miss_addr[3] and took setup
+# from +40.5 ps to -579.9 ps at SS, and an earlier whole repair had buffered 4,500 nets. The case analysis on the test
+# controls is lifted while slews are read, because held constant they carry no slew in the timer, although sign-off
+# holds them to the same limit.
 read_guides $::env(RESULTS_DIR)/7_groute.guide
 global_route -start_incremental
-
-# Lift the case analysis on the test controls while their slews are checked
-# Held constant, scan_en and test_mode carry no slew in the timer, so their trees were never listed here, although
-# sign-off holds them to the same limit.
 unset_case_analysis [get_ports {scan_en test_mode}]
 with_output_to_variable slews { report_check_types -max_slew -violators }
-set targets {}
+set over {}
 foreach line [split $slews \n] {
   if {![string match *VIOLATED* $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
-  if {$pin ne ""} { dict set targets [get_full_name [get_nets -of_objects $pin]] 1 }
+  if {$pin ne ""} { dict set over [get_full_name [get_nets -of_objects $pin]] 1 }
 }
-puts "Nets over a slew limit: [dict size $targets]"
-if {[dict size $targets]} {
-  set held [lmap net [get_nets *] { expr {[dict exists $targets [get_full_name $net]] ? [continue] : $net} }]
-  set_dont_touch $held
-  repair_design -case_ports
-  unset_dont_touch $held
-}
+puts "Nets over a slew limit: [dict size $over]"
+foreach net [lrange [dict keys $over] 0 29] { puts "  $net" }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair the ends that still miss, route the changed nets and extract again
