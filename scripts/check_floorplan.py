@@ -92,8 +92,8 @@ def check_settings(flow_dir):
     halo = re.search(r"-halo_width_x (\S+) -halo_width_y (\S+)", floorplan)
     if not halo or float(halo.group(1)) < KEEPOUT_X or float(halo.group(2)) < KEEPOUT_Y:
         fail("macro keep-outs in the flow are under %.2f x %.2f um" % (KEEPOUT_X, KEEPOUT_Y))
-    if not re.search(r"set utilization 0\.52\b", floorplan):
-        fail("the floorplan is not sized for 52% utilization")
+    if not re.search(r"^set core_width [\d.]+$", floorplan, re.M) or not re.search(r"^set core_height [\d.]+$", floorplan, re.M):
+        fail("the slice's core is not fixed by constants, so its outline would follow each synthesis")
     with open(os.path.join(flow_dir, "setup.tcl")) as handle:
         setup = handle.read()
     for kind in ("signal", "clock"):
