@@ -115,6 +115,16 @@ records beside this file give the cause and the fix for each decision.
 
 Records
 -------
+   * - top-route-3
+     - brail_ifu
+     - sign-off
+     - +24
+     - 0
+     - +4.2
+     - 0
+     - 1
+     - 23,153
+     - 3,846
 
 - ``slice-place-1``: first synthesis and placement of the slice on its own
   RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
@@ -155,3 +165,8 @@ Records
   because sign-off ran against the slice of 02:07, whose pins had moved, and
   could not time the layout. The record Second sign-off of the routed top
   gives the causes.
+- ``top-route-3``: the top rebuilt on the fixed slice (commit 5f2c710), with
+  the slices' clock chains, hold repair on the placement estimate and in the
+  ECO, and placement at a density of 0.45, then signed off whole. The records
+  Top clock tree, Top rebuilt on the fixed slice and Sign-off of the top
+  rebuilt on the fixed slice give the causes and figures.
