@@ -122,11 +122,11 @@ check-top-floorplan: $(TOP)/placed.def
 	python3 scripts/check_top_floorplan.py $(TOP)/placed.def --slice-lef $(SLICE_LEF) --figures $(TOP)/floorplan.vars
 
 # Constraints and taps of the placed top
-early-brail_ifu: $(TOP)/placed.def
+early-brail_ifu: $(TOP)/placed.def build/ifu_slice/ifu_slice_typical.lib
 	signoff run signoff/brail_ifu.toml --early $< --out $(TOP)/early
 
 # Complete sign-off of the top, on the final layout
-signoff-brail_ifu: $(TOP)/final.def $(TOP)/final.gds
+signoff-brail_ifu: $(TOP)/final.def $(TOP)/final.gds build/ifu_slice/ifu_slice_typical.lib
 	signoff run signoff/brail_ifu.toml --out build/signoff/brail_ifu
 
 # Flat timing and the flat clock tree across both levels, from each level's sign-off layout and parasitics
