@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/brail_ifu",
     "sdc": [
-      "constraints/brail_ifu_func.sdc"
+      "constraints/brail_ifu_flow.sdc"
     ]
   },
   "goal": {

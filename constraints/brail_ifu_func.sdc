@@ -61,21 +61,21 @@ set csr_outputs [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$reg_edge -max 2000 $csr_outputs
 set_output_delay {*}$reg_edge -min 0 $csr_outputs
 
-# Scan ports take no external delay outside shift
-# Outside shift the chains' ports carry the last flop of each chain and the tester samples nothing there, so they stay
-# timed with the whole period. A fifth of it left slice 4's chain 1 102 ps short on its 500 um run to the short leg's
+# Scan ports take a twentieth of the period outside shift
+# Outside shift the chains' ports carry the last flop of each chain and the tester samples nothing there, so they keep
+# only a small budget. A fifth of the period left slice 4's chain 1 102 ps short on its 500 um run to the short leg's
 # end.
 set core_chains {}
 for {set chain 0} {$chain < 33} {incr chain} { lappend core_chains $chain }
 set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$core_edge -max 0 $core_scan_in
+set_input_delay {*}$core_edge -max 55.5 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 0 $core_scan_out
+set_output_delay {*}$core_edge -max 55.5 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$reg_edge -max 0 [get_ports {scan_in[33]}]
+set_input_delay {*}$reg_edge -max 250 [get_ports {scan_in[33]}]
 set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$reg_edge -max 0 [get_ports {scan_out[33]}]
+set_output_delay {*}$reg_edge -max 250 [get_ports {scan_out[33]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[33]}]
 
 # Resets

@@ -33,13 +33,13 @@ names = ["csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr
 reason = "the writable registers hold at most bits 8 to 0 (CONTROL), so the upper write data is never stored"
 
 # Port budgets beyond the specification's functional ones. Outside shift the scan ports carry each chain's last flop,
-# which the tester samples only in shift, so they take no external delay and keep the whole period; in shift every
-# port takes the scan ports' 2.0 ns against the 10 ns clock.
+# which the tester samples only in shift, so they keep a twentieth of the period; in shift every port takes the scan
+# ports' 2.0 ns against the 10 ns clock.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 5]
+output_pct = [0, 5]
 
 [[timing.port]]
 name = "scan_*"
