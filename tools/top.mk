@@ -11,14 +11,14 @@ SLICE_LIBS ?= $(wildcard build/ifu_slice/ifu_slice_slow.lib)
 SLICE_FAST_LIBS ?= build/ifu_slice/ifu_slice_fast.lib
 SLICE_GDS ?= build/ifu_slice/final.gds
 SLICE_VIEWS := $(SLICE_LEF) build/ifu_slice/ifu_slice_slow.lib $(SLICE_FAST_LIBS)
-TOP_ENV = RESULTS_DIR=$(TOP) SDC_FILE=constraints/brail_ifu_func.sdc NETLIST=$(TOP)/synth.v \
+TOP_ENV = RESULTS_DIR=$(TOP) SDC_FILE=constraints/brail_ifu_flow.sdc NETLIST=$(TOP)/synth.v \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIBS="$(SLICE_LIBS)"
 TOP_FLOW = $(TOP_ENV) $(LAYOUT)
 
 # Stages behind placement read both corners and the layout tool's hooks
 TOP_ROUTE_FLOW = $(TOP_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" SLICE_FAST_LIBS="$(SLICE_FAST_LIBS)" \
   FLOW_HOOKS=tools/top_hooks.tcl $(LAYOUT)
-TOP_CORNERS = flow/brail_ifu/corners.tcl tools/top_hooks.tcl constraints/brail_ifu_func.sdc
+TOP_CORNERS = flow/brail_ifu/corners.tcl tools/top_hooks.tcl constraints/brail_ifu_flow.sdc
 
 EARLY_LEVELS += brail_ifu
 SIGNOFF_LEVELS += brail_ifu
@@ -49,7 +49,7 @@ content = $(patsubst %,$(STAMPS)/%.md5,$(1))
 SLICE_CONTENT = $(call content,$(SLICE_LEF) build/ifu_slice/ifu_slice_slow.lib $(SLICE_FAST_LIBS))
 
 # Top synthesis with the slice as a black box
-$(TOP)/synth.v: $(call deps,$(TOP_RTL) constraints/brail_ifu_func.sdc tools/synth_top.tcl)
+$(TOP)/synth.v: $(call deps,$(TOP_RTL) constraints/brail_ifu_flow.sdc tools/synth_top.tcl)
 	mkdir -p $(TOP)
 	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" $(TOP_SYNTHESIZE) 2>&1 | tee $(TOP)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
