@@ -351,7 +351,9 @@ first routed tops. Each names the run or check that answers it.
      - Three hand trunks were built and judged on global routes; the best
        read 88.9 ps at SS and 63.6 ps at FF, but overflowed global routing
        at the junction of the spine and the inner strip. The flow keeps the
-       builder's tree; the aim of 80 ps and 560 ps stays open.
+       builder's tree with a chain ahead of each slice. Sign-off reads 79.3
+       ps among the top's registers, but the flat report reads 637.6 ps and
+       186.5 ps, so the aim stays open.
      - ``runs/brail_ifu-clock-tree.rst``, the flat clock report
    * - CL-5
      - Nothing checked that the top and slice builds belong together, and

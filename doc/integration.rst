@@ -251,9 +251,8 @@ these figures.
    * - top
      - 2.0%
      - 2.5%
-     - open. The last reading on a routed top was 2.59% on VSS
-       (top-route-1, second sign-off run), before the grid and pin fixes.
-       Placement read 1.09% on VDD and 1.60% on VSS (top-place-1).
+     - open. 2.52% on VDD and 2.75% on VSS on the final layout
+       (release-1.0).
    * - together
      - 2.4%
      - 3.0%
@@ -314,15 +313,12 @@ between any two ``clk_core`` registers of the block at 100 ps.
    * - mean register latency inside the slice
      - 255 ps
      - slice-signoff-3
-   * - latest flat arrival and skew
-     - 537.9 ps and 89.1 ps
-     - ``make clock-report``, top-route-1
-   * - the same, read by the layout tool
-     - 559.0 ps and 99.8 ps
-     - top-route-2, against stale slice pins
-   * - on the final layout
-     - open
-     - the top must be rebuilt on the current slice
+   * - latest flat arrival and skew on the final layout
+     - 637.6 ps and 186.5 ps (open)
+     - ``make clock-report``, release-1.0
+   * - mean register latency of the top's view, SS, TT and FF
+     - 428.0, 326.1 and 268.1 ps
+     - ``make handoff``, latency files beside the top's views
 
 Each slice has its own root clock gate at its clock pin, and its delay is
 part of the insertion delay above. The gate closes 4 cycles after the last of
@@ -523,7 +519,7 @@ Estimated and open
 ------------------
 
 The design is not signed off. The slice gives SIGNOFF PASS on its own
-(slice-signoff-3), and the open items of the top stand in ``signoff/pending``
+(slice-signoff-4), and the open items of the top stand in ``signoff/pending``
 with their figures.
 
 .. list-table::
@@ -533,19 +529,19 @@ with their figures.
    * - item
      - state
    * - top timing, slew, routing, DRC and LVS
-     - open. The last routed top (top-route-2) was routed against slice pins
-       that have since moved, and a rebuild on the current slice, with its
-       fixed outline and pins, is the next work.
+     - setup +23.7 ps at SS and hold +4.2 ps at FF, LVS clean; open are 231
+       slew misses on 22 nets, four M5 markers at the notch's port pins and
+       one DRC marker (release-1.0).
    * - flat timing across the hierarchy
-     - open. The last valid reading was setup -45.4 ps at SS and hold -12.0 ps
-       at FF (top-route-1).
+     - open. Setup -37.8 ps at SS in func and capture, hold +4.0 ps at FF
+       (release-1.0).
    * - flat insertion delay and skew on the final layout
      - open, see Clocks
    * - static drop of the top
      - open, see Supplies and bumps
    * - power ratios
-     - estimated without the top's parasitics (idle 5.2%, partial load 28.6%
-       of 48.00 mW)
+     - idle 5.4% and partial load 28.8% of full load, with both levels'
+       sign-off parasitics (release-1.0)
    * - SRAM power and drop
      - estimates on typical-only models
    * - scan chain lengths and polarity on the final layout
