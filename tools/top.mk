@@ -69,12 +69,12 @@ $(TOP)/4_spine_usage.rpt: $(call deps,$(TOP)/placed.def flow/brail_ifu/global_ro
 	$(TOP_FLOW) -log $(TOP)/4_global_route.log flow/brail_ifu/global_route.tcl
 
 # Scan chains, clock tree and repair behind it
-$(TOP)/4_scan.odb: $(call deps,$(TOP)/placed.def flow/brail_ifu/scan.tcl tools/top_hooks.tcl)
+$(TOP)/4_scan.odb: $(call deps,$(TOP)/placed.def flow/brail_ifu/scan.tcl flow/brail_ifu/test_trees.tcl tools/top_hooks.tcl)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/4_scan.log flow/brail_ifu/scan.tcl
 
 # The builder's own tree by default; TOP_CLOCK_TREE=clock_trunk lays the hand trunk with its chains instead
 TOP_CLOCK_TREE ?= cts
-$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/$(TOP_CLOCK_TREE).tcl flow/brail_ifu/clock_chains.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
+$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/$(TOP_CLOCK_TREE).tcl flow/brail_ifu/clock_chains.tcl flow/brail_ifu/test_trees.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/5_cts.log flow/brail_ifu/$(TOP_CLOCK_TREE).tcl
 
 $(TOP)/6_repair.odb: $(call deps,$(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TOP_CORNERS))
