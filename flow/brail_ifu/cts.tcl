@@ -6,6 +6,52 @@ source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Bring each clock gate to its registers
+# Placement leaves the gates where their enable logic pulls them: on the layout of top-route-6, 52 of the top's 105
+# gates stood over 30 um, measured along the axes, from the centre of the registers they clock, so that each gated net ran its own long wire beside the tree and the builder balanced the far groups with
+# deeper branches. A gate whose loads are all registers moves to the mean place of their clock pins and is legalized
+# there; gates that feed other gates or a slice stay where the tree's trunk reaches them. The test controls' trees
+# are then buffered again to the gates' new places: left as the scan stage built them, in top-route-6, 321 of the
+# gates' SE pins read up to 1.29 ns of slew in sign-off. Moved in the scan stage instead, ahead of its own buffering
+# of those trees, the gates left the setup repair's buffers 5 tracks of overflow in the spine above S2 at global
+# route.
+set moved 0
+set far 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} { set leaf 0; break }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [$load getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+  lassign [$inst getLocation] x_was y_was
+  set distance [expr {(abs($x - $x_was) + abs($y - $y_was)) / double($dbu)}]
+  if {$distance > 30} { incr far }
+  set farthest [expr {max($farthest, $distance)}]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr moved
+}
+puts [format "Clock gates moved to their registers' centre: %d, %d of them from over 30 um, the farthest from %.0f um" \
+  $moved $far $farthest]
+detailed_placement
+check_placement
+source [file join [file dirname [info script]] test_trees.tcl]
+buffer_test_trees
+
 # Build the tree on LVT buffers
 # With RVT buffers the builder put its root in the south strip and ran the trunk under the long leg, 100 um from the
 # corner port. LVT cells let it keep the root at the corner, with the trunk along the spine and the inner strip and a

@@ -3,9 +3,20 @@
 set ::env(STAGE_DB) $::env(RESULTS_DIR)/8_route.odb
 source [file join [file dirname [info script]] corners.tcl]
 
-# Time the extracted layout
+# Time the extracted layout, with the port budgets counted from the routed tree
+# The constraints place each port's budget at the register whose clock arrives nearest the mean, and until they are
+# read again on the extracted wires that reference stays where the placement estimate put it: on the layout of
+# top-route-5 it moved 16 ps later at SS once read again (redirect_pc[329] into slice 7 went from +10.6 to -5.4 ps),
+# which was most of what sign-off read worse than this stage.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+proc time_routed {} {
+  extract_parasitics -ext_model_file $::rules -for_timing
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[info procs flow_hook_constraints] ne ""} { flow_hook_constraints }
+}
+time_routed
 report_corners
 
 # Report the nets that break a slew limit
@@ -42,7 +53,7 @@ proc repair_and_route {round} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(RESULTS_DIR)/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  extract_parasitics -ext_model_file $rules -for_timing
+  time_routed
   puts "ECO round $round"
   report_corners
 }
