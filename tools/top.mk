@@ -84,10 +84,10 @@ $(TOP)/6_repair.odb: $(call deps,$(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TO
 $(TOP)/7_groute.odb: $(call deps,$(TOP)/6_repair.odb flow/brail_ifu/groute.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/7_groute.log flow/brail_ifu/groute.tcl
 
-$(TOP)/8_route.odb: $(call deps,$(TOP)/7_groute.odb flow/brail_ifu/route.tcl $(TOP_CORNERS))
+$(TOP)/8_route.odb: $(call deps,$(TOP)/7_groute.odb flow/brail_ifu/route.tcl flow/brail_ifu/detours.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/8_route.log flow/brail_ifu/route.tcl
 
-$(TOP)/9_eco.odb: $(call deps,$(TOP)/8_route.odb flow/brail_ifu/eco.tcl $(TOP_CORNERS))
+$(TOP)/9_eco.odb: $(call deps,$(TOP)/8_route.odb flow/brail_ifu/eco.tcl flow/brail_ifu/detours.tcl flow/brail_ifu/clock_chains.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/9_eco.log flow/brail_ifu/eco.tcl
 
 $(TOP)/final.def: $(call deps,$(TOP)/9_eco.odb flow/brail_ifu/final.tcl $(TOP_CORNERS))
