@@ -38,21 +38,109 @@ puts "Nets over a slew limit: [dict size $over]"
 foreach net [lrange [dict keys $over] 0 29] { puts "  $net" }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Take chain stages off the slices whose clock pin arrives late on the extracted layout
+# The chains ahead of the slices' clock pins are tuned on the placement estimate, which misreads the routed branch of
+# one slice or another by 30 to 50 ps: on top-route-11 the flat clock report read slice 3's registers at 543.5 to
+# 568.1 ps and the other slices' at 500.6 to 538.0 ps, with the top's earliest at 453.7 ps, so skew was 114.4 ps
+# against 100 ps. The slices are the same inside, so their pins' arrival here tells their spread. A slice whose pin
+# arrives over 12 ps after the median of the eight loses one stage for every 15 ps, as far as its chain goes, and the
+# net that fed the stage is routed again to the pin. The hold and setup repair of the round then follow.
+source [file join [file dirname [info script]] clock_chains.tcl]
+source [file join [file dirname [info script]] detours.tcl]
+proc slice_clock_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "ifu_slice"} continue
+    dict set arrivals [$inst getName] [get_property [get_pins "[$inst getName]/clk_core"] arrival_max_rise]
+  }
+  return $arrivals
+}
+proc report_slice_clocks {label} {
+  set text {}
+  dict for {name arrival} [slice_clock_arrivals] { lappend text [format "%s %.1f" [regsub {^g_slice\\?\[([0-9])\\?\].*} $name {\1}] $arrival] }
+  puts "Slice clock pins at SS, $label (ps): [join $text {, }]"
+}
+proc retune_slice_chains {} {
+  set block [ord::get_db_block]
+  set arrivals [slice_clock_arrivals]
+  set sorted [lsort -real [dict values $arrivals]]
+  set median [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2.0}]
+  dict for {name arrival} $arrivals {
+    set late [expr {$arrival - $median}]
+    if {$late <= 12} continue
+    set inst [$block findInst $name]
+    set stages [expr {min([llength [chain_of $inst]], int(round($late / 15.0)))}]
+    for {set index 0} {$index < $stages} {incr index} {
+      remove_stage $inst
+      set fed [[$inst findITerm clk_core] getNet]
+      if {[$fed getWire] ne "NULL"} { odb::dbWire_destroy [$fed getWire] }
+    }
+    puts [format "  %s: %.1f ps after the median %.1f ps, %d chain stages taken off" $name $late $median $stages]
+  }
+}
+
+# Size up the drivers of the nets near or over a slew limit
+# Repaired before the route, the layout of top-route-11 still had 24 pins over the limit in sign-off, most of them
+# within 0.02 ns of it, on nets driven by small buffers (the scan enable's port buffer among them). Only the driver of
+# each net whose slew on the extracted layout is over 85% of its limit is changed, to BUFx16f for a buffer and to
+# SDFHx4 for a scan flop: no buffer is added, so that no net but the resized cells' own is routed again.
+proc size_slew_drivers {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  with_output_to_variable slews { report_check_types -max_slew -max_count 20000 }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set drivers [dict create]
+  foreach line [split $slews \n] {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} continue
+    lassign $line name limit slew
+    if {$slew <= 0.85 * $limit} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {[regexp {^BUFx([0-9]+)} $master -> drive] && $drive < 16} {
+      set target BUFx16f_ASAP7_75t_L
+    } elseif {[regexp {^SDFHx[123]_} $master]} {
+      set target SDFHx4_ASAP7_75t_L
+    } else {
+      continue
+    }
+    if {[replace_cell $cell [lindex [get_lib_cells */$target] 0]]} {
+      incr sized
+      puts "  $name: $master to $target"
+    }
+  }
+  puts "Drivers sized up for slew: $sized of [dict size $drivers] near or over the limit"
+}
+
 # Repair the ends that still miss, route the changed nets and extract again
 # Sign-off read the same layout 23 ps worse than this extraction, so a second pass aims at 25 ps. Asked for 25 ps at
-# once, the repair overshot and took every change back.
+# once, the repair overshot and took every change back. Hold aims at 15 ps, since on top-route-8 sign-off read 15
+# scan links 7.6 ps worse than this extraction (-2.6 ps at FF against +5.0 ps), and on top-route-14, with 10 ps here,
+# flat timing read a path from slice 7 into slice 4 at -2.5 ps at FF.
 proc repair_and_route {round} {
   global rules
   if {$round > 1} {
     global_route -start_incremental
   }
+  if {$round == 1} {
+    report_slice_clocks "before the ECO"
+    retune_slice_chains
+    size_slew_drivers
+  }
   repair_timing -setup -setup_margin 5
   repair_timing -setup -setup_margin 25
-  repair_timing -hold -hold_margin 5 -setup_margin 10
+  repair_timing -hold -hold_margin 15 -setup_margin 10
   detailed_placement
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(RESULTS_DIR)/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  route_detours_again $::env(RESULTS_DIR)/9_eco_drc.rpt
   time_routed
   puts "ECO round $round"
   report_corners
@@ -63,6 +151,7 @@ repair_and_route 1
 if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
   repair_and_route 2
 }
+report_slice_clocks "after the ECO"
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast
 

@@ -101,6 +101,11 @@ puts "Removed $removed grid shapes beside the ports"
 read_guides $::env(RESULTS_DIR)/7_groute.guide
 detailed_route -output_drc $::env(RESULTS_DIR)/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# Route again, first and ahead of their neighbours, the nets that the router led round a detour
+source [file join [file dirname [info script]] detours.tcl]
+route_detours_again $::env(RESULTS_DIR)/8_route_drc.rpt
+if {[file size $::env(RESULTS_DIR)/8_route_drc.rpt] > 0} { error "the route left violations in 8_route_drc.rpt" }
+
 # Check the antenna rules of the technology
 check_antennas
 
