@@ -118,6 +118,105 @@ proc size_slew_drivers {} {
   puts "Drivers sized up for slew: $sized of [dict size $drivers] near or over the limit"
 }
 
+# Put a second buffer halfway along each long net that still reads near a slew limit
+# On the route of top-route-15 the pins over the limit hung on repeater chains that the repair stage had spaced on the
+# placement estimate: BUFx16f repeaters along the spine, each driving one load 224 to 244 um east (0.31 to 0.36 ns at
+# SS), and one BUFx16f of the top's reset tree driving six loads over 209 um (0.37 ns). Their driver is already the
+# strongest buffer, so only a shorter wire mends them. Every net whose slew on this extraction is over 90% of its limit
+# and whose wire is longer than 150 um gets a BUFx16f halfway between its driver and its loads' centre, driving all of
+# the net's loads, and both halves are routed anew. The point is moved out of a slice where it falls inside one, and
+# onto the nearest row at least 5 um long, since off a row, as in the channels between slices, the legalizer took such
+# a buffer 100 um away. A buffer that falls in a unit's fence joins that fence, since the legalizer keeps every other
+# cell out of it: left out, the spine's buffers east of the notch went 100 um back to their drivers' end, where they
+# mended nothing (top-route-16).
+proc split_long_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set names [dict create]
+  foreach corner {slow fast} {
+    with_output_to_variable slews { report_check_types -max_slew -max_count 20000 -corner $corner }
+    foreach line [split $slews \n] {
+      if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} continue
+      lassign $line name limit slew
+      if {$slew <= 0.90 * $limit} continue
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} { dict set names [get_full_name [get_nets -of_objects $pin]] 1 }
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set split 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    set wire [expr {[[$net getWire] getLength] / double($dbu)}]
+    if {$wire <= 150} continue
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "" || [llength $xs] == 0 || [llength [$net getBTerms]] > 0} continue
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+    set cx [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]]}]
+    set cy [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]]}]
+    set x [expr {([lindex $driver 0] + $cx) / 2}]
+    set y [expr {([lindex $driver 1] + $cy) / 2}]
+    foreach box $boxes {
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+      set out [expr {round(1.0 * $dbu)}]
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $out}] }
+        1 { set x [expr {[$box xMax] + $out}] }
+        2 { set y [expr {[$box yMin] - $out}] }
+        3 { set y [expr {[$box yMax] + $out}] }
+      }
+    }
+    set best ""
+    set margin [expr {round(2.0 * $dbu)}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] - [$box xMin] < 5 * $dbu} continue
+      set row_x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
+      set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {hypot($row_x - $x, $row_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row_x $row_y] }
+    }
+    if {$best ne ""} { lassign $best distance x y }
+    odb::dbWire_destroy [$net getWire]
+    insert_buffer -net $name -load_pins $loads -buffer_cell BUFx16f_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slew_split_${split}_ -net_name slew_split_net_${split}_
+    foreach inst [$block getInsts] {
+      if {![string match "slew_split_${split}_*" [$inst getName]]} continue
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            [lindex [$region getGroups] 0] addInst $inst
+          }
+        }
+      }
+    }
+    puts [format "  %s: %.0f um of wire to %d loads, buffer at (%.1f, %.1f)" $name $wire [llength $loads] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr split
+  }
+  puts "Long nets near a slew limit given a buffer halfway: $split"
+}
+
 # Repair the ends that still miss, route the changed nets and extract again
 # Sign-off read the same layout 23 ps worse than this extraction, so a second pass aims at 25 ps. Asked for 25 ps at
 # once, the repair overshot and took every change back. Hold aims at 15 ps, since on top-route-8 sign-off read 15
@@ -132,6 +231,7 @@ proc repair_and_route {round} {
     report_slice_clocks "before the ECO"
     retune_slice_chains
     size_slew_drivers
+    split_long_nets
   }
   repair_timing -setup -setup_margin 5
   repair_timing -setup -setup_margin 25
