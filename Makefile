@@ -186,7 +186,11 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off targets passed"
+	echo "Sign-off targets ran; only SIGNOFF PASS is signed off:"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  python3 -c 'import json, sys; print("  " + sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	    $$level build/signoff/$$level/report.json || exit 1; \
+	done
 
 # Hand-off views for integration: GDS, LEF, Liberty, netlists, parasitics and constraints
 handoff: handoff-views
