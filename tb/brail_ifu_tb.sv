@@ -364,9 +364,12 @@ module brail_ifu_tb;
     bit finish;
   } release_t;
 
+  // A redirect with after_marked waits in its queue until gap cycles after the warp's marked quadword is taken
   typedef struct {
     int slot;
     quad_address_t pc;
+    bit after_marked;
+    int gap;
   } redirect_t;
 
   localparam int READY_ALWAYS = 0;
@@ -405,6 +408,7 @@ module brail_ifu_tb;
   int redirects_with_release = 0;
   int stale_seen = 0;
   int stale_most = 0;
+  int marked_cycle[SLICES][SLOTS];
 
   // Issue outputs of the previous edge, to hold a waiting quadword still
   logic [SLICES-1:0] held_valid;
@@ -551,7 +555,10 @@ module brail_ifu_tb;
     if (redirected && !warp.redirect_pending) begin
       fail($sformatf("slice %0d warp %0d: issue_redirected with no redirect outstanding", slice, slot));
     end
-    if (redirected) warp.redirect_pending = 0;
+    if (redirected) begin
+      warp.redirect_pending = 0;
+      marked_cycle[slice][slot] = cycle;
+    end
     if (warp.ended) begin
       fail($sformatf("slice %0d warp %0d: quadword after issue_end", slice, slot));
       return;
@@ -603,6 +610,14 @@ module brail_ifu_tb;
       if (!blocked) return index;
     end
     return -1;
+  endfunction
+
+  function automatic bit redirect_due(int slice);
+    redirect_t request;
+    if (redirect_queue[slice].size() == 0) return 0;
+    request = redirect_queue[slice][0];
+    if (!request.after_marked) return 1;
+    return !warps[slice][request.slot].redirect_pending && cycle >= marked_cycle[slice][request.slot] + request.gap;
   endfunction
 
   // Choose a warp that can take a redirect in traffic
@@ -726,12 +741,12 @@ module brail_ifu_tb;
         // Redirect a warp, directed or at random
         next_redirect_valid[slice] <= 0;
         slot = -1;
-        if (redirect_queue[slice].size() != 0) begin
+        if (redirect_due(slice)) begin
           redirect_t request;
           request = redirect_queue[slice].pop_front();
           slot = request.slot;
           send_redirect(slice, request.slot, request.pc);
-        end else if (redirect_permille != 0 && redirect_targets.size() != 0 && random_source.below(1000) < redirect_permille) begin
+        end else if (redirect_queue[slice].size() == 0 && redirect_permille != 0 && redirect_targets.size() != 0 && random_source.below(1000) < redirect_permille) begin
           slot = redirect_candidate(slice);
           if (slot >= 0) send_redirect(slice, slot, redirect_targets[random_source.below(redirect_targets.size())]);
         end
@@ -1354,6 +1369,7 @@ module brail_ifu_tb;
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "traffic": run_traffic();
+      "hazards": run_hazards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
