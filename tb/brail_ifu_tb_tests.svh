@@ -1308,3 +1308,197 @@
     write_control(9'h1FF);
     settle_control();
   endtask
+
+  // ------------------------------------------------------------------
+  // Pipeline hazards from the protocol models
+
+  task automatic wait_ended(input int slice, input int slot, input int limit, input string what);
+    int start;
+    start = cycle;
+    while (warps[slice][slot].active && !warps[slice][slot].ended) begin
+      @(posedge clk_core);
+      if (cycle - start >= limit) begin
+        fail($sformatf("%s: slice %0d warp %0d did not end within %0d cycles (%0d quadwords taken)", what, slice, slot, limit,
+                       warps[slice][slot].taken));
+        return;
+      end
+    end
+  endtask
+
+  // Place a clause of seven instructions at the start of a line, so that it fills exactly that line
+  function automatic quad_address_t line_clause(quad_address_t at);
+    write_clause(at, 7, 8'h0, 8'h0, 2, 32'h0);
+    return at;
+  endfunction
+
+  task automatic expect_demands(input int previous, input int expected, input string what);
+    if (demand_from[0] - previous != expected) fail($sformatf("%s: %0d demand requests, expected %0d", what, demand_from[0] - previous, expected));
+  endtask
+
+  // Redirect a warp twice, the second time gap cycles after the marked quadword of the first
+  task automatic second_redirect(input quad_address_t start, input quad_address_t first_target, input quad_address_t second_target,
+                                 input int gap);
+    int slot;
+    int stale_before;
+    redirect_t request;
+    launch_single(start, "start of a redirected warp");
+    slot = last_launch_slot;
+    while (warps[0][slot].taken < 4) @(posedge clk_core);
+    stale_before = stale_seen;
+    queue_redirect(0, slot, first_target);
+    request.slot = slot;
+    request.pc = second_target;
+    request.after_marked = 1;
+    request.gap = gap;
+    redirect_queue[0].push_back(request);
+    while (redirect_queue[0].size() != 0) @(posedge clk_core);
+    wait_ended(0, slot, 1000, "second redirect");
+    wait_quiet(4000, "second redirect");
+    $display("cycle %0d: second redirect %0d cycles after the marked quadword, %0d quadwords drained", cycle, gap + 1, stale_seen - stale_before);
+  endtask
+
+  // Look up a line again offset cycles after its demand request left the block
+  task automatic lookup_near_last_beat(input int offset, input int latency);
+    quad_address_t base;
+    quad_address_t line;
+    quad_address_t other;
+    quad_address_t third;
+    int demands;
+    int since;
+    int first_slot;
+    int second_slot;
+    invalidate_all();
+    base = upper_free + 44'h1000;
+    base[7:0] = 8'(8 * random_source.below(32));
+    line = line_clause(base);
+    other = line_clause(base + 44'd256);
+    third = line_clause(base + 44'd512);
+    upper_free = base + 44'h400;
+    demands = demand_from[0];
+    since = cycle;
+    launch_single(line, "first warp on the line");
+    first_slot = last_launch_slot;
+    wait_demand(0, line[43:3], since, "first lookup");
+    while (cycle < last_demand_cycle[0] + offset) @(posedge clk_core);
+    launch_queue.push_back(line);
+    wait_launched(100, "second warp on the line");
+    second_slot = last_launch_slot;
+    wait_ended(0, first_slot, 400, "first warp on the line");
+    wait_ended(0, second_slot, 400, "second warp on the line");
+    wait_quiet(2000, "two lookups of one line");
+    expect_demands(demands, 1, $sformatf("two warps on line %h, offset %0d", line[43:3], offset));
+
+    // Evict the line with two others of its set, then fetch it again
+    demands = demand_from[0];
+    launch_single(other, "second line of the set");
+    wait_quiet(2000, "second line of the set");
+    launch_single(third, "third line of the set");
+    wait_quiet(2000, "third line of the set");
+    launch_single(line, "evicted line");
+    wait_quiet(2000, "evicted line");
+    expect_demands(demands, 3, $sformatf("line %h evicted by two others of its set", line[43:3]));
+    $display("cycle %0d: second warp on line %h launched %0d cycles after its request (round trip %0d), one request, refetched after eviction",
+             cycle, line[43:3], offset, latency);
+  endtask
+
+  // Hold every miss queue entry, one by a miss that its warp has left for a redirect
+  task automatic full_queue_redirect(input bit abandoned_first);
+    quad_address_t base;
+    quad_address_t holder;
+    quad_address_t lines[8];
+    quad_address_t target;
+    int slot;
+    int since;
+    int redirect_cycle;
+    int early;
+    int late;
+    early = 200;
+    late = 400;
+    base = upper_free + 44'h1000;
+    base[2:0] = 3'd0;
+    for (int index = 0; index < 8; index++) lines[index] = line_clause(base + quad_address_t'(8 * index));
+    target = line_clause(base + 44'd64);
+    holder = base + 44'h100;
+    write_clause(holder, 15, 8'h0, 8'h0, 1, 32'(lines[0] - holder));
+    upper_free = base + 44'h200;
+    slow_line_cycles[lines[0][43:3]] = abandoned_first ? early : late;
+    for (int index = 1; index < 8; index++) slow_line_cycles[lines[index][43:3]] = abandoned_first ? late : early;
+
+    // Park the holder's successor on the first line, then a warp on each other line
+    since = cycle;
+    launch_single(holder, "warp with a slow successor");
+    slot = last_launch_slot;
+    wait_demand(0, lines[0][43:3], since, "successor miss");
+    for (int index = 1; index < 8; index++) begin
+      since = cycle;
+      launch_queue.push_back(lines[index]);
+      wait_launched(100, "warps on slow lines");
+      wait_demand(0, lines[index][43:3], since, "slow line");
+    end
+    while (warps[0][slot].taken < 15) @(posedge clk_core);
+    if (outstanding.size() != 8) fail($sformatf("%0d requests outstanding before the redirect, expected 8", outstanding.size()));
+
+    // Redirect the holder to a cold line while all eight entries are held
+    queue_redirect(0, slot, target);
+    while (redirect_queue[0].size() != 0) @(posedge clk_core);
+    redirect_cycle = cycle;
+    since = cycle;
+    wait_demand(0, target[43:3], since, "redirect target");
+    if (fills_to[0] == 0 || last_demand_cycle[0] < redirect_cycle) fail("redirect target requested before an entry was free");
+    wait_ended(0, slot, 2000, "warp parked on a full queue");
+    wait_quiet(4000, "full miss queue");
+    $display("cycle %0d: warp redirected to line %h with the queue full ended %0d cycles after the redirect, %s line returned %s",
+             cycle, target[43:3], cycle - redirect_cycle, "abandoned", abandoned_first ? "first" : "last");
+  endtask
+
+  task automatic run_hazards();
+    quad_address_t start;
+    quad_address_t first_target;
+    quad_address_t second_target;
+    Shape shape;
+    int latency;
+    engines_plain();
+    write_control(9'h001);
+    settle_control();
+    request_ready_percent = 100;
+
+    // Two redirects close together while the first target's loads cross the read stage
+    $display("cycle %0d: two redirects of one warp while its new clause hits in the L0", cycle);
+    $display("cycle %0d: the engine may not redirect before the marked quadword, so the second one follows it at the earliest", cycle);
+    shape = shape_hot();
+    shape.clauses_min = 3;
+    shape.clauses_max = 3;
+    start = make_program(shape);
+    first_target = make_program(shape);
+    second_target = make_program(shape_short());
+    launch_single(start, "warm the start");
+    wait_quiet(4000, "warm the start");
+    launch_single(first_target, "warm the first target");
+    wait_quiet(4000, "warm the first target");
+    launch_single(second_target, "warm the second target");
+    wait_quiet(4000, "warm the second target");
+    for (int gap = 0; gap < 8; gap++) second_redirect(start, first_target, second_target, gap);
+
+    // A second warp's lookup of a line meets the last beat of the first warp's fill
+    $display("cycle %0d: lookups of a line around the last beat of its fill", cycle);
+    latency = 12;
+    latency_min = latency;
+    latency_max = latency;
+    for (int offset = latency - 8; offset <= latency + 8; offset++) lookup_near_last_beat(offset, latency);
+    latency_min = 8;
+    latency_max = 40;
+
+    // A warp left parked on a full miss queue once the redirects stop
+    $display("cycle %0d: a redirected warp misses while every miss queue entry is held", cycle);
+    latency_min = 8;
+    latency_max = 8;
+    full_queue_redirect(1);
+    full_queue_redirect(0);
+    latency_min = 8;
+    latency_max = 40;
+
+    write_control(9'h1FF);
+    settle_control();
+    request_ready_percent = 80;
+    check_counters("hazards");
+  endtask
