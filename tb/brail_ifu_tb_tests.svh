@@ -1312,16 +1312,14 @@
   // ------------------------------------------------------------------
   // Pipeline hazards from the protocol models
 
-  task automatic wait_ended(input int slice, input int slot, input int limit, input string what);
-    int start;
-    start = cycle;
+  task automatic wait_ended(input int slice, input int slot, input int since, input int limit, input string what);
     while (warps[slice][slot].active && !warps[slice][slot].ended) begin
-      @(posedge clk_core);
-      if (cycle - start >= limit) begin
+      if (cycle - since >= limit) begin
         fail($sformatf("%s: slice %0d warp %0d did not end within %0d cycles (%0d quadwords taken)", what, slice, slot, limit,
                        warps[slice][slot].taken));
         return;
       end
+      @(posedge clk_core);
     end
   endtask
 
@@ -1352,7 +1350,7 @@
     request.gap = gap;
     redirect_queue[0].push_back(request);
     while (redirect_queue[0].size() != 0) @(posedge clk_core);
-    wait_ended(0, slot, 1000, "second redirect");
+    wait_ended(0, slot, cycle, 1000, "second redirect");
     wait_quiet(4000, "second redirect");
     $display("cycle %0d: second redirect %0d cycles after the marked quadword, %0d quadwords drained", cycle, gap + 1, stale_seen - stale_before);
   endtask
@@ -1367,6 +1365,7 @@
     int since;
     int first_slot;
     int second_slot;
+    int second_launch;
     invalidate_all();
     base = upper_free + 44'h1000;
     base[7:0] = 8'(8 * random_source.below(32));
@@ -1383,8 +1382,9 @@
     launch_queue.push_back(line);
     wait_launched(100, "second warp on the line");
     second_slot = last_launch_slot;
-    wait_ended(0, first_slot, 400, "first warp on the line");
-    wait_ended(0, second_slot, 400, "second warp on the line");
+    second_launch = last_launch_cycle;
+    wait_ended(0, first_slot, since, 400, "first warp on the line");
+    wait_ended(0, second_slot, second_launch, 400, "second warp on the line");
     wait_quiet(2000, "two lookups of one line");
     expect_demands(demands, 1, $sformatf("two warps on line %h, offset %0d", line[43:3], offset));
 
@@ -1410,6 +1410,10 @@
     int slot;
     int since;
     int redirect_cycle;
+    int fills_before;
+    int first_fill;
+    int target_demand;
+    int end_cycle;
     int early;
     int late;
     early = 200;
@@ -1442,13 +1446,21 @@
     queue_redirect(0, slot, target);
     while (redirect_queue[0].size() != 0) @(posedge clk_core);
     redirect_cycle = cycle;
-    since = cycle;
-    wait_demand(0, target[43:3], since, "redirect target");
-    if (fills_to[0] == 0 || last_demand_cycle[0] < redirect_cycle) fail("redirect target requested before an entry was free");
-    wait_ended(0, slot, 2000, "warp parked on a full queue");
+    fills_before = fills_to[0];
+    first_fill = -1;
+    target_demand = -1;
+    while (!warps[0][slot].ended && cycle - redirect_cycle < late + 300) begin
+      @(posedge clk_core);
+      if (first_fill < 0 && fills_to[0] != fills_before) first_fill = cycle;
+      if (target_demand < 0 && last_demand_cycle[0] > redirect_cycle && last_demand_line[0] == target[43:3]) target_demand = cycle;
+    end
+    if (!warps[0][slot].ended) fail($sformatf("warp parked on a full queue did not end within %0d cycles of its redirect", late + 300));
+    if (target_demand >= 0 && (first_fill < 0 || target_demand < first_fill)) fail("redirect target requested while every entry was held");
+    end_cycle = cycle;
     wait_quiet(4000, "full miss queue");
-    $display("cycle %0d: warp redirected to line %h with the queue full ended %0d cycles after the redirect, %s line returned %s",
-             cycle, target[43:3], cycle - redirect_cycle, "abandoned", abandoned_first ? "first" : "last");
+    $display("cycle %0d: warp redirected to line %h with the queue full, first fill %0d, request %0d and end %0d cycles after the redirect (%s)",
+             cycle, target[43:3], first_fill - redirect_cycle, target_demand - redirect_cycle, end_cycle - redirect_cycle,
+             abandoned_first ? "abandoned line returned first" : "abandoned line returned last");
   endtask
 
   task automatic run_hazards();
