@@ -257,8 +257,11 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        ``fetch_rtl`` no overtaken load writes, with the generation
        compare left out.
      - the fetch pipeline model (variant 4), ``fetch_rtl``,
-       ``redirect``. No bench case sends two redirects of one warp in
-       consecutive cycles yet.
+       ``redirect``, ``hazards`` (a second redirect 1 to 8 cycles after the
+       marked quadword of the first, while the first target's loads are in
+       the read stage). The engine may not redirect a warp again before its
+       marked quadword, so no bench case sends two redirects in consecutive
+       cycles.
    * - MF-3
      - A load that merges with an entry in the cycle of its last beat parks
        after the wake has been formed, and is never woken.
@@ -267,8 +270,10 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        matches an entry whose last beat is in the same cycle or the cycle
        before, and ``fetch_rtl`` finds no parked load without its
        entry.
-     - the fetch pipeline model (variant 5), ``fetch_rtl``. No
-       directed bench case yet.
+     - the fetch pipeline model (variant 5), ``fetch_rtl``, ``hazards``
+       (a second warp launched on a missing line at 17 offsets around its
+       last beat, so that its miss meets the ending entry in the last-beat
+       cycle and in the cycle after).
    * - MF-4
      - A tag read in the cycle in which a last beat writes the tag misses on
        a line that is just becoming valid, and the line ends up in both ways.
@@ -277,8 +282,10 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        stage leaves that cycle out. The RTL leaves that cycle out and replays
        a tag compare held across a last beat, and ``fetch_rtl`` finds
        no line in both ways.
-     - the fetch pipeline model (variant 6), ``fetch_rtl``. No
-       directed bench case yet.
+     - the fetch pipeline model (variant 6), ``fetch_rtl``, ``hazards``
+       (the same sweep puts the second warp's tag compare and its selection
+       in the last-beat cycle; one request for the line, and the line
+       missed again once two other lines of its set have filled).
    * - MF-5
      - A warp misses while every miss queue entry is held, one of them by a
        miss that its warp left for a redirect, and parks on the full queue.
@@ -294,8 +301,11 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        six-cycle round trip (1,246,070 states, 127 s on two threads).
        Eight entries, invalidates and two-line clauses are not checked for
        liveness.
-     - ``fetch_rtl_live`` (passes), ``fetch_rtl_live_v10`` (fails). No
-       directed bench case yet.
+     - ``fetch_rtl_live`` (passes), ``fetch_rtl_live_v10`` (fails),
+       ``hazards`` (eight slow lines hold every entry, one of them a
+       successor miss left by a redirect, and the redirected warp parks on
+       the full queue; it must issue within 700 cycles, with the abandoned
+       line returning first and last).
 
 Closure findings
 ----------------
