@@ -1414,6 +1414,7 @@
     int first_fill;
     int target_demand;
     int end_cycle;
+    string order;
     int early;
     int late;
     early = 200;
@@ -1458,9 +1459,9 @@
     if (target_demand >= 0 && (first_fill < 0 || target_demand < first_fill)) fail("redirect target requested while every entry was held");
     end_cycle = cycle;
     wait_quiet(4000, "full miss queue");
+    order = abandoned_first ? "abandoned line returned first" : "abandoned line returned last";
     $display("cycle %0d: warp redirected to line %h with the queue full, first fill %0d, request %0d and end %0d cycles after the redirect (%s)",
-             cycle, target[43:3], first_fill - redirect_cycle, target_demand - redirect_cycle, end_cycle - redirect_cycle,
-             abandoned_first ? "abandoned line returned first" : "abandoned line returned last");
+             cycle, target[43:3], first_fill - redirect_cycle, target_demand - redirect_cycle, end_cycle - redirect_cycle, order);
   endtask
 
   task automatic run_hazards();
