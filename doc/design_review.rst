@@ -334,7 +334,7 @@ first routed tops. Each names the run or check that answers it.
        against the pin table before the top reads it.
      - ``scripts/check_slice_pins.py`` (fails on a moved pin); a rebuild
        after a netlist-only change kept all 599 pins in place
-       (``runs/ifu_slice-fixed-pins.rst``)
+       (run record "Fixed slice outline and pins")
    * - CL-2
      - The spine was 12.15 um, over the 12 um cap on channels between
        slices.
@@ -364,7 +364,7 @@ first routed tops. Each names the run or check that answers it.
        builder's tree with a chain ahead of each slice. Sign-off reads 79.3
        ps among the top's registers, but the flat report reads 637.6 ps and
        186.5 ps, so the aim stays open.
-     - ``runs/brail_ifu-clock-tree.rst``, the flat clock report
+     - run record "Top clock tree: three attempts at a hand trunk", the flat clock report
    * - CL-5
      - Nothing checked that the top and slice builds belong together, and
        one command had never built and signed off both levels.
@@ -408,13 +408,13 @@ first routed tops. Each names the run or check that answers it.
      - The chains are tuned on the placement estimate, which is within 4 ps
        of the extraction on the top's mean. Insertion is 554.3 ps; skew is
        103.4 ps, the top's own spread, and stays open.
-     - top-route-4 with the flat clock report (``runs/brail_ifu-route-4.rst``)
+     - top-route-4 with the flat clock report (run record "Slice clocks tuned on the placement estimate, and the notch's edge")
    * - CL-10
      - M8 carried most of the top's static drop, 2.52% and 2.75% against 2.0%.
      - high
      - M8 straps every 6 um, 4 um M9 straps centred under the bumps.
      - the drop script's level shares and the partial sign-off top-signoff-5
-       (``runs/brail_ifu-ir-1.rst``)
+       (run record "Static drop of the top: M8 and the M9 feed")
    * - CL-11
      - Router wires ended 0.064 um from the notch, and an M1 router wire left
        one V0.M1.AUX.3 marker.
@@ -422,3 +422,49 @@ first routed tops. Each names the run or check that answers it.
      - The free M5 tracks along the notch's edge are blocked, and the router
        starts at M2.
      - the routing and DRC checks of top-signoff-4
+   * - CL-12
+     - The ECO read the port budgets' reference, the register nearest the
+       mean clock arrival, on the placement estimate, so sign-off read the
+       port paths 16 to 27 ps worse than the ECO (setup -16.3 ps on
+       redirect_pc[329] in top-signoff-6).
+     - high
+     - The ECO reads the constraints again after every extraction.
+     - top-signoff-8: setup +14.4 ps at SS, hold +2.6 ps at FF
+       (run record "Top closure: port budgets, clock gates, test trees, slews and detours")
+   * - CL-13
+     - 52 of the top's 105 clock gates stood over 30 um, and up to 388 um,
+       from the registers they clock; the clean sign-off of commit 62cbab1
+       read 698.0 ps of flat insertion and 123.6 ps of skew.
+     - medium
+     - The clock tree stage moves every gate whose loads are all registers
+       to their centre before the tree, and buffers the test controls' trees
+       again to the gates' new places. The ECO takes chain stages off a
+       slice whose clock pin arrives late on its extraction. The flat clock
+       report reads 537.7 ps and 83.9 ps on top-route-17.
+     - the flat clock reports of top-route-6 to top-route-17
+       (run record "Top closure: port budgets, clock gates, test trees, slews and detours")
+   * - CL-14
+     - 31 nets over the slew limit once extracted (270 pins): test control
+       branches with up to 65 loads, slice 7's miss_addr pins over 200 um,
+       and warp_free bits that the router led round the junction of the
+       spine and the column east of S7. Four repairs on routed or globally
+       routed wires cost 260 to 900 ps of setup.
+     - high
+     - Repaired before the route: a 20% slew margin in the repair stage, a
+       BUFx12f at each far-reaching slice output pin, at most 20 loads a
+       test branch and no buffer under BUFx4 there, and the route and ECO
+       stages route every detoured net again, first; the ECO sizes up slew
+       drivers, and gives each net over 90% of its slew limit with more
+       than 150 um of wire a BUFx16f halfway along, on a row inside the
+       fence the point falls in. No pin is over the limit on top-route-17.
+     - top-signoff-9 to top-signoff-17 (run record "Top closure: port
+       budgets, clock gates, test trees, slews and detours")
+   * - CL-15
+     - A block's timing views written with several corners loaded, or from
+       constraints with set_driving_cell, hide hold at the top.
+     - medium
+     - Each slice view is written in a session of its own (VIEW_CORNER
+       slow, typical, fast) from ``constraints/ifu_slice_view.sdc``, which
+       has no set_driving_cell; the views under top-route-6 and later give
+       clk_core insertion of 244.1, 168.2 and 126.4 ps.
+     - the Makefile's view rules and the latency file beside each view

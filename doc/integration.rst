@@ -252,8 +252,7 @@ these figures.
    * - top
      - 2.0%
      - 2.5%
-     - 1.47% on VDD and 1.58% on VSS (top-signoff-5, partial run of the
-       layout with the current straps)
+     - 1.47% on VDD and 1.58% on VSS (release-1.0)
    * - together
      - 2.4%
      - 3.0%
@@ -262,9 +261,8 @@ these figures.
 For the drop analysis every SRAM draws its figure for an access every cycle,
 20 mW a slice and 160 mW for the block, about 254 mA at 0.63 V. These figures
 rest on typical-only SRAM models and are estimates. The standard-cell power
-at full load is 48.00 mW by ``make check-power`` on the routed netlists, read
-without the top's parasitics because the top's last extraction could not be
-read, so it is an estimate as well.
+at full load is 48.79 mW by ``make checks`` on the routed netlists of both
+levels with their sign-off parasitics (release-1.0).
 
 Clocks
 ------
@@ -315,19 +313,20 @@ between any two ``clk_core`` registers of the block at 100 ps.
      - 255 ps
      - slice-signoff-3
    * - latest flat arrival and skew on the final layout
-     - 554.3 ps and 103.4 ps (skew open)
-     - ``make clock-report``, top-route-4
+     - 537.7 ps and 83.9 ps
+     - ``make clock-report``, release-1.0
    * - mean register latency of the top's view, SS, TT and FF
-     - 428.0, 326.1 and 268.1 ps
-     - ``make handoff``, latency files beside the top's views
+     - 426.4, 323.4 and 265.1 ps
+     - ``make handoff``, release-1.0, latency files beside the top's views
 
 Each slice has its own root clock gate at its clock pin, and its delay is
 part of the insertion delay above. The gate closes 4 cycles after the last of
 the slice's busy terms falls, so with no resident warps (the idle workload)
 every slice's clock stops and no SRAM enable is active. The top's units are
 gated by their own enables. With this gating the idle standard-cell power is
-5.2% of full load and the partial load 28.6% (``make check-power``, without
-the top's parasitics). Keep ``clk_core`` running at idle, because the gate
+5.1% of full load and the partial load 28.6% (``make checks``, with both
+levels' sign-off parasitics, release-1.0), and none of the 128 SRAM enable
+pins toggles at idle. Keep ``clk_core`` running at idle, because the gate
 enables, the launch and invalidate pin registers and the reset logic run on
 the ungated clock, and a launch opens a slice's clock by itself.
 
@@ -418,14 +417,13 @@ the slice flow inside each slice.
      - ``clk_reg``
      - 1,144
 
-The lengths were read by ``make check-scan`` (``scripts/check_scan.py``) on
-the routed top of top-route-2 and the slice of 02:07, where every chain shifted
-4,279 bits with none wrong or unknown. They follow the netlists and must be
-read again on the final layout. Chain 32 is the longest, so
+The lengths were read by ``make checks`` on the final layouts of release-1.0,
+where every chain shifted 4,279 bits with none wrong or unknown. Chain 32 is
+the longest, so
 it sets the shift time (4,079 cycles, 40.8 us at 100 MHz). The scan flops have
 an inverting output only, so whether a chain inverts depends on its length
-and on the inverters between its flops. Flush each chain first to learn its
-polarity.
+and on the inverters between its flops. On the final layouts the even chains
+(0 to 32) invert and the odd chains (1 to 33) do not.
 
 Port budgets
 ------------
@@ -519,9 +517,8 @@ to a port.
 Estimated and open
 ------------------
 
-The design is not signed off. The slice gives SIGNOFF PASS on its own
-(slice-signoff-4), and the open items of the top stand in ``signoff/pending``
-with their figures.
+Both levels are signed off (release-1.0), and no item of either level is
+pending. What remains estimated or short of an aim is listed here.
 
 .. list-table::
    :header-rows: 1
@@ -529,24 +526,19 @@ with their figures.
 
    * - item
      - state
-   * - top timing, slew, routing, DRC and LVS
-     - setup +23.7 ps at SS and hold +4.2 ps at FF, LVS clean; open are 231
-       slew misses on 22 nets, four M5 markers at the notch's port pins and
-       one DRC marker (release-1.0).
-   * - flat timing across the hierarchy
-     - open. Setup -37.8 ps at SS in func and capture, hold +4.0 ps at FF
-       (release-1.0).
-   * - flat insertion delay and skew on the final layout
-     - open, see Clocks
-   * - static drop of the top
-     - open, see Supplies and bumps
-   * - power ratios
-     - idle 5.4% and partial load 28.8% of full load, with both levels'
-       sign-off parasitics (release-1.0)
+   * - flat hold between slices
+     - +0.7 ps at FF in flat timing, on paths from one slice into another
+       through the top's port buffers. The top's own sign-off, which times
+       the slices by their views, reads +11.2 ps there. Keep the block's
+       clock pins and supplies as the notes above give them.
+   * - flat clock skew
+     - 83.9 ps against the 100 ps limit, above the 80 ps aim
    * - SRAM power and drop
      - estimates on typical-only models
-   * - scan chain lengths and polarity on the final layout
-     - open, see Test
-   * - the top's abstract and the notch
-     - not yet checked. Before you place the block, confirm that the top's
-       LEF leaves the notch free for the texture unit.
+   * - the views of ``make handoff``
+     - built by ``make handoff`` in the release clone (release-1.0), 26
+       files. The Liberty views carry a header line that marks them as
+       estimates where a path rests on the typical-only SRAM models. The
+       top's LEF outline is the L's bounding box, and every layer is
+       obstructed over the notch as well, so your placer must allow the
+       texture unit to overlap the block's abstract there.

@@ -145,6 +145,136 @@ Records
      - not run
      - not read
      - not read
+   * - top-signoff-6
+     - brail_ifu
+     - whole sign-off
+     - -16
+     - not read
+     - -1.4
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-6
+     - brail_ifu
+     - partial sign-off
+     - +61
+     - 0
+     - +2.7
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-7
+     - brail_ifu
+     - partial sign-off
+     - +14
+     - 0
+     - +2.6
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-8
+     - brail_ifu
+     - partial sign-off
+     - +41
+     - 0
+     - -2.6
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-10
+     - brail_ifu
+     - partial sign-off
+     - -10
+     - -10
+     - +7.8
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-11
+     - brail_ifu
+     - partial sign-off
+     - +58
+     - 0
+     - +1.9
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-12
+     - brail_ifu
+     - partial sign-off
+     - +57
+     - 0
+     - +7.8
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-14
+     - brail_ifu
+     - partial sign-off
+     - +36
+     - 0
+     - +7.9
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-15
+     - brail_ifu
+     - partial sign-off
+     - +35
+     - 0
+     - +10.6
+     - 0
+     - not run
+     - not read
+     - not read
+   * - top-route-16
+     - brail_ifu
+     - partial sign-off
+     - +41
+     - 0
+     - +8.9
+     - 0
+     - 899
+     - not read
+     - not read
+   * - top-route-17
+     - brail_ifu
+     - partial sign-off
+     - +32
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-signoff-18
+     - brail_ifu
+     - whole sign-off
+     - +32
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 23,509
+     - 3,866
+   * - release-1.0
+     - both
+     - release sign-off
+     - +38, +32
+     - 0
+     - +9.8, +9.9
+     - 0
+     - 0, 0
+     - 20,925, 23,509
+     - 3,031, 3,866
 
 - ``slice-place-1``: first synthesis and placement of the slice on its own
   RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
@@ -200,3 +330,35 @@ Records
   straps under the bumps (commit 75d6872), checked by a partial sign-off run,
   top-signoff-5. The record Static drop of the top gives the shares and
   figures.
+
+- ``top-signoff-6``: the clean ``make signoff`` of commit 62cbab1, at eight
+  threads in 47.5 minutes: slice SIGNOFF PASS, top open on slack, slew and
+  its record, flat timing -39.4 ps, flat clock 698.0 ps and 123.6 ps.
+- ``top-route-6`` to ``top-route-15``: the constraints read again after the
+  ECO's extraction, the clock gates moved to their registers, the test trees
+  buffered again to them, and the slews mended before the route (repair
+  margin, test branches of 20 loads without small buffers, strong buffers at
+  far-reaching slice pins, detoured nets routed again first), and driver
+  sizing, a late slice chain retuned and hold aimed at 15 ps in the ECO;
+  each checked by a partial sign-off run (slack, electrical, routing, lvs),
+  numbered top-signoff-7 to top-signoff-15, with flat timing and the flat
+  clock report on several. Slew went from 362 pins to 12; top-route-15
+  (commit bc78741) passes flat timing and the flat clock report. The record
+  Top closure: port budgets, clock gates, test trees, slews and detours gives
+  the causes, the dropped trials (top-route-9 and top-route-13 among them)
+  and the flat checks.
+- ``top-route-16`` and ``top-route-17``: a BUFx16f halfway along each long
+  net near the slew limit in the ECO. On top-route-16 the legalizer moved the
+  buffers back to their drivers (10 pins still over the limit, 899 router
+  violations in the partial sign-off, top-signoff-16); top-route-17 (commit
+  9602889) puts them on rows inside the fence they fall in and leaves no pin
+  over the limit, with routing and LVS clean (top-signoff-17), flat timing
+  +15.4 ps and +0.7 ps, and 537.7 ps and 83.9 ps in the flat clock report.
+  Same record, section Halfway buffers in the ECO.
+- ``top-signoff-18``: the whole sign-off of top-route-17, run with
+  ``--record``. Every check passed but the record's pending row, under which
+  nothing failed any more; the run wrote the top's figures to
+  ``runs/signoff.csv`` and the row was removed (commit 0df7288).
+- ``release-1.0``: the clean ``make signoff`` of commit 0df7288 and the
+  ``--release`` runs of both levels in the same clone. The record Release 1.0
+  gives the verdicts and figures.

@@ -1,7 +1,7 @@
 Sign-off of the top rebuilt on the fixed slice
 ==============================================
 
-The top of commit 5f2c710 (``runs/brail_ifu-route-3.rst``), on the slice of
+The top of commit 5f2c710 (run record "Top rebuilt on the fixed slice"), on the slice of
 slice-signoff-4, was signed off whole from the working build with six
 threads. Every check whose pending row came from the broken layouts of the
 last session passed, and failed only because its row was still listed

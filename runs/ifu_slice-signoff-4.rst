@@ -2,7 +2,7 @@ Slice sign-off with fixed pins
 ==============================
 
 The slice was rebuilt from its floorplan with the constant outline and the
-pin table (``runs/ifu_slice-fixed-pins.rst``) and signed off whole with
+pin table (run record "Fixed slice outline and pins") and signed off whole with
 ``--record`` on the testbench of commit d96cd57, which catches two more mutants
 than the one of slice-signoff-3. An earlier run of the same layout read the
 testbench while it was being edited and failed its mutants check with the

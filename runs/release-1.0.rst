@@ -1,14 +1,13 @@
 Release 1.0
 ===========
 
-The release was built and signed off from a clean clone of commit 7047981
-with an empty build folder (``make signoff THREADS=8``, 51 minutes). Later
-commits change only documents, run records and ``signoff/pending``. The
-top's ``final.def`` of this run is byte for byte the one of the working
-build at commit 5f2c710 (run top-route-3), so the two runs read the same
-layout. The ``--release`` runs of both levels ran in the same clone on the
-same build, the slice's beside the make run's own slice sign-off and the
-top's beside its top sign-off, each with its own output folder.
+Release 1.0 was built and signed off from a clean clone of commit 0df7288
+with an empty build folder, at eight threads (``make signoff THREADS=8``,
+48 minutes). The ``--release`` runs of both levels then ran side by side in
+the same clone on the same build, each with its own output folder, followed
+by ``make handoff``. The top's ``final.def`` of this run is byte for byte the
+one of the working build of top-route-17, which top-signoff-18 signed off
+whole.
 
 make signoff
 ------------
@@ -16,25 +15,35 @@ make signoff
 .. code-block:: text
 
    SIGNOFF PASS ifu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   SIGNOFF OPEN brail_ifu (not signed off): 24 passed; open: routing, ir, drc, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
-   idle             2.637 mW,   5.4% of full load (limit 15%)
-   partial_load    14.087 mW,  28.8% of full load (limit 40%)
+   SIGNOFF PASS brail_ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   Scan shift check passed: 4 of 4 chains shift
+   Scan shift check passed: 34 of 34 chains shift
+   Four-state reset check of ifu_slice passed
+   Four-state reset check of brail_ifu passed
+     slice        3942 flops,   3937 behind a clock gate (99.9%); 5 from port
+     top's own    5223 flops,   5034 behind a clock gate (96.4%); 189 from port
+     flat        36759 flops,  36530 behind a clock gate (99.4%); 229 from port
+     idle             2.476 mW,   5.1% of full load (limit 15%)
+     partial_load    13.945 mW,  28.6% of full load (limit 40%)
+   Power check passed
+     flat (8 slices and top)  190909 cells (L 6275, R 184634), SLVT 0.0%
    SLVT check passed
-   Checks passed
-   RESULT mode func corner SS setup -37.8 ps (TNS -370.9) hold 16.0 ps (TNS 0.0)
-   RESULT mode func corner FF setup 236.3 ps (TNS 0.0) hold 4.0 ps (TNS 0.0)
-   RESULT registers 35679 insertion 637.6 ps (limit 600) skew 186.5 ps (limit 100)
-   Sign-off failed: flat-timing clock-report
-   make signoff exit 2
+   RESULT mode func corner SS setup 15.4 ps (TNS 0.0) hold 27.1 ps (TNS 0.0)
+   RESULT mode func corner FF setup 255.3 ps (TNS 0.0) hold 0.7 ps (TNS 0.0)
+   RESULT mode shift corner SS setup 7186.0 ps (TNS 0.0) hold 27.1 ps (TNS 0.0)
+   RESULT mode shift corner FF setup 7505.4 ps (TNS 0.0) hold 0.7 ps (TNS 0.0)
+   RESULT mode capture corner SS setup 15.4 ps (TNS 0.0) hold 27.1 ps (TNS 0.0)
+   RESULT mode capture corner FF setup 255.3 ps (TNS 0.0) hold 0.7 ps (TNS 0.0)
+   RESULT registers 35679 insertion 537.7 ps (limit 600) skew 83.9 ps (limit 100)
+   Sign-off targets ran; only SIGNOFF PASS is signed off:
+     ifu_slice: SIGNOFF PASS
+     brail_ifu: SIGNOFF PASS
 
-The project's checks (all 34 scan chains shift, four-state reset, power
-ratios with both levels' sign-off parasitics, clock gating, idle SRAM
-enables, SLVT share) passed. Flat timing missed setup in func and capture at
-SS, and the flat clock report missed both limits, because the chains ahead of
-the slices' clock pins, tuned on global routes, bring the slices' registers
-later on the extracted layout (523 to 638 ps) than the top's (451 to 533 ps).
-The lock check is not applicable in a clone without the shared lock; it
-passes in the working checkout.
+The lock check is not applicable in a clone without the locked limits beside
+it. It passes in the working checkout (top-signoff-18 ran it). The power
+check reads the standard cells of both levels with both levels' sign-off
+parasitics, and leaves the SRAMs out (240.9 mW at full load on typical-only
+models). At idle none of the 128 SRAM enable pins toggles.
 
 Release runs
 ------------
@@ -42,10 +51,19 @@ Release runs
 .. code-block:: text
 
    SIGNOFF PASS ifu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL brail_ifu (not signed off): 24 passed; failed: routing, ir, drc, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS brail_ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The release bars admit nothing open, so the top's five open items fail
-there. They are the same items as in the make run.
+Both levels pass the release bars, which admit nothing open. ``make
+handoff`` then wrote the 26 hand-off files into ``build/handoff`` in under a
+minute from the same build. The top's views give clk_core insertion of 426.4,
+323.4 and 265.1 ps to its own registers at SS, TT and FF, and 438.6, 318.5
+and 251.6 ps to the slices' registers.
+
+An earlier cut of the release at commit bc78741 (top-route-15) gave SIGNOFF
+PASS for the slice and SIGNOFF OPEN for the top in its ``make signoff`` run,
+with 12 pins over the slew limit and the top's record open, and SIGNOFF FAIL
+for the top in its ``--release`` run on those two items. Commits 9602889 to
+0df7288 closed both.
 
 Figures
 -------
@@ -58,25 +76,50 @@ Figures
      - brail_ifu
    * - setup slack at SS, func
      - +38.2 ps
-     - +23.7 ps (flat: -37.8 ps)
-   * - hold slack at FF
+     - +31.6 ps (flat: +15.4 ps)
+   * - hold slack, worst corner
      - +9.8 ps
-     - +4.2 ps (flat: +4.0 ps)
+     - +9.9 ps at SS, +11.2 ps at FF (flat: +0.7 ps at FF)
+   * - scan shift setup at SS
+     - +7.48 ns
+     - +7.21 ns
    * - static drop
      - 0.22%
-     - 2.52% VDD, 2.75% VSS (limit 2.0%)
-   * - slew misses
+     - 1.47% VDD, 1.58% VSS
+   * - pins over a slew limit
      - none
-     - 231 pins on 22 nets
-   * - DRC markers outside the stock rules
-     - 0
-     - 1
-   * - router markers
-     - 0
-     - 4
+     - none
+   * - DRC and router violations
+     - 0 and 0
+     - 0 and 0
    * - clk_core insertion and skew
-     - 258 ps, 27.3 ps
-     - 451.6 ps and 79.3 ps among the top's registers; flat 637.6 ps and 186.5 ps
-   * - idle and partial-load power
+     - 257.7 ps, 27.3 ps
+     - 450.8 ps and 70.3 ps among the top's registers; flat 537.7 ps and
+       83.9 ps
+   * - port register skew at SS (clk_core)
      - \-
-     - 5.4% and 28.8% of full load
+     - 24.5 ps (at most 55.6 ps)
+   * - cells and cell area
+     - 16,491 synthesized, 20,925 placed, 3,031.2 um2
+     - 13,616 synthesized, 23,509 placed, 3,866.3 um2
+   * - outline
+     - 8,972.5 um2
+     - 115,453 um2
+   * - power at full load (sign-off's own)
+     - 51.8 mW
+     - 418.5 mW, 414.2 mW of it in the slices
+   * - testbench coverage, lines and branches
+     - 98.7% and 98.8%
+     - 99.0% and 98.8%
+   * - mutants caught, general and control
+     - 90.0% and 80.0%
+     - 93.3% and 90.0%
+
+Later commits
+-------------
+
+The commits after 0df7288 add the ``hazards`` testbench run for the protocol
+models' findings MF-2 to MF-5 and change documents only. They change no RTL,
+constraint or flow script, so the layouts and their sign-off figures stand.
+The testbench checks were run again on them, as Testbench after the release
+records below.
