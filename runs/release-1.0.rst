@@ -121,5 +121,22 @@ Later commits
 The commits after 0df7288 add the ``hazards`` testbench run for the protocol
 models' findings MF-2 to MF-5 and change documents only. They change no RTL,
 constraint or flow script, so the layouts and their sign-off figures stand.
-The testbench checks were run again on them, as Testbench after the release
-records below.
+The testbench checks were run again on them, as the next section records.
+
+Testbench after the release
+---------------------------
+
+With the ``hazards`` run added (commit 9adf8e6), the sign-off command's
+testbench groups were run on both levels with ``--only bench,coverage,
+mutants,gatesim`` on the release layouts. Both gave SIGNOFF PARTIAL, which
+is what ``--only`` gives, with every item of those groups passing:
+
+.. code-block:: text
+
+   ifu_slice  PASS bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 26 of 26
+   brail_ifu  PASS bench 17 of 17, coverage 3 of 3, mutants 2 of 2, gatesim 26 of 26
+
+Coverage and the mutation figures are unchanged from the release run (slice
+98.7% of lines, 98.8% of branches, 27 of 30 general and 16 of 20 control
+mutants; top 99.0%, 98.8%, 28 of 30 and 18 of 20). The whole sign-off was
+not run again on these commits.
