@@ -153,7 +153,7 @@ model:
 
 # Testbench runs on the RTL, each with its own seed, passing on a last line of BENCH PASS
 BENCH_FILES ?= $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv) tb/ifu_tb_pkg.sv tb/brail_ifu_tb.sv
-BENCH_TESTS ?= full_load idle partial_load successor gated empty dependency redirect registers reset_core reset_reg traffic hazards
+BENCH_TESTS ?= full_load idle partial_load successor gated empty dependency redirect registers reset_core reset_reg traffic
 CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 bench:
 	mkdir -p build/bench

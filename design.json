@@ -51,8 +51,7 @@
       "+test=registers +seed=9",
       "+test=reset_core +seed=10",
       "+test=reset_reg +seed=11",
-      "+test=traffic +seed=12",
-      "+test=hazards +seed=13"
+      "+test=traffic +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -257,7 +257,7 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        ``fetch_rtl`` no overtaken load writes, with the generation
        compare left out.
      - the fetch pipeline model (variant 4), ``fetch_rtl``,
-       ``redirect``, ``hazards`` (a second redirect 1 to 8 cycles after the
+       ``redirect`` (its hazard cases send a second redirect 1 to 8 cycles after the
        marked quadword of the first, while the first target's loads are in
        the read stage). The engine may not redirect a warp again before its
        marked quadword, so no bench case sends two redirects in consecutive
@@ -270,7 +270,7 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        matches an entry whose last beat is in the same cycle or the cycle
        before, and ``fetch_rtl`` finds no parked load without its
        entry.
-     - the fetch pipeline model (variant 5), ``fetch_rtl``, ``hazards``
+     - the fetch pipeline model (variant 5), ``fetch_rtl``, ``redirect``
        (a second warp launched on a missing line at 17 offsets around its
        last beat, so that its miss meets the ending entry in the last-beat
        cycle and in the cycle after).
@@ -282,7 +282,7 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        stage leaves that cycle out. The RTL leaves that cycle out and replays
        a tag compare held across a last beat, and ``fetch_rtl`` finds
        no line in both ways.
-     - the fetch pipeline model (variant 6), ``fetch_rtl``, ``hazards``
+     - the fetch pipeline model (variant 6), ``fetch_rtl``, ``redirect``
        (the same sweep puts the second warp's tag compare and its selection
        in the last-beat cycle; one request for the line, and the line
        missed again once two other lines of its set have filled).
@@ -302,7 +302,7 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        Eight entries, invalidates and two-line clauses are not checked for
        liveness.
      - ``fetch_rtl_live`` (passes), ``fetch_rtl_live_v10`` (fails),
-       ``hazards`` (eight slow lines hold every entry, one of them a
+       ``redirect`` (eight slow lines hold every entry, one of them a
        successor miss left by a redirect, and the redirected warp parks on
        the full queue; it must issue within 700 cycles, with the abandoned
        line returning first and last).

@@ -118,25 +118,43 @@ Figures
 Later commits
 -------------
 
-The commits after 0df7288 add the ``hazards`` testbench run for the protocol
-models' findings MF-2 to MF-5 and change documents only. They change no RTL,
-constraint or flow script, so the layouts and their sign-off figures stand.
-The testbench checks were run again on them, as the next section records.
+The commits after 0df7288 add hazard cases for the protocol models' findings
+MF-2 to MF-5 to the testbench's ``redirect`` run and change documents only.
+They change no RTL, constraint or flow script, so the layouts and their
+sign-off figures stand. The testbench checks were run again on them, as the
+next section records.
 
 Testbench after the release
 ---------------------------
 
-With the ``hazards`` run added (commit 9adf8e6), the sign-off command's
-testbench groups were run on both levels with ``--only bench,coverage,
-mutants,gatesim`` on the release layouts. Both gave SIGNOFF PARTIAL, which
-is what ``--only`` gives, with every item of those groups passing:
+The cases first stood as a thirteenth run, ``hazards`` (commit 9adf8e6). The
+sign-off command's testbench groups passed with it on both levels (``--only
+bench,coverage,mutants,gatesim``, bench 16 of 16 items on the slice and 17
+of 17 on the top, gatesim 26 of 26 on each), but CI's early sign-off then
+failed the design check, which allows at most 12 runs:
 
 .. code-block:: text
 
-   ifu_slice  PASS bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 26 of 26
-   brail_ifu  PASS bench 17 of 17, coverage 3 of 3, mutants 2 of 2, gatesim 26 of 26
+   FAIL  design       13 of 14 items passed, 12 s
+           fail bench/runs: 13 runs (at most 12)
 
-Coverage and the mutation figures are unchanged from the release run (slice
-98.7% of lines, 98.8% of branches, 27 of 30 general and 16 of 20 control
-mutants; top 99.0%, 98.8%, 28 of 30 and 18 of 20). The whole sign-off was
-not run again on these commits.
+The cases therefore run at the end of the ``redirect`` run, after its own
+cases, and the run list is back to twelve. The checks below were run again
+on that form. Coverage and the mutation figures are the release run's
+(slice 98.7% of lines, 98.8% of branches, 27 of 30 general and 16 of 20
+control mutants; top 99.0%, 98.8%, 28 of 30 and 18 of 20). The whole
+sign-off was not run again on these commits.
+
+.. code-block:: text
+
+   ifu_slice  PASS design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24
+   brail_ifu  PASS design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24
+
+A scratch probe outside the repository, which prints the loader's stages
+from inside the slice, showed on the combined run that each case still meets
+its window: the second redirect meets a live hit of the warp in the read
+stage, a miss merges with its entry in the last-beat cycle (offset 10) and
+the cycle after (offset 11), the selection is skipped in a last-beat cycle
+(offset 12), and the redirected warp parks on the full queue. Nothing at the
+ports shows this, so a change of pipeline delays could move a case out of
+its window without a failure.

@@ -1364,12 +1364,14 @@ module brail_ifu_tb;
       "gated": run_gated();
       "empty": run_empty();
       "dependency": run_dependency();
-      "redirect": run_redirect();
+      "redirect": begin
+        run_redirect();
+        run_hazards();
+      end
       "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "traffic": run_traffic();
-      "hazards": run_hazards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
