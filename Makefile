@@ -122,6 +122,10 @@ views: build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_typical.lib 
 build/ifu_slice/ifu_slice_slow.lib: $(call deps,$(SLICE_VIEW))
 	VIEW_CORNER=slow $(SLICE_FLOW) -log build/ifu_slice/15_view_slow.log flow/ifu_slice/views.tcl
 
+# The slow view's session also writes the spread of the slice's register clock arrivals, for the top's clock ECO
+build/ifu_slice/ifu_slice_slow_spread.txt: build/ifu_slice/ifu_slice_slow.lib
+	test -s $@
+
 build/ifu_slice/ifu_slice_typical.lib: $(call deps,$(SLICE_VIEW))
 	VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIB_FILES)" $(SLICE_FLOW) -log build/ifu_slice/15_view_typical.log flow/ifu_slice/views.tcl
 

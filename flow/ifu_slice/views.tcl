@@ -13,6 +13,20 @@ set handle [open $results/ifu_slice_${corner}_latency.txt w]
 puts $handle [format "clk_core %.1f ps" $latency]
 close $handle
 
+# Give the top the earliest and latest register arrival too, against which it holds the flat skew of its own
+# registers
+set times {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  set late [get_property $pin arrival_max_rise]
+  if {$late ne ""} { lappend times $late }
+}
+if {[llength $times] < 1000} { error "only [llength $times] clk_core registers have a clock arrival" }
+set times [lsort -real $times]
+set handle [open $results/ifu_slice_${corner}_spread.txt w]
+puts $handle [format "clk_core registers %d earliest %.1f ps latest %.1f ps" [llength $times] [lindex $times 0] [lindex $times end]]
+close $handle
+puts [format "Register clock arrival at the %s corner: %.1f to %.1f ps" $corner [lindex $times 0] [lindex $times end]]
+
 # The top derates the slices like its own cells, on the ground that no boundary arc of this view passes an SRAM,
 # whose models exist only at the typical corner. Stop if one does, or if the search finds no boundary path at all.
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
