@@ -170,6 +170,21 @@ bench:
 	  seed=$$((seed + 1)); \
 	done
 
+# Hazard cases of the redirect run, with its bench seed, each counted in its window by a monitor beside the testbench
+.PHONY: hazard-windows
+hazard-windows: MONITOR_FILES = tb/hazard_windows.sv
+hazard-windows: MONITOR_TOP = hazard_windows
+hazard-windows:
+	mkdir -p build/hazards
+	seed=0; for test in $(BENCH_TESTS); do seed=$$((seed + 1)); [ $$test = redirect ] && break; done; \
+	[ "$$test" = redirect ] || { echo "redirect is not in BENCH_TESTS"; exit 1; }; \
+	echo "Running redirect with seed $$seed and the hazard window monitor"; \
+	$(MONITOR_RUN) +test=redirect +seed=$$seed \
+	  > build/hazards/redirect.log 2>&1 || { tail -20 build/hazards/redirect.log; exit 1; }
+	tail -9 build/hazards/redirect.log
+	grep -qx 'BENCH PASS' build/hazards/redirect.log
+	tail -1 build/hazards/redirect.log | grep -qx 'HAZARD WINDOWS PASS'
+
 # Constraints and taps of every level before routing
 early: $(addprefix early-,$(EARLY_LEVELS))
 early-ifu_slice: build/ifu_slice/placed.def
@@ -177,8 +192,8 @@ early-ifu_slice: build/ifu_slice/placed.def
 
 ci-flow: build/ifu_slice/placed.def check-floorplan equiv check-top-floorplan
 
-# Landing checks: the design, bench, coverage and mutants, the slice flow, and the early runs
-ci: ci-flow early
+# Landing checks: the design, bench, coverage and mutants, the slice flow, the early runs and the hazard windows
+ci: ci-flow early hazard-windows
 	signoff run signoff/ifu_slice.toml --only lock,design --out build/ci/ifu_slice
 	signoff run signoff/brail_ifu.toml --only lock,design,bench,coverage,mutants --out build/ci/brail_ifu
 
