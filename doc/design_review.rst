@@ -215,6 +215,13 @@ These rows come from the protocol models. Each broken variant named below is
 the model with that rule removed, and it fails. The model of the fetch
 pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
 
+The bench sees the hazard cases of ``redirect`` only at the ports, so
+``make hazard-windows`` runs ``redirect`` at its bench seed with a monitor
+beside the testbench. The monitor counts each window below in the loader of
+every slice, in the cycles with the prefetch off as the hazard cases run it,
+because the redirect traffic earlier in the run meets the same windows. The
+check fails when a window is empty, and it runs on the RTL only.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -258,10 +265,12 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        compare left out.
      - the fetch pipeline model (variant 4), ``fetch_rtl``,
        ``redirect`` (its hazard cases send a second redirect 1 to 8 cycles after the
-       marked quadword of the first, while the first target's loads are in
-       the read stage). The engine may not redirect a warp again before its
-       marked quadword, so no bench case sends two redirects in consecutive
-       cycles.
+       marked quadword of the first), ``hazard-windows`` (redirect starts of a
+       warp whose last start was a redirect, while a live load of the warp is
+       in the data-read stage). At the bench seed four of the eight second
+       redirects meet that window. The engine may not redirect a warp again
+       before its marked quadword, so no bench case sends two redirects in
+       consecutive cycles.
    * - MF-3
      - A load that merges with an entry in the cycle of its last beat parks
        after the wake has been formed, and is never woken.
@@ -273,7 +282,9 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
      - the fetch pipeline model (variant 5), ``fetch_rtl``, ``redirect``
        (a second warp launched on a missing line at 17 offsets around its
        last beat, so that its miss meets the ending entry in the last-beat
-       cycle and in the cycle after).
+       cycle and in the cycle after), ``hazard-windows`` (live misses that
+       merge with an entry in that entry's last-beat cycle, and those in the
+       cycle after, counted apart).
    * - MF-4
      - A tag read in the cycle in which a last beat writes the tag misses on
        a line that is just becoming valid, and the line ends up in both ways.
@@ -285,7 +296,11 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
      - the fetch pipeline model (variant 6), ``fetch_rtl``, ``redirect``
        (the same sweep puts the second warp's tag compare and its selection
        in the last-beat cycle; one request for the line, and the line
-       missed again once two other lines of its set have filled).
+       missed again once two other lines of its set have filled),
+       ``hazard-windows`` (last-beat cycles that skip a selection of the
+       filling line or hold a tag compare of it). The sweep meets only the
+       skipped selection, so no bench case reaches the replay of a held tag
+       compare (``tag_stale``).
    * - MF-5
      - A warp misses while every miss queue entry is held, one of them by a
        miss that its warp left for a redirect, and parks on the full queue.
@@ -305,7 +320,8 @@ pipeline as built (``fetch_rtl``) checks the RTL's own form of each rule.
        ``redirect`` (eight slow lines hold every entry, one of them a
        successor miss left by a redirect, and the redirected warp parks on
        the full queue; it must issue within 700 cycles, with the abandoned
-       line returning first and last).
+       line returning first and last), ``hazard-windows`` (misses of a warp
+       whose last start was a redirect that park on the full queue).
 
 Closure findings
 ----------------
