@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] corners.tcl]
 # The constraints place each port's budget at the register whose clock arrives nearest the mean, and until they are
 # read again on the extracted wires that reference stays where the placement estimate put it: on the layout of
 # top-route-5 it moved 16 ps later at SS once read again (redirect_pc[329] into slice 7 went from +10.6 to -5.4 ps),
-# which was most of what sign-off read worse than this stage.
+# which was most of what sign-off read worse than this stage. The input ports' hold is then counted 10 ps tighter
+# than their budget. Flat timing counts every port budget from the mean arrival of all registers, the slices' own
+# among them, which came 8.7 ps before the mean of the top's registers at FF on release 1.0, so redirect_pc[180] into
+# slice 4 read +11.2 ps in the top's sign-off and +0.7 ps flat, and -0.0 ps after the skew ECO of top-route-18.
+# Sign-off's own budget stays as the constraints give it.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 proc time_routed {} {
   extract_parasitics -ext_model_file $::rules -for_timing
@@ -15,6 +19,8 @@ proc time_routed {} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   if {[info procs flow_hook_constraints] ne ""} { flow_hook_constraints }
+  set inputs [get_ports {issue_ready* redirect_* release_* fill_req_ready fill_rsp_valid fill_rsp_tag* fill_rsp_data* launch_valid launch_pc*}]
+  set_input_delay {*}[at_mean_arrival clk_core] -min -10 $inputs
 }
 time_routed
 report_corners
@@ -79,6 +85,119 @@ proc retune_slice_chains {} {
   }
 }
 
+# Bring the top's earliest clock leaves within the skew aim of the slices' latest registers
+# The flat clock report of release 1.0 (top-route-17) read 83.9 ps of skew at SS against the aim of 80 ps. Its latest
+# register was one of slice 4's, at 537.7 ps; its 53 earliest were the top's, on eleven leaves of the tree that clock
+# the fill network's nodes and the launch unit's free masks, at 453.8 to 459.7 ps. The slices' registers reach this
+# stage only as their clock pins, so each slice's registers are placed at its pin's arrival plus the spread inside the
+# slice at SS, which the slice's view stage writes for a few slews of the pin and which is read here between them at
+# the pin's own slew. Every top leaf whose earliest register arrives more than 70 ps before the latest slice register
+# gets one chain stage ahead of it (about 15 ps at SS), and the net that fed the leaf is routed again. The aim of 80 ps
+# is taken 10 ps lower here, because on top-route-17 sign-off's extraction put the slices' latest registers 9 ps and
+# the top's earliest 4.5 ps later than this one does (skew 83.9 ps flat, 79.2 ps here). Only leaves that clock top
+# registers alone are taken. The setup and hold repair of the round then follow.
+set skew_aim 70.0
+proc read_slice_spread {} {
+  set file [regsub {\.lib$} [lindex $::env(SLICE_LIBS) 0] {_spread.txt}]
+  set handle [open $file]
+  set table {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {slew ([0-9.]+) ps registers [0-9]+ earliest ([0-9.]+) ps latest ([0-9.]+) ps} $line -> slew earliest latest]} {
+      lappend table [list $slew $earliest $latest]
+    }
+  }
+  close $handle
+  if {[llength $table] < 2} { error "no register spread by slew in $file" }
+  return $table
+}
+proc slice_registers {slice} {
+  set pin [get_pins "$slice/clk_core"]
+  set arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
+  set table [read_slice_spread]
+  lassign [lindex $table 0] low_slew low_earliest low_latest
+  if {$slew > [lindex $table end 0]} { error "slew $slew ps at $slice/clk_core is beyond the slice's spread table" }
+  foreach row [lrange $table 1 end] {
+    lassign $row high_slew high_earliest high_latest
+    if {$slew <= $high_slew} break
+    lassign $row low_slew low_earliest low_latest
+  }
+  set weight [expr {($slew - $low_slew) / double($high_slew - $low_slew)}]
+  set earliest [expr {$arrival + $low_earliest + $weight * ($high_earliest - $low_earliest)}]
+  set latest [expr {$arrival + $low_latest + $weight * ($high_latest - $low_latest)}]
+  return [list $earliest $latest $slew]
+}
+proc top_clock_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "ifu_slice"} continue
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $leaves $name] || $late < [dict get $leaves $name]} { dict set leaves $name $late }
+  }
+  return $leaves
+}
+proc slices_latest {} {
+  set latest 0.0
+  foreach slice [dict keys [slice_clock_arrivals]] {
+    set latest [expr {max($latest, [lindex [slice_registers $slice] 1])}]
+  }
+  return $latest
+}
+proc report_flat_skew {label} {
+  set text {}
+  set slice_early 1e9
+  set slice_late 0.0
+  foreach slice [lsort [dict keys [slice_clock_arrivals]]] {
+    lassign [slice_registers $slice] earliest latest slew
+    set slice_early [expr {min($slice_early, $earliest)}]
+    set slice_late [expr {max($slice_late, $latest)}]
+    lappend text [format "%s %.1f-%.1f (slew %.1f)" [regsub {^g_slice\\?\[([0-9])\\?\].*} $slice {\1}] $earliest $latest $slew]
+  }
+  set top_early [tcl::mathfunc::min {*}[dict values [top_clock_leaves]]]
+  set skew [expr {$slice_late - min($slice_early, $top_early)}]
+  puts "Slice registers at SS, $label (ps): [join $text {, }]"
+  puts [format "Flat clock at SS, %s: slices' registers %.1f to %.1f ps, top's earliest %.1f ps, skew %.1f ps" \
+    $label $slice_early $slice_late $top_early $skew]
+}
+proc delay_early_leaves {} {
+  global skew_aim
+  set block [ord::get_db_block]
+  set latest [slices_latest]
+  set floor [expr {$latest - $skew_aim}]
+  set delayed 0
+  dict for {name earliest} [top_clock_leaves] {
+    if {$earliest >= $floor} continue
+    set leaf [$block findInst $name]
+    set master [[$leaf getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      puts [format "  %s (%s): earliest register at %.1f ps, not a buffer or gate, left" $name $master $earliest]
+      continue
+    }
+    set input [[$leaf findITerm [clock_input $leaf]] getNet]
+    set shared 0
+    foreach iterm [$input getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "ifu_slice"} { set shared 1 }
+    }
+    if {$shared} {
+      puts [format "  %s: earliest register at %.1f ps, but its input feeds a slice too, left" $name $earliest]
+      continue
+    }
+    add_stage $leaf
+    set stage [lindex [chain_of $leaf] 0]
+    lassign [$stage getLocation] x y
+    join_fence $stage $x $y
+    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    puts [format "  %s: earliest register at %.1f ps against %.1f ps, one chain stage added" $name $earliest $floor]
+    incr delayed
+  }
+  puts [format "Top clock leaves delayed: %d, against the slices' latest register at %.1f ps" $delayed $latest]
+}
+
 # Size up the drivers of the nets near or over a slew limit
 # Repaired before the route, the layout of top-route-11 still had 24 pins over the limit in sign-off, most of them
 # within 0.02 ns of it, on nets driven by small buffers (the scan enable's port buffer among them). Only the driver of
@@ -118,6 +237,20 @@ proc size_slew_drivers {} {
   puts "Drivers sized up for slew: $sized of [dict size $drivers] near or over the limit"
 }
 
+# Put a new cell into the unit fence that holds the point (x, y), if one does
+# The legalizer keeps every cell out of a fence but its group's, so a cell left out of the fence it stands in is moved
+# out of it, which took buffers 100 um away on top-route-16.
+proc join_fence {inst x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
 # Put a second buffer halfway along each long net that still reads near a slew limit
 # On the route of top-route-15 the pins over the limit hung on repeater chains that the repair stage had spaced on the
 # placement estimate: BUFx16f repeaters along the spine, each driving one load 224 to 244 um east (0.31 to 0.36 ns at
@@ -149,7 +282,7 @@ proc split_long_nets {} {
     }
   }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set split 0
+  global split
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
@@ -201,21 +334,15 @@ proc split_long_nets {} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name slew_split_${split}_ -net_name slew_split_net_${split}_
     foreach inst [$block getInsts] {
-      if {![string match "slew_split_${split}_*" [$inst getName]]} continue
-      foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-            [lindex [$region getGroups] 0] addInst $inst
-          }
-        }
-      }
+      if {[string match "slew_split_${split}_*" [$inst getName]]} { join_fence $inst $x $y }
     }
     puts [format "  %s: %.0f um of wire to %d loads, buffer at (%.1f, %.1f)" $name $wire [llength $loads] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr split
   }
-  puts "Long nets near a slew limit given a buffer halfway: $split"
+  puts "Long nets near a slew limit given a buffer halfway: $split in all"
 }
+set split 0
 
 # Repair the ends that still miss, route the changed nets and extract again
 # Sign-off read the same layout 23 ps worse than this extraction, so a second pass aims at 25 ps. Asked for 25 ps at
@@ -229,10 +356,12 @@ proc repair_and_route {round} {
   }
   if {$round == 1} {
     report_slice_clocks "before the ECO"
+    report_flat_skew "before the ECO"
     retune_slice_chains
-    size_slew_drivers
-    split_long_nets
+    delay_early_leaves
   }
+  size_slew_drivers
+  split_long_nets
   repair_timing -setup -setup_margin 5
   repair_timing -setup -setup_margin 25
   repair_timing -hold -hold_margin 15 -setup_margin 10
@@ -247,11 +376,27 @@ proc repair_and_route {round} {
 }
 repair_and_route 1
 
-# Run a second round where the new routes cost a path its slack
-if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+# Run a second round where the new routes cost a path its slack or left a net over a slew limit
+# On top-route-18 the router still led one of the launch unit's nets round the detour east of S7 after the three
+# passes (300 um of wire for 115 um, 0.44 ns of slew at SS), so the slew repair of the first round runs once more.
+proc slew_violations {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set count 0
+  foreach corner {slow fast} {
+    with_output_to_variable slews { report_check_types -max_slew -violators -corner $corner }
+    incr count [llength [regexp -all -inline -line {VIOLATED} $slews]]
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $count
+}
+set slews [slew_violations]
+puts "Pins over a slew limit after round 1: $slews"
+if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0 || $slews > 0} {
   repair_and_route 2
+  puts "Pins over a slew limit after round 2: [slew_violations]"
 }
 report_slice_clocks "after the ECO"
+report_flat_skew "after the ECO"
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast
 
