@@ -87,7 +87,8 @@ $(TOP)/7_groute.odb: $(call deps,$(TOP)/6_repair.odb flow/brail_ifu/groute.tcl $
 $(TOP)/8_route.odb: $(call deps,$(TOP)/7_groute.odb flow/brail_ifu/route.tcl flow/brail_ifu/detours.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/8_route.log flow/brail_ifu/route.tcl
 
-$(TOP)/9_eco.odb: $(call deps,$(TOP)/8_route.odb flow/brail_ifu/eco.tcl flow/brail_ifu/detours.tcl flow/brail_ifu/clock_chains.tcl $(TOP_CORNERS))
+$(TOP)/9_eco.odb: $(call deps,$(TOP)/8_route.odb flow/brail_ifu/eco.tcl flow/brail_ifu/detours.tcl flow/brail_ifu/clock_chains.tcl $(TOP_CORNERS)) \
+  $(call content,build/ifu_slice/ifu_slice_slow_spread.txt)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/9_eco.log flow/brail_ifu/eco.tcl
 
 $(TOP)/final.def: $(call deps,$(TOP)/9_eco.odb flow/brail_ifu/final.tcl $(TOP_CORNERS))
@@ -146,6 +147,10 @@ $(TOP)/flat_timing.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constr
 
 clock-report: $(TOP)/clock_tree.rpt
 $(TOP)/clock_tree.rpt: $(FLAT_INPUTS) scripts/clock_tree_report.tcl constraints/brail_ifu_func.sdc
-	$(FLAT_ENV) $(LAYOUT) scripts/clock_tree_report.tcl > $@.part 2>&1; status=$$?; \
-	grep -vE '^(read |\[)' $@.part | tail -16; \
+	rm -f $@ $@.part; status=0; \
+	for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner $(FLAT_ENV) $(LAYOUT) scripts/clock_tree_report.tcl > $(TOP)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -vE '^(read |\[)' $(TOP)/clock_tree_$$corner.log | tail -16 | tee -a $@.part; \
+	  grep -q "^PASS: clk_core insertion delay and skew at $$corner" $(TOP)/clock_tree_$$corner.log || status=1; \
+	done; \
 	test $$status -eq 0 && mv $@.part $@
