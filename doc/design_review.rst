@@ -378,8 +378,8 @@ first routed tops. Each names the run or check that answers it.
        read 88.9 ps at SS and 63.6 ps at FF, but overflowed global routing
        at the junction of the spine and the inner strip. The flow keeps the
        builder's tree with a chain ahead of each slice. Sign-off reads 79.3
-       ps among the top's registers, but the flat report reads 637.6 ps and
-       186.5 ps, so the aim stays open.
+       ps among the top's registers, but the flat report read 637.6 ps and
+       186.5 ps then. The aim was met later by the ECO of CL-16.
      - run record "Top clock tree: three attempts at a hand trunk", the flat clock report
    * - CL-5
      - Nothing checked that the top and slice builds belong together, and
@@ -484,3 +484,27 @@ first routed tops. Each names the run or check that answers it.
        has no set_driving_cell; the views under top-route-6 and later give
        clk_core insertion of 244.1, 168.2 and 126.4 ps.
      - the Makefile's view rules and the latency file beside each view
+   * - CL-16
+     - The flat skew of release 1.0 was 83.9 ps against the 80 ps aim. The
+       earliest registers were the top's, on nine leaves of the fill
+       network's nodes and the launch unit, and the ECO placed the slices'
+       registers 10 to 20 ps early because the slice's spread was timed from
+       an ideal edge.
+     - medium
+     - The slice's view stage writes its register spread for pin slews of 0
+       to 200 ps, the ECO reads it at each slice pin's slew and gives each top
+       leaf more than 70 ps ahead of the slices' latest register a chain
+       stage. The flat clock report runs at SS and FF.
+     - the flat clock report of top-route-19: 73.7 ps at SS, 74.0 ps at FF
+       (run record "Top clock skew and flat port hold in the ECO")
+   * - CL-17
+     - Flat timing counts the port budgets from the mean of all registers,
+       which lies 8.7 ps before the top's own mean at FF, so a port path
+       into slice 4 read +11.2 ps in the top's sign-off and +0.7 ps flat,
+       and -0.0 ps once the skew ECO had moved slice 4's clock by 0.8 ps.
+     - medium
+     - The ECO counts every clk_core input's hold 10 ps tighter than its
+       budget, and repairs slew again in a second round when the route
+       leaves a net over the limit.
+     - flat timing of top-route-19: hold +9.8 ps at FF, setup +5.0 ps at SS
+       (same record)

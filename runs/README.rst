@@ -362,3 +362,15 @@ Records
 - ``release-1.0``: the clean ``make signoff`` of commit 0df7288 and the
   ``--release`` runs of both levels in the same clone. The record Release 1.0
   gives the verdicts and figures.
+- ``release-1.0`` again, on commit ac3339e with the hazard cases in the
+  bench and sign-off 1.6d: the clean ``make signoff`` (48 minutes), both
+  ``--release`` runs and ``make handoff`` in a fresh clone. Both levels gave
+  SIGNOFF PASS in both, with the figures of release 1.0.
+- ``top-route-18`` and ``top-route-19``: the skew ECO. Nine of the top's
+  clock leaves get a chain stage against the slices' latest register, read
+  at each slice pin's slew. top-route-18 met the skew aim (74.7 ps) but left
+  two slew pins and flat hold at -0.0 ps (top-signoff-19); top-route-19
+  (commit f2fe201) also counts input hold 10 ps tighter and repairs slew
+  again after the route, and passes the partial sign-off (top-signoff-20),
+  flat timing (+5.0 ps, +9.8 ps) and the flat clock report (73.7 ps at SS,
+  74.0 ps at FF). Record Top clock skew and flat port hold in the ECO.
