@@ -1464,6 +1464,84 @@
              cycle, target[43:3], first_fill - redirect_cycle, target_demand - redirect_cycle, end_cycle - redirect_cycle, order);
   endtask
 
+  // Move the return of an outstanding line to the given cycle
+  function automatic void return_line_at(line_address_t line, int due);
+    foreach (outstanding[index]) begin
+      if (outstanding[index].line == line) outstanding[index].due = due;
+    end
+  endfunction
+
+  // Hold a lookup of a filling line in the tag stage across the line's last beat
+  // Three lines return back to back. The warp woken by the first waits in the data-read stage while the
+  // later beats hold it, and the warp woken by the second waits behind it in the hit stage, so a warp
+  // launched on the third line can have its tag compare held there over the third line's last beat.
+  task automatic compare_held_over_last_beat(input int offset);
+    quad_address_t base;
+    quad_address_t first;
+    quad_address_t second;
+    quad_address_t line;
+    quad_address_t neighbour;
+    quad_address_t held[$];
+    int slots[$];
+    int demands;
+    int held_demands;
+    int since;
+    int release_cycle;
+    int late_slot;
+    int late_launch;
+    invalidate_all();
+    base = upper_free + 44'h1000;
+    base[7:0] = 8'(8 * random_source.below(32));
+    first = line_clause(base);
+    second = line_clause(base + 44'd8);
+    line = line_clause(base + 44'd16);
+    neighbour = line_clause(base + 44'd16 + 44'd256);
+    upper_free = base + 44'h400;
+
+    // Keep a line in the other way of the contested line's set
+    launch_single(neighbour, "neighbour of the line");
+    wait_quiet(2000, "neighbour of the line");
+
+    // Park a warp on each line while the memory holds every fill
+    held = '{first, second, line};
+    foreach (held[index]) slow_line_cycles[held[index][43:3]] = 600;
+    demands = demand_from[0];
+    since = cycle;
+    foreach (held[index]) begin
+      launch_single(held[index], "warp on a held line");
+      slots.push_back(last_launch_slot);
+    end
+    while (outstanding.size() != 3 && cycle - since < 400) @(posedge clk_core);
+    if (outstanding.size() != 3) fail($sformatf("%0d held lines outstanding, expected 3", outstanding.size()));
+
+    // Return the three lines back to back and launch a last warp on the third
+    release_cycle = cycle + 10;
+    return_line_at(first[43:3], release_cycle);
+    return_line_at(second[43:3], release_cycle + 2);
+    return_line_at(line[43:3], release_cycle + 6);
+    while (cycle < release_cycle + offset) @(posedge clk_core);
+    launch_queue.push_back(line);
+    wait_launched(100, "late warp on the line");
+    late_slot = last_launch_slot;
+    late_launch = last_launch_cycle;
+    foreach (slots[index]) wait_ended(0, slots[index], since, 1600, "warp on a held line");
+    wait_ended(0, late_slot, late_launch, 400, "late warp on the line");
+    wait_quiet(2000, "lookup held over a last beat");
+    expect_demands(demands, 3, $sformatf("three held lines and a late warp on line %h, offset %0d", line[43:3], offset));
+    held_demands = demand_from[0] - demands;
+    foreach (held[index]) slow_line_cycles.delete(held[index][43:3]);
+
+    // Look up the line and its neighbour again, which must both still be resident
+    demands = demand_from[0];
+    launch_single(line, "line again");
+    wait_quiet(2000, "line again");
+    launch_single(neighbour, "neighbour again");
+    wait_quiet(2000, "neighbour again");
+    expect_demands(demands, 0, $sformatf("line %h and its neighbour in the other way", line[43:3]));
+    $display("cycle %0d: late warp on line %h launched %0d cycles after the first fill was due, %0d requests for the three lines, %0d for the line and its neighbour again",
+             cycle, line[43:3], offset, held_demands, demand_from[0] - demands);
+  endtask
+
   task automatic run_hazards();
     quad_address_t start;
     quad_address_t first_target;
@@ -1509,6 +1587,10 @@
     full_queue_redirect(0);
     latency_min = 8;
     latency_max = 40;
+
+    // A late warp's lookup of a filling line held in the tag stage over the line's last beat
+    $display("cycle %0d: lookups of the last of three lines returned back to back, around its last beat", cycle);
+    for (int offset = 0; offset <= 12; offset++) compare_held_over_last_beat(offset);
 
     write_control(9'h1FF);
     settle_control();
