@@ -219,8 +219,9 @@ The bench sees the hazard cases of ``redirect`` only at the ports, so
 ``make hazard-windows`` runs ``redirect`` at its bench seed with a monitor
 beside the testbench. The monitor counts each window below in the loader of
 every slice, in the cycles with the prefetch off as the hazard cases run it,
-because the redirect traffic earlier in the run meets the same windows. The
-check fails when a window is empty, and it runs on the RTL only.
+because the redirect traffic earlier in the run meets the same windows. MF-3
+and MF-4 have two windows each, which are counted apart. The check fails
+when any of the six windows is empty, and it runs on the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -295,12 +296,20 @@ check fails when a window is empty, and it runs on the RTL only.
        no line in both ways.
      - the fetch pipeline model (variant 6), ``fetch_rtl``, ``redirect``
        (the same sweep puts the second warp's tag compare and its selection
-       in the last-beat cycle; one request for the line, and the line
-       missed again once two other lines of its set have filled),
+       in the last-beat cycle, with one request for the line, and the line
+       is missed again once two other lines of its set have filled),
+       ``redirect`` (three lines with a warp parked on each return back to
+       back. Their beats hold the first warp in the data-read stage and the
+       second in the hit stage, so a warp launched on the third line 0 to
+       12 cycles after the first is due can wait in the tag stage over the
+       third line's last beat and replay through ``tag_stale``. Each offset
+       must send exactly three requests, and the third line and a line kept
+       in the other way of its set must hit afterwards),
        ``hazard-windows`` (last-beat cycles that skip a selection of the
-       filling line or hold a tag compare of it). The sweep meets only the
-       skipped selection, so no bench case reaches the replay of a held tag
-       compare (``tag_stale``).
+       filling line, and those that hold a tag compare of it, counted
+       apart). At the bench seed each sweep skips one selection, and the
+       second sweep holds a tag compare at 4 of its 13 offsets, so both
+       windows are met.
    * - MF-5
      - A warp misses while every miss queue entry is held, one of them by a
        miss that its warp left for a redirect, and parks on the full queue.

@@ -5,29 +5,29 @@
 module hazard_windows;
 
   localparam int SLICES = 8;
-  localparam int WINDOWS = 5;
+  localparam int WINDOWS = 6;
   localparam logic [1:0] KIND_PREFETCH = 2'd2;
 
   // Windows
   localparam int SECOND_REDIRECT = 0;
   localparam int MERGE_LAST_BEAT = 1;
   localparam int MERGE_AFTER_LAST_BEAT = 2;
-  localparam int LOOKUP_LAST_BEAT = 3;
-  localparam int PARK_FULL_QUEUE = 4;
+  localparam int SELECT_LAST_BEAT = 3;
+  localparam int COMPARE_LAST_BEAT = 4;
+  localparam int PARK_FULL_QUEUE = 5;
 
-  string labels[WINDOWS] = '{"MF-2", "MF-3 last beat", "MF-3 after", "MF-4", "MF-5"};
+  string labels[WINDOWS] = '{"MF-2", "MF-3 last beat", "MF-3 after", "MF-4 selection skipped", "MF-4 tag compare held", "MF-5"};
   string conditions[WINDOWS] = '{
     "redirect of a redirected warp with its live load in the data-read stage",
     "miss merging with an entry in the entry's last-beat cycle",
     "miss merging with an entry in the cycle after its last beat",
-    "last beat skipping a selection of its line or holding a tag compare of it",
+    "last beat skipping a selection of its line",
+    "last beat with a tag compare of its line held",
     "miss of a redirected warp parking on a full miss queue"
   };
 
   int counts[SLICES][WINDOWS];
   int whole_run[SLICES][WINDOWS];
-  int skipped[SLICES];
-  int held[SLICES];
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     `define LOADER brail_ifu_tb.dut.g_slice[slice].u_slice.u_prefetch.u_loader
@@ -57,7 +57,8 @@ module hazard_windows;
                            && read_live && `LOADER.read_warp == `LOADER.start_warp;
       seen[MERGE_LAST_BEAT] = merge && `LOADER.beat_last && `LOADER.beat_entry == `LOADER.hit_entry;
       seen[MERGE_AFTER_LAST_BEAT] = merge && `LOADER.ended_valid && `LOADER.ended_entry == `LOADER.hit_entry;
-      seen[LOOKUP_LAST_BEAT] = select_skipped || tag_held;
+      seen[SELECT_LAST_BEAT] = select_skipped;
+      seen[COMPARE_LAST_BEAT] = tag_held;
       seen[PARK_FULL_QUEUE] = `LOADER.hit_park_any && `LOADER.start_by_redirect[`LOADER.hit_warp];
     end
 
@@ -72,10 +73,6 @@ module hazard_windows;
             if (`LOADER.prefetch_enable === 1'b0) counts[slice][window]++;
           end
         end
-        if (`LOADER.prefetch_enable === 1'b0) begin
-          if (select_skipped === 1'b1) skipped[slice]++;
-          if (tag_held === 1'b1) held[slice]++;
-        end
       end
     end
 
@@ -88,13 +85,9 @@ module hazard_windows;
     string slices;
     int cases;
     int run;
-    int skipped_total;
-    int held_total;
     empty = "";
-    skipped_total = 0;
-    held_total = 0;
     $display("Hazard windows, cases counted with the prefetch off");
-    $display("  %-15s %6s %6s  %-8s %s", "window", "cases", "run", "slices", "condition");
+    $display("  %-22s %6s %6s  %-8s %s", "window", "cases", "run", "slices", "condition");
     for (int window = 0; window < WINDOWS; window++) begin
       cases = 0;
       run = 0;
@@ -105,14 +98,9 @@ module hazard_windows;
         if (counts[slice][window] != 0) slices = {slices, slices == "" ? "" : ",", $sformatf("%0d", slice)};
       end
       if (slices == "") slices = "-";
-      $display("  %-15s %6d %6d  %-8s %s", labels[window], cases, run, slices, conditions[window]);
+      $display("  %-22s %6d %6d  %-8s %s", labels[window], cases, run, slices, conditions[window]);
       if (cases == 0) empty = {empty, empty == "" ? "" : ", ", labels[window]};
     end
-    for (int slice = 0; slice < SLICES; slice++) begin
-      skipped_total += skipped[slice];
-      held_total += held[slice];
-    end
-    $display("  MF-4 cases: %0d selections skipped, %0d tag compares held", skipped_total, held_total);
     if (empty == "") $display("HAZARD WINDOWS PASS");
     else $display("HAZARD WINDOWS FAIL (empty: %s)", empty);
   end
