@@ -374,3 +374,8 @@ Records
   again after the route, and passes the partial sign-off (top-signoff-20),
   flat timing (+5.0 ps, +9.8 ps) and the flat clock report (73.7 ps at SS,
   74.0 ps at FF). Record Top clock skew and flat port hold in the ECO.
+- ``release-1.1``: the clean ``make signoff`` of commit c951dd0 (51
+  minutes, sign-off 1.6d) and the ``--release`` runs of both levels in the
+  same clone, then ``make handoff``. Both levels gave SIGNOFF PASS in both;
+  the top's layout is top-route-19. The record Release 1.1 gives the
+  verdicts and figures.
