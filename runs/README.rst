@@ -379,3 +379,7 @@ Records
   same clone, then ``make handoff``. Both levels gave SIGNOFF PASS in both;
   the top's layout is top-route-19. The record Release 1.1 gives the
   verdicts and figures.
+- ``top-signoff-21``: the whole sign-off of top-route-19 in the working
+  checkout with ``--record``, the lock check included. SIGNOFF PASS; the
+  run wrote the top's release 1.1 figures to ``runs/signoff.csv`` (setup
+  +20.3 ps, hold +12.6 ps, cell area 3,892.2 um2, power 418.6 mW).
