@@ -315,6 +315,12 @@ robin within each class:
 #. a successor (a resident warp with a free slot that is not done)
 #. a next-line prefetch probe
 
+All four warp classes share one pointer, the last warp selected from any of
+them. Each class takes the first of its warps after that warp in slot order,
+wrapping round to slot 0. The pointer moves only when a warp's load is
+selected, so it holds through idle cycles, through cycles that the select
+stage skips and through continuations and prefetch probes.
+
 The loader reads aligned pairs from the L0. A clause whose header sits on an
 even address has its first instruction on an odd one, and every pair of it
 is split across two L0 pairs. The loader realigns such a clause by holding the odd
