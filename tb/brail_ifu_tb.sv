@@ -1360,7 +1360,10 @@ module brail_ifu_tb;
       "full_load": run_full_load();
       "idle": run_idle();
       "partial_load": run_partial_load();
-      "successor": run_successor();
+      "successor": begin
+        run_successor();
+        run_read_stage();
+      end
       "gated": run_gated();
       "empty": run_empty();
       "dependency": run_dependency();

@@ -1597,3 +1597,5 @@
     request_ready_percent = 80;
     check_counters("hazards");
   endtask
+
+  `include "cases_read_stage.svh"
