@@ -1363,6 +1363,7 @@ module brail_ifu_tb;
       "successor": begin
         run_successor();
         run_warp_state();
+        run_read_stage();
       end
       "gated": run_gated();
       "empty": run_empty();

@@ -1599,3 +1599,4 @@
   endtask
 
   `include "cases_warp_state.svh"
+  `include "cases_read_stage.svh"
