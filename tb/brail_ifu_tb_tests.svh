@@ -206,11 +206,19 @@
     int slices;
     int window;
     real rate;
+    real lowest;
     window = 4000;
     run_loaded(1500, window, 9'h1FF, quads, slices);
-    rate = 100.0 * quads / (real'(window) * slices);
-    $display("FIGURE issue_rate_pct %0.2f", rate);
-    if (rate < 98.0) fail($sformatf("issue rate %0.2f%% is below 98%%", rate));
+    $display("cycle %0d: eight slices issued in %0.2f%% of their cycles", cycle, 100.0 * quads / (real'(window) * slices));
+
+    // Take the lowest slice's rate, since every slice must reach 98%
+    lowest = 100.0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      rate = 100.0 * measure_taken[slice] / real'(window);
+      if (rate < 98.0) fail($sformatf("slice %0d: issue rate %0.2f%% is below 98%%", slice, rate));
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE issue_rate_pct %0.2f", lowest);
     check_counters("full load");
   endtask
 
