@@ -313,6 +313,7 @@
     $display("FIGURE successor_gap_cycles %0d", largest_gap);
     if (gap_samples == 0) fail("no clause boundary was measured");
     if (largest_gap > 4) fail($sformatf("a resident successor left %0d cycles after its predecessor", largest_gap));
+    run_sequencer_cases();
   endtask
 
   // ------------------------------------------------------------------
@@ -1597,3 +1598,5 @@
     request_ready_percent = 80;
     check_counters("hazards");
   endtask
+
+  `include "cases_sequencer.svh"
