@@ -364,11 +364,13 @@ module brail_ifu_tb;
     bit finish;
   } release_t;
 
-  // A redirect with after_marked waits in its queue until gap cycles after the warp's marked quadword is taken
+  // A redirect with after_marked waits in its queue until gap cycles after the warp's marked quadword is taken,
+  // and one with after_end until gap cycles after the warp has taken issue_end
   typedef struct {
     int slot;
     quad_address_t pc;
     bit after_marked;
+    bit after_end;
     int gap;
   } redirect_t;
 
@@ -406,6 +408,7 @@ module brail_ifu_tb;
   bit reserved_possible[SLICES];
   int redirects_sent = 0;
   int redirects_with_release = 0;
+  int redirects_after_end = 0;
   int stale_seen = 0;
   int stale_most = 0;
   int marked_cycle[SLICES][SLOTS];
@@ -584,6 +587,7 @@ module brail_ifu_tb;
     if (warp.path.kind == 3 && warp.path.last()) reserved_reached[slice] = 1;
     if (warp.path.is_end()) begin
       warp.ended = 1;
+      warp.ended_cycle = cycle;
       schedule_release(slice, slot, warp.path.dep_set(), 1);
     end else if (warp.path.last() && warp.path.dep_set() != 0) begin
       schedule_release(slice, slot, warp.path.dep_set(), 0);
@@ -616,6 +620,7 @@ module brail_ifu_tb;
     redirect_t request;
     if (redirect_queue[slice].size() == 0) return 0;
     request = redirect_queue[slice][0];
+    if (request.after_end) return warps[slice][request.slot].ended && cycle >= warps[slice][request.slot].ended_cycle + request.gap;
     if (!request.after_marked) return 1;
     return !warps[slice][request.slot].redirect_pending && cycle >= marked_cycle[slice][request.slot] + request.gap;
   endfunction
@@ -634,6 +639,16 @@ module brail_ifu_tb;
     return -1;
   endfunction
 
+  // Turn a queued release_end into a plain release of its slots, or drop it where it names none
+  function automatic void withdraw_release_end(int slice, int slot);
+    for (int index = release_queue[slice].size() - 1; index >= 0; index--) begin
+      if (release_queue[slice][index].slot == slot && release_queue[slice][index].finish) begin
+        release_queue[slice][index].finish = 0;
+        if (release_queue[slice][index].mask == 0) release_queue[slice].delete(index);
+      end
+    end
+  endfunction
+
   function automatic void send_redirect(int slice, int slot, quad_address_t pc);
     Warp warp;
     warp = warps[slice][slot];
@@ -643,16 +658,18 @@ module brail_ifu_tb;
     redirects_sent++;
     if (trace) $display("cycle %0d: slice %0d warp %0d redirected to %h", cycle, slice, slot, pc);
     if (!warp.active) return;
-    warp.old_path = warp.path.copy();
 
     // Free the slots of a clause cut off in the middle
-    if (!warp.old_path.done && !warp.old_path.first() && warp.old_path.dep_set() != 0) begin
-      schedule_release(slice, slot, warp.old_path.dep_set(), 0);
+    if (!warp.path.done && !warp.path.first() && warp.path.dep_set() != 0) begin
+      schedule_release(slice, slot, warp.path.dep_set(), 0);
     end
-    warp.path = new();
-    warp.path.start(pc);
-    warp.redirect_pending = 1;
-    warp.stale = 0;
+
+    // Keep an ended warp resident, since the release_end that it was waiting for is withdrawn
+    if (warp.ended) begin
+      withdraw_release_end(slice, slot);
+      redirects_after_end++;
+    end
+    warp.redirect(pc);
     if (warp.path.reaches_reserved()) reserved_possible[slice] = 1;
   endfunction
 

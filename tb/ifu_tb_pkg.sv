@@ -362,6 +362,7 @@ package ifu_tb_pkg;
   class Warp;
     bit active;
     bit ended;
+    int ended_cycle;
     int progress_cycle;
     Cursor path;
     Cursor old_path;
@@ -387,6 +388,16 @@ package ifu_tb_pkg;
       stale = 0;
       busy = 0;
       taken = 0;
+    endfunction
+
+    // Restart on a new path, also after issue_end while release_end is still held
+    function void redirect(quad_address_t pc);
+      old_path = path.copy();
+      path = new();
+      path.start(pc);
+      redirect_pending = 1;
+      stale = 0;
+      ended = 0;
     endfunction
   endclass
 
