@@ -166,7 +166,195 @@
     settle_control();
   endtask
 
+  // ------------------------------------------------------------------
+  // A redirect after issue_end and before release_end
+
+  localparam int BESIDE_NONE = 0;
+  localparam int BESIDE_END = 1;
+  localparam int BESIDE_DEP = 2;
+
+  // Count fill requests of a restart target's two lines
+  int watch_slice = -1;
+  line_address_t watch_line = '0;
+  int watch_requests = 0;
+
+  always @(posedge clk_core) begin
+    if (watch_slice >= 0 && fill_req_valid && fill_req_ready && int'(fill_req_tag[5:3]) == watch_slice &&
+        (fill_req_addr == watch_line || fill_req_addr == watch_line + 41'd1)) begin
+      watch_requests++;
+    end
+  end
+
+  // Write the new program of a restarted warp, three clauses over two lines. The second clause waits on
+  // slot 2, which the old end clause left busy, and the third sets it again for the final release_end.
+  function automatic quad_address_t restart_program();
+    quad_address_t start;
+    start = allocate(13, 0, 0);
+    write_clause(start, 3, 8'h00, 8'h00, 0, 32'h0);
+    write_clause(start + 44'd4, 4, 8'h04, 8'h10, 0, 32'h0);
+    write_clause(start + 44'd9, 2, 8'h10, 8'h04, 2, 32'h0);
+    return start;
+  endfunction
+
+  // Restart a warp of one slice that has taken issue_end and holds its release_end. Without another warp the
+  // redirect leaves gap cycles after issue_end. Otherwise a second warp, ended or waiting on a held slot,
+  // gets its release offset cycles after the redirect.
+  task automatic restart_after_end(input int slice, input quad_address_t holder, input quad_address_t other, input quad_address_t target,
+                                   input quad_address_t spare, input bit hit, input int beside, input int offset, input int gap);
+    redirect_t request;
+    int slot;
+    int other_slot;
+    int start;
+    int end_cycle;
+    int redirect_seen;
+    int release_seen;
+    int new_quads;
+    int waited;
+    string target_kind;
+    string release_kind;
+    string variant;
+
+    // Park the warp on its held release_end, and the other warp where there is one
+    release_hold_slice = slice;
+    launch_single(holder, "warp to restart");
+    slot = last_launch_slot;
+    other_slot = -1;
+    if (beside != BESIDE_NONE) begin
+      launch_single(other, "warp released beside the redirect");
+      other_slot = last_launch_slot;
+    end
+    request.slot = slot;
+    request.pc = target;
+    request.after_end = 1;
+    request.gap = gap;
+    if (beside == BESIDE_NONE) redirect_queue[slice].push_back(request);
+
+    // Line up the redirect with the other warp's release
+    if (beside != BESIDE_NONE) begin
+      wait_ended(slice, slot, cycle, 1000, "warp to restart");
+      if (beside == BESIDE_END) wait_ended(slice, other_slot, cycle, 1000, "ended warp beside the redirect");
+      if (beside == BESIDE_DEP) begin
+        while (warps[slice][other_slot].taken < 2) @(posedge clk_core);
+      end
+      release_hold_slice = -1;
+      wait_cycles(10);
+      start = cycle + 3;
+      request.gap = start - warps[slice][slot].ended_cycle;
+      redirect_queue[slice].push_back(request);
+      for (int index = 0; index < release_queue[slice].size(); index++) begin
+        if (release_queue[slice][index].slot == other_slot) release_queue[slice][index].due = start + offset;
+      end
+    end
+
+    // Follow the redirect at the pins and the new program's first clause
+    watch_slice = slice;
+    watch_line = target[43:3];
+    watch_requests = 0;
+    redirect_seen = -1;
+    release_seen = -1;
+    new_quads = 0;
+    for (waited = 0; waited < 1000 && new_quads < 3; waited++) begin
+      @(posedge clk_core);
+      if (redirect_seen < 0 && redirect_valid[slice] && int'(redirect_warp[3*slice +: 3]) == slot) begin
+        redirect_seen = cycle;
+        end_cycle = warps[slice][slot].ended_cycle;
+        release_hold_slice = -1;
+      end
+      if (release_seen < 0 && other_slot >= 0 && release_valid[slice] && int'(release_warp[3*slice +: 3]) == other_slot) release_seen = cycle;
+      new_quads = warps[slice][slot].taken - 3;
+    end
+
+    // Name the variant in every message
+    target_kind = hit ? "hit" : "miss";
+    release_kind = beside == BESIDE_END ? "release_end" : "release";
+    if (beside == BESIDE_NONE) variant = $sformatf("slice %0d warp %0d, %s target, alone", slice, slot, target_kind);
+    else variant = $sformatf("slice %0d warp %0d, %s target, %s of warp %0d %0d cycles after the redirect", slice, slot, target_kind, release_kind,
+                             other_slot, offset);
+    if (redirect_seen < 0) begin
+      fail($sformatf("%s: the redirect never left the bench", variant));
+    end else if (new_quads < 3) begin
+      fail($sformatf("%s: a redirect after issue_end and before release_end must restart the warp, but %0d of its new first clause's 3 quadwords were taken in %0d cycles",
+                     variant, new_quads, waited));
+    end
+    if (beside != BESIDE_NONE && release_seen - redirect_seen != offset) begin
+      fail($sformatf("%s: the release reached the pins %0d cycles after the redirect, the case lost its aim", variant, release_seen - redirect_seen));
+    end
+
+    // The held slot keeps the restarted warp resident while a launch takes the lowest free slot
+    for (int count = 0; count < 1000 && resident_in(slice) > 1; count++) @(posedge clk_core);
+    wait_cycles(40);
+    launch_single(spare, "launch beside a restarted warp");
+    if (last_launch_slot == slot) fail($sformatf("%s: a launch took the slot of the restarted warp", variant));
+
+    // Release the old end clause's slot, then let the new program end and free its slot
+    for (int index = 0; index < release_queue[slice].size(); index++) begin
+      if (release_queue[slice][index].slot == slot) release_queue[slice][index].due = cycle + 1;
+    end
+    wait_ended(slice, slot, cycle, 1000, "restarted warp");
+    new_quads = warps[slice][slot].taken - 3;
+    wait_quiet(4000, "restarted warp");
+    if (new_quads != 9) fail($sformatf("%s: %0d quadwords of the new program taken, expected 9", variant, new_quads));
+    if (hit && watch_requests != 0) fail($sformatf("%s: %0d requests for the target's lines, the case lost its L0 hit", variant, watch_requests));
+    if (!hit && watch_requests == 0) fail($sformatf("%s: no request for the target's lines, the case lost its L0 miss", variant));
+    watch_slice = -1;
+    $display("cycle %0d: %s, redirect at the pins %0d cycles after issue_end, marked quadword %0d cycles after it", cycle, variant,
+             redirect_seen - end_cycle, marked_cycle[slice][slot] - redirect_seen);
+
+    // The later release_end must have freed the slot for the next launch
+    launch_single(spare, "launch after a restarted warp");
+    if (last_launch_slot != slot) fail($sformatf("%s: the next launch took slot %0d, not the freed slot", variant, last_launch_slot));
+    wait_quiet(4000, "launch after a restarted warp");
+  endtask
+
+  // Restart ended warps on two slices, once into a resident line and once into a missing one, alone and beside
+  // a release_end or a plain release of another warp
+  task automatic run_restart_after_end();
+    int slices[2] = '{0, 5};
+    int restarts;
+    restarts = redirects_after_end;
+    engines_plain();
+    foreach (slices[index]) begin
+      int slice;
+      quad_address_t holder;
+      quad_address_t finished;
+      quad_address_t waiting;
+      quad_address_t spare;
+      quad_address_t resident;
+      slice = slices[index];
+      $display("cycle %0d: redirects after issue_end and before release_end on slice %0d", cycle, slice);
+
+      // Keep prefetch off, so that only a demand brings in a missing target
+      write_control(9'(1 << slice));
+      settle_control();
+      holder = allocate(4, 0, 0);
+      write_clause(holder, 3, 8'h00, 8'h04, 2, 32'h0);
+      finished = allocate(3, 0, 0);
+      write_clause(finished, 2, 8'h00, 8'h01, 2, 32'h0);
+      waiting = allocate(6, 0, 0);
+      write_clause(waiting, 2, 8'h00, 8'h02, 0, 32'h0);
+      write_clause(waiting + 44'd3, 2, 8'h02, 8'h00, 2, 32'h0);
+      spare = allocate(3, 0, 0);
+      write_clause(spare, 2, 8'h00, 8'h00, 2, 32'h0);
+      resident = restart_program();
+      launch_single(resident, "warm the resident target");
+      wait_quiet(4000, "warm the resident target");
+
+      restart_after_end(slice, holder, holder, resident, spare, 1, BESIDE_NONE, 0, 0);
+      restart_after_end(slice, holder, holder, restart_program(), spare, 0, BESIDE_NONE, 0, 0);
+      restart_after_end(slice, holder, holder, resident, spare, 1, BESIDE_NONE, 0, 6);
+      restart_after_end(slice, holder, holder, restart_program(), spare, 0, BESIDE_NONE, 0, 6);
+      for (int offset = -1; offset <= 1; offset++) begin
+        restart_after_end(slice, holder, finished, offset == 0 ? restart_program() : resident, spare, offset != 0, BESIDE_END, offset, 0);
+        restart_after_end(slice, holder, waiting, offset == 0 ? resident : restart_program(), spare, offset == 0, BESIDE_DEP, offset, 0);
+      end
+    end
+    if (redirects_after_end - restarts != 20) fail($sformatf("%0d redirects after issue_end, expected 20", redirects_after_end - restarts));
+    write_control(9'h1FF);
+    settle_control();
+  endtask
+
   task automatic run_sequencer_cases();
     run_release_end_redirect();
     run_launches_behind_redirects();
+    run_restart_after_end();
   endtask
