@@ -390,6 +390,7 @@ module brail_ifu_tb;
   int release_max = 8;
   int release_hold_slice = -1;
   int redirect_permille = 0;
+  bit redirect_ended = 0;
   int stuck_cycles = 6000;
 
   // Port figures since the last core reset, as the counters see them
@@ -625,7 +626,7 @@ module brail_ifu_tb;
     return !warps[slice][request.slot].redirect_pending && cycle >= marked_cycle[slice][request.slot] + request.gap;
   endfunction
 
-  // Choose a warp that can take a redirect in traffic
+  // Choose a warp that can take a redirect in traffic, with redirect_ended also one that holds its release_end
   function automatic int redirect_candidate(int slice);
     int start;
     start = random_source.below(SLOTS);
@@ -634,7 +635,8 @@ module brail_ifu_tb;
       Warp warp;
       slot = (start + step) % SLOTS;
       warp = warps[slice][slot];
-      if (warp.active && !warp.ended && !warp.redirect_pending && warp.path.remaining(STALE_LIMIT + 10) > STALE_LIMIT + 8) return slot;
+      if (!warp.active || warp.redirect_pending) continue;
+      if (warp.ended ? redirect_ended : warp.path.remaining(STALE_LIMIT + 10) > STALE_LIMIT + 8) return slot;
     end
     return -1;
   endfunction

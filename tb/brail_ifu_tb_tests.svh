@@ -1280,6 +1280,7 @@
     engines_random(70);
     redirect_targets = clause_headers;
     redirect_permille = 8;
+    redirect_ended = 1;
     release_min = 1;
     release_max = 25;
     start_feeder(2, shape_mixed());
@@ -1293,6 +1294,9 @@
     stop_feeder();
     wait_quiet(20000, "mixed traffic");
     redirect_permille = 0;
+    redirect_ended = 0;
+    $display("cycle %0d: %0d redirects sent, %0d of them after issue_end and before release_end", cycle, redirects_sent, redirects_after_end);
+    if (redirects_after_end == 0) fail("no redirect in traffic met a warp that held its release_end");
     check_counters("traffic");
 
     // A gated slice must still free its slot after its last release_end
