@@ -517,3 +517,30 @@ first routed tops. Each names the run or check that answers it.
        leaves a net over the limit.
      - flat timing of top-route-19: hold +9.8 ps at FF, setup +5.0 ps at SS
        (same record)
+   * - CL-18
+     - Release 1.1 left nine mutants alive that had no answer: seven in the
+       slice's draw (the prefetch arm, a start held pending, the round-robin
+       pointer, a parked load's generation, an extra read-stage pair, the
+       launch queue's program counter, a redirect taken with its warp's
+       ``release_end``) and two read-stage cycles in the top's control draw.
+     - low
+     - The ``successor`` run ends with a next-line prefetch case on every
+       slice, a wake-order case of eight warps parked on one line, clause
+       chains that must issue at 90% from the L0, launches queued behind
+       redirects in consecutive cycles, and a ``release_end`` with a redirect
+       beside a launch. The full-load run holds each slice to 98%.
+     - the mutants check of run bench-signoff-1: slice 30 of 30 and 20 of
+       20, top 28 of 30 and 20 of 20 (run record "Survivors of the release
+       1.1 mutation draws")
+   * - CL-19
+     - The bench never redirected a warp between its ``issue_end`` and its
+       ``release_end``, which the interface allows, required no prefetch to
+       be sent, and held the mean of eight slices to the 98% issue rate.
+     - medium
+     - The bench model restarts such a warp and turns its held
+       ``release_end`` into a plain release. A directed case on slices 0 and
+       5 and random restarts in ``traffic`` drive it. The prefetch case
+       requires each slice's probe, and ``issue_rate_pct`` is the lowest
+       slice's rate.
+     - ``successor`` and ``traffic`` in run bench-signoff-1 (same record);
+       the design restarts the warp as the interface says

@@ -275,6 +275,46 @@ Records
      - 0, 0
      - 20,925, 23,509
      - 3,031, 3,866
+   * - top-route-19
+     - brail_ifu
+     - partial sign-off
+     - +20
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - not read
+     - not read
+   * - release-1.1
+     - both
+     - release sign-off
+     - +38, +20
+     - 0
+     - +9.8, +12.6
+     - 0
+     - 0, 0
+     - 20,925, 23,766
+     - 3,031, 3,892
+   * - top-signoff-21
+     - brail_ifu
+     - whole sign-off
+     - +20
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 23,766
+     - 3,892
+   * - bench-signoff-1
+     - both
+     - function checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
 
 - ``slice-place-1``: first synthesis and placement of the slice on its own
   RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
@@ -383,3 +423,8 @@ Records
   checkout with ``--record``, the lock check included. SIGNOFF PASS; the
   run wrote the top's release 1.1 figures to ``runs/signoff.csv`` (setup
   +20.3 ps, hold +12.6 ps, cell area 3,892.2 um2, power 418.6 mW).
+- ``bench-signoff-1``: the sign-off command's design, bench, gatesim,
+  coverage and mutants checks of both levels on commit 26b7411, after new
+  testbench cases answered the survivors of the release 1.1 draws. All
+  passed; the slice's draw caught 30 of 30 and 20 of 20, the top's 28 of 30
+  and 20 of 20. Record Survivors of the release 1.1 mutation draws.
