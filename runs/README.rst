@@ -315,6 +315,16 @@ Records
      - not run
      - not read
      - not read
+   * - release-1.2
+     - both
+     - release sign-off
+     - +38, +20
+     - 0
+     - +9.8, +12.6
+     - 0
+     - 0, 0
+     - 20,925, 23,766
+     - 3,031, 3,892
 
 - ``slice-place-1``: first synthesis and placement of the slice on its own
   RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
@@ -428,3 +438,8 @@ Records
   testbench cases answered the survivors of the release 1.1 draws. All
   passed; the slice's draw caught 30 of 30 and 20 of 20, the top's 28 of 30
   and 20 of 20. Record Survivors of the release 1.1 mutation draws.
+- ``release-1.2``: the clean ``make signoff`` of commit 26b7411 (39
+  minutes, sign-off 1.6d) and the ``--release`` runs of both levels in the
+  same clone, then ``make handoff``. Both levels gave SIGNOFF PASS in both,
+  and both layouts are byte for byte those of release 1.1. The record
+  Release 1.2 gives the verdicts and figures.
