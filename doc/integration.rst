@@ -252,7 +252,7 @@ these figures.
    * - top
      - 2.0%
      - 2.5%
-     - 1.47% on VDD and 1.58% on VSS (release-1.1)
+     - 1.47% on VDD and 1.58% on VSS (release-1.2)
    * - together
      - 2.4%
      - 3.0%
@@ -262,7 +262,7 @@ For the drop analysis every SRAM draws its figure for an access every cycle,
 20 mW a slice and 160 mW for the block, about 254 mA at 0.63 V. These figures
 rest on typical-only SRAM models and are estimates. The standard-cell power
 at full load is 48.87 mW by ``make checks`` on the routed netlists of both
-levels with their sign-off parasitics (release-1.1).
+levels with their sign-off parasitics (release-1.2).
 
 Clocks
 ------
@@ -314,10 +314,10 @@ between any two ``clk_core`` registers of the block at 100 ps.
      - slice-signoff-3
    * - latest flat arrival and skew on the final layout
      - 537.0 ps and 73.7 ps (FF: 329.9 ps and 74.0 ps)
-     - ``make clock-report``, release-1.1
+     - ``make clock-report``, release-1.2
    * - mean register latency of the top's view, SS, TT and FF
      - 426.8, 323.7 and 265.3 ps
-     - ``make handoff``, release-1.1, latency files beside the top's views
+     - ``make handoff``, release-1.2, latency files beside the top's views
 
 Each slice has its own root clock gate at its clock pin, and its delay is
 part of the insertion delay above. The gate closes 4 cycles after the last of
@@ -325,7 +325,7 @@ the slice's busy terms falls, so with no resident warps (the idle workload)
 every slice's clock stops and no SRAM enable is active. The top's units are
 gated by their own enables. With this gating the idle standard-cell power is
 5.1% of full load and the partial load 28.6% (``make checks``, with both
-levels' sign-off parasitics, release-1.1), and none of the 128 SRAM enable
+levels' sign-off parasitics, release-1.2), and none of the 128 SRAM enable
 pins toggles at idle. Keep ``clk_core`` running at idle, because the gate
 enables, the launch and invalidate pin registers and the reset logic run on
 the ungated clock, and a launch opens a slice's clock by itself.
@@ -417,7 +417,7 @@ the slice flow inside each slice.
      - ``clk_reg``
      - 1,144
 
-The lengths were read by ``make checks`` on the final layouts of release-1.1,
+The lengths were read by ``make checks`` on the final layouts of release-1.2,
 where every chain shifted 4,279 bits with none wrong or unknown. Chain 32 is
 the longest, so
 it sets the shift time (4,079 cycles, 40.8 us at 100 MHz). The scan flops have
@@ -517,7 +517,7 @@ to a port.
 Estimated and open
 ------------------
 
-Both levels are signed off (release-1.1), and no item of either level is
+Both levels are signed off (release-1.2), and no item of either level is
 pending. What remains estimated or short of an aim is listed here.
 
 .. list-table::
@@ -534,7 +534,7 @@ pending. What remains estimated or short of an aim is listed here.
    * - SRAM power and drop
      - estimates on typical-only models
    * - the views of ``make handoff``
-     - built by ``make handoff`` in the release clone (release-1.1), 26
+     - built by ``make handoff`` in the release clone (release-1.2), 26
        files. The Liberty views carry a header line that marks them as
        estimates where a path rests on the typical-only SRAM models. The
        top's LEF outline is the L's bounding box, and every layer is
