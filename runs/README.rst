@@ -443,3 +443,8 @@ Records
   same clone, then ``make handoff``. Both levels gave SIGNOFF PASS in both,
   and both layouts are byte for byte those of release 1.1. The record
   Release 1.2 gives the verdicts and figures.
+- ``slice-signoff-5`` and ``top-signoff-22``: whole sign-offs of both
+  levels in the working checkout on the release 1.2 layouts, with
+  ``--record`` and the lock check. SIGNOFF PASS at both levels; the runs
+  wrote the lowest slice's issue rate (99.7%) to ``runs/signoff.csv``, and
+  every other figure there is unchanged.

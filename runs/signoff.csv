@@ -1,6 +1,6 @@
 name,figure,value
 brail_ifu,bench_cycles,6687
-brail_ifu,bench_issue_rate_pct,99.96
+brail_ifu,bench_issue_rate_pct,99.7
 brail_ifu,bench_successor_gap_cycles,1
 brail_ifu,cell_area_um2,3892.25
 brail_ifu,core_area_um2,115075
@@ -16,7 +16,7 @@ brail_ifu,synth_cells,13616
 brail_ifu,timed_endpoints,44579
 brail_ifu,wire_length_um,497195
 ifu_slice,bench_cycles,6687
-ifu_slice,bench_issue_rate_pct,99.96
+ifu_slice,bench_issue_rate_pct,99.7
 ifu_slice,bench_successor_gap_cycles,1
 ifu_slice,cell_area_um2,3031.17
 ifu_slice,core_area_um2,8567.79
