@@ -207,7 +207,7 @@
     $display("cycle %0d: offset %0d, redirect target requested %0d and launch target %0d cycles after the shared line's last beat", cycle,
              offset, redirect_request - last_beat, launch_request - last_beat);
     if (redirect_request < 0 || launch_request < 0) fail($sformatf("offset %0d: a cold target was never requested", offset));
-    else if (launch_request < redirect_request) fail($sformatf("offset %0d: the launch of slot %0d was selected ahead of the redirect of slot 0", offset, launch_slot));
+    else if (launch_request < redirect_request) fail($sformatf("offset %0d: the launch of slot %0d was requested ahead of the redirect of slot 0", offset, launch_slot));
     queue_demand_cycle.delete();
   endtask
 
