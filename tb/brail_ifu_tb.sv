@@ -1383,6 +1383,7 @@ module brail_ifu_tb;
         run_successor();
         run_warp_state();
         run_read_stage();
+        run_second_draw_control();
       end
       "gated": run_gated();
       "empty": run_empty();

@@ -1614,3 +1614,4 @@
   `include "cases_warp_state.svh"
   `include "cases_read_stage.svh"
   `include "cases_sequencer.svh"
+  `include "cases_second_draw_control.svh"
