@@ -660,6 +660,7 @@
     stop_feeder();
     wait_quiet(20000, "invalidate traffic");
     check_counters("gated");
+    run_clock_hold();
   endtask
 
   // ------------------------------------------------------------------

@@ -282,3 +282,74 @@
     write_control(9'h1FF);
     settle_control();
   endtask
+
+  // ------------------------------------------------------------------
+  // Clock hold after the last busy term
+
+  int hold_release_cycle = -1;
+  int hold_slice = 0;
+
+  always @(posedge clk_core) begin
+    if (!core_in_reset() && release_valid[hold_slice] && release_end[hold_slice]) hold_release_cycle = cycle;
+  end
+
+  // Free a slice's only warp with its release_end, then launch again 0 to 2 cycles later
+  // The release waits a cycle in its pin register, and the gate then stays enabled for four cycles, so a launch
+  // that arrives 1 to 4 cycles after the release_end must still see a running slice.
+  task automatic check_clock_hold();
+    quad_address_t target;
+    int stopped;
+    int latency;
+    int delay;
+    bit seen[5];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_control(9'(1 << slice));
+      settle_control();
+      hold_slice = slice;
+      target = allocate(4, 0, 0);
+      write_clause(target, 3, 8'h0, 8'h0, 2, 32'h0);
+      launch_single(target, "warm the target");
+      wait_quiet(4000, "warm the target");
+      wait_cycles(40);
+      launch_latency(slice, target, stopped);
+      wait_quiet(4000, "launch into a stopped slice");
+      seen = '{0, 0, 0, 0, 0};
+
+      for (int gap = 0; gap < 3; gap++) begin
+        int slot;
+        int released;
+        release_hold_slice = slice;
+        launch_single(target, "warp to free");
+        slot = last_launch_slot;
+        wait_ended(slice, slot, cycle, 400, "warp to free");
+        wait_cycles(40);
+
+        // Send the held release_end, then launch gap cycles after it
+        released = hold_release_cycle;
+        release_hold_slice = -1;
+        for (int index = 0; index < release_queue[slice].size(); index++) release_queue[slice][index].due = cycle + 1;
+        while (hold_release_cycle == released) @(posedge clk_core);
+        wait_cycles(gap);
+        launch_latency(slice, target, latency);
+        delay = last_launch_cycle - hold_release_cycle;
+        wait_quiet(4000, "launch after a release_end");
+        if (delay >= 1 && delay <= 4) begin
+          seen[delay] = 1;
+          if (latency != stopped - 1) begin
+            fail($sformatf("slice %0d: launch %0d cycles after the last release_end issued after %0d cycles, expected the running slice's %0d",
+                           slice, delay, latency, stopped - 1));
+          end
+        end
+        $display("slice %0d: launch %0d cycles after the last release_end, first quadword after %0d cycles", slice, delay, latency);
+      end
+      for (int step = 2; step <= 4; step++) if (!seen[step]) fail($sformatf("slice %0d: no launch %0d cycles after release_end", slice, step));
+    end
+    write_control(9'h1FF);
+    settle_control();
+  endtask
+
+  task automatic run_clock_hold();
+    engines_plain();
+    $display("cycle %0d: clock hold after the last warp of a slice is freed", cycle);
+    check_clock_hold();
+  endtask
