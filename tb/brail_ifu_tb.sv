@@ -1384,6 +1384,7 @@ module brail_ifu_tb;
         run_warp_state();
         run_read_stage();
         run_queue_cases();
+        run_second_draw_control();
       end
       "gated": run_gated();
       "empty": run_empty();

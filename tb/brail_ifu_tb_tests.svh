@@ -660,6 +660,7 @@
     stop_feeder();
     wait_quiet(20000, "invalidate traffic");
     check_counters("gated");
+    run_clock_hold();
   endtask
 
   // ------------------------------------------------------------------
@@ -1615,3 +1616,4 @@
   `include "cases_read_stage.svh"
   `include "cases_sequencer.svh"
   `include "cases_second_draw_queues.svh"
+  `include "cases_second_draw_control.svh"
