@@ -544,3 +544,20 @@ first routed tops. Each names the run or check that answers it.
        slice's rate.
      - ``successor`` and ``traffic`` in run bench-signoff-1 (same record);
        the design restarts the warp as the interface says
+   * - CL-20
+     - A second mutation draw (seed 2) left nine mutants alive: a miss queue
+       entry's parity bit, the slice's second launch entry, warp 0's start
+       class after reset, warp 7's park on a full queue, a hit's replay on a
+       fill's first beat, the root gate's hold count, a prefetch probe dropped
+       by a selection, a parked load's generation, and slice 1's second
+       redirect entry.
+     - low
+     - New cases in ``successor`` (odd-parity lines through all eight
+       entries, redirects onto a full queue, a redirect queued with a launch
+       behind woken loads, a fill behind a waiting hit, a probe beside a busy
+       loader, warps of mixed generations woken together) and in ``gated``
+       (launches 2 to 4 cycles after the last ``release_end``). The second
+       launch and redirect entries cannot be reached from the top's ports.
+     - the mutants check of run bench-signoff-2 with seed 2: slice 29 of 30
+       and 20 of 20, top 30 of 30 and 19 of 20 (run record "Survivors of a
+       second mutation draw")

@@ -325,6 +325,26 @@ Records
      - 0, 0
      - 20,925, 23,766
      - 3,031, 3,892
+   * - bench-probe-1
+     - both
+     - function checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - bench-signoff-2
+     - both
+     - function checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
 
 - ``slice-place-1``: first synthesis and placement of the slice on its own
   RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
@@ -448,3 +468,12 @@ Records
   ``--record`` and the lock check. SIGNOFF PASS at both levels; the runs
   wrote the lowest slice's issue rate (99.7%) to ``runs/signoff.csv``, and
   every other figure there is unchanged.
+- ``bench-probe-1``: the mutants check of both levels with ``--seed 2`` on
+  commit 8673e0b, as a probe of the testbench. It passed its bars but left
+  nine survivors (slice 26 of 30 and 18 of 20, top 29 of 30 and 18 of 20).
+  Record Survivors of a second mutation draw.
+- ``bench-signoff-2``: the design, bench, gatesim, coverage and mutants
+  checks of both levels on commit aaf0daa, then the mutants check with
+  ``--seed 2``. All passed; the first draw is unchanged and the second
+  catches slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20. Same
+  record.
