@@ -77,7 +77,11 @@ build/ifu_slice/3_grid.odb: $(call deps,build/ifu_slice/2_scan.odb flow/ifu_slic
 build/ifu_slice/4_global.odb: $(call deps,build/ifu_slice/3_grid.odb flow/ifu_slice/global_place.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/4_global.log flow/ifu_slice/global_place.tcl
 
-build/ifu_slice/5_stitch.odb: $(call deps,build/ifu_slice/4_global.odb flow/ifu_slice/scan_stitch.tcl $(SLICE_COMMON))
+# Spare groups, fixed where the logic is, ahead of the chains that leave them out
+build/ifu_slice/4_spares.odb: $(call deps,build/ifu_slice/4_global.odb flow/ifu_slice/spares.tcl flow/spares.tcl $(SLICE_COMMON))
+	$(SLICE_FLOW) -log build/ifu_slice/4_spares.log flow/ifu_slice/spares.tcl
+
+build/ifu_slice/5_stitch.odb: $(call deps,build/ifu_slice/4_spares.odb flow/ifu_slice/scan_stitch.tcl $(SLICE_COMMON))
 	$(SLICE_FLOW) -log build/ifu_slice/5_stitch.log flow/ifu_slice/scan_stitch.tcl
 
 build/ifu_slice/placed.def: $(call deps,build/ifu_slice/5_stitch.odb flow/ifu_slice/place.tcl $(SLICE_COMMON))
@@ -106,7 +110,7 @@ build/ifu_slice/12_fill.odb: $(call deps,build/ifu_slice/11_eco.odb flow/ifu_sli
 	$(SLICE_FLOW) -log build/ifu_slice/12_fill.log flow/ifu_slice/fill.tcl
 
 # The final stage also writes final.odb, final.v, final.sdc, final.spef and the abstract ifu_slice.lef
-build/ifu_slice/final.def: $(call deps,build/ifu_slice/12_fill.odb flow/ifu_slice/final.tcl $(SLICE_ROUTED))
+build/ifu_slice/final.def: $(call deps,build/ifu_slice/12_fill.odb flow/ifu_slice/final.tcl flow/spares.tcl $(SLICE_ROUTED))
 	$(SLICE_FLOW) -log build/ifu_slice/13_final.log flow/ifu_slice/final.tcl
 
 # Slice GDS from the kit's cell layouts, with the SRAMs as black boxes

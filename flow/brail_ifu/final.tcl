@@ -11,3 +11,7 @@ check_placement
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
+
+# List the spare cells for metal-only changes
+source [file join [file dirname [info script]] .. spares.tcl]
+write_spare_inventory $::env(RESULTS_DIR)/spare_inventory.tsv

@@ -17,6 +17,10 @@ write_verilog $results/final.v
 write_sdc $results/final.sdc
 write_abstract_lef -bloat_occupied_layers $results/ifu_slice.lef
 
+# List the spare cells for metal-only changes
+source [file join [file dirname [info script]] .. spares.tcl]
+write_spare_inventory $results/spare_inventory.tsv
+
 # Extract the parasitics for the views and report the last figures
 extract_corners $results/final.spef
 report_stage final

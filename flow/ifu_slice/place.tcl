@@ -27,9 +27,19 @@ report_worst_slack -min
 report_design_area
 
 # Stop on an unconstrained endpoint or any other gap in the constraints
+# The spare flops' clock pins are tied low until a change connects them, so they are the only unclocked pins allowed.
 with_output_to_variable setup_report {check_setup -verbose}
-if {[string trim $setup_report] ne ""} {
-  puts $setup_report
+set lines [split $setup_report \n]
+set spare_clocks [llength [lsearch -all -regexp $lines {^\s+spare_[a-z]+_\d+_flop_\d+/CLK$}]]
+set gaps {}
+foreach line $lines {
+  if {[regexp {^\s+spare_[a-z]+_\d+_flop_\d+/CLK$} $line]} continue
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} continue
+  if {[string trim $line] ne ""} { lappend gaps $line }
+}
+puts "Unclocked spare flop clock pins: $spare_clocks"
+if {[llength $gaps]} {
+  puts [join $gaps \n]
   error "the constraints leave gaps, listed above"
 }
 

@@ -1,17 +1,17 @@
 # Scan chain stitching
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 4_global
+open_stage 4_spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 4
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 
-# Collect the scan flops with their placed centres
+# Collect the scan flops with their placed centres, spares left out
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }

@@ -1,0 +1,48 @@
+# Brail-IFU top spare cells
+
+source [file join [file dirname [info script]] .. spares.tcl]
+
+# Plan about 1% of the top's 23,766 routed cells of release 1.2 as spares, in groups of twelve
+set spare_groups 20
+
+# Find the east edge of S7, where the column begins
+set s7_east 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] / double($dbu) > $north_y - 1e-3} { set s7_east [expr {max($s7_east, [$box xMax] / double($dbu))}] }
+}
+
+# Cut the core into the strips, the spine, the inner strip and the column east of S7
+# Rows 15 to 29 of the spine are kept for the fill bus and have no rows, so the row search never finds them.
+set spare_boxes [dict create \
+  south [list [list $inset_x $inset_y [expr {$die_width - $inset_x}] $south_y]] \
+  spine [list [list $inset_x [expr {$south_y + $slice_height}] $notch_x $north_y]] \
+  inner [list [list $notch_x [expr {$south_y + $slice_height}] [expr {$die_width - $inset_x}] [expr {$notch_y - $inset_y}]]] \
+  north [list [list $inset_x [expr {$north_y + $slice_height}] $s7_east [expr {$die_height - $inset_y}]]] \
+  column [list [list $s7_east $north_y [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]]]
+
+# Share the groups by the top's own cells in each region
+set centres [cell_centres]
+set weights [dict create]
+dict for {region boxes} $spare_boxes {
+  set count [tcl::mathop::+ {*}[lmap box $boxes { cells_in_box $centres $box }]]
+  dict set weights $region $count
+  puts "Top cells in the $region region: $count"
+}
+set spare_shares [share_spare_groups $spare_groups $weights]
+
+# Place the groups, fixed, with the flops' places kept by blockages until the clock tree is built
+# With the spare flops in place, the tree builder put every clock buffer of the strips into the spine and the tree's
+# slew at the registers reached 251 ps, whether their clock pins were tied or open, and without the flops it built
+# the tree of release 1.2. The groups join no unit fence, since they stand fixed and a fence binds only movable cells.
+set ::spare_flops_later {}
+dict for {region count} $spare_shares {
+  puts "Placing $count spare groups in the $region region"
+  place_spare_groups $region [dict get $spare_boxes $region] $count {} 1
+}
+write_spare_plan $::env(RESULTS_DIR)/spare_plan.tsv $spare_shares $spare_boxes {}
+
+# Let the groups' cells abut, since they stand fixed and the placement's padding is for the movable cells
+set_placement_padding -instances [get_cells spare_*] -left 0 -right 0
+global_connect
