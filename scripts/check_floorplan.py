@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spares
+
 TARGET_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 3.0
 KEEPOUT_X = 1.0
@@ -161,6 +163,7 @@ def main():
     check_utilization(os.path.join(build, "synth.v"), sizes, core_area, macro_area, cell_area)
 
     print("Checking %d macros" % len(macros))
+    pin_zones = []
     if sorted(master for master, _, _ in macros.values()) != sorted(
             ["fakeram_256x128"] * 2 + ["fakeram_32x46"] * 2 + ["fakeregfile_128x64"] * 4):
         fail("the slice does not hold two data RAMs, two tag RAMs and four clause buffers")
@@ -191,6 +194,10 @@ def main():
         track = M5_OFFSET + M5_PITCH * (int((pin_column - M5_OFFSET) / M5_PITCH) + 1)
         if track < pin_column + PIN_DEPTH - 1e-4:
             fail("%s has an M5 track at %.3f um inside its pin column" % (plain(name), track))
+        if facing_east:
+            pin_zones.append((edge, box[1] - KEEPOUT_Y, edge + MIN_CHANNEL, box[3] + KEEPOUT_Y))
+        else:
+            pin_zones.append((edge - MIN_CHANNEL, box[1] - KEEPOUT_Y, edge, box[3] + KEEPOUT_Y))
         if clearance < MIN_CHANNEL:
             fail("%s has %.2f um in front of its pins, under %.1f um" % (plain(name), clearance, MIN_CHANNEL))
         print("  %-55s %-18s %-2s %5.2f um in front of the pins" % (plain(name), master, orientation, clearance))
@@ -234,7 +241,8 @@ def main():
     for net, connections in nets.items():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
-    scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    scan_flops = {name for name, (master, _) in components.items()
+                  if master.startswith("SDFH") and not plain(name).startswith(spares.PREFIX)}
     plain_flops = [name for name, (master, _) in components.items() if master.startswith(("DFF", "SDFL"))]
     if plain_flops:
         fail("%d flops have no scan input, %s first" % (len(plain_flops), plain(plain_flops[0])))
@@ -285,6 +293,11 @@ def main():
         fail("%d of %d scan flops are on no chain" % (len(scan_flops) - len(chained), len(scan_flops)))
     if lengths and max(lengths) - min(lengths) > 1:
         fail("chains are unbalanced, %d to %d flops" % (min(lengths), max(lengths)))
+
+    # Spare groups by region, unconnected and clear of the SRAM pin edges
+    for problem in spares.check(def_path, os.path.join(build, "spare_plan.tsv"),
+                                glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")), pin_zones):
+        fail(problem)
 
     if failures:
         print("Floorplan check FAILED: %d problems" % len(failures))

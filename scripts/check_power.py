@@ -43,7 +43,7 @@ def clock_source(flat, index):
 def gating(flat):
     counts = {}
     for index, (cell, name, _) in enumerate(flat.cells):
-        if netlist.is_flop(cell):
+        if netlist.is_flop(cell) and not netlist.is_spare(name):
             source = clock_source(flat, index)
             counts[source] = counts.get(source, 0) + 1
     return counts
@@ -302,6 +302,9 @@ def main():
     flat = netlist.Flat(flat_modules, "brail_ifu")
     netlist.report("Flops behind a clock gate, traced from each clock pin through buffers and inverters (limit %.0f%%)"
                    % GATED_LIMIT_PCT)
+    spare_flops = sum(1 for cell, name, _ in flat.cells if netlist.is_flop(cell) and netlist.is_spare(name))
+    netlist.report("  %d spare flops left out: their clock pins are tied low until a change connects them, so they"
+                   " hold no state of the design and draw no clock power" % spare_flops)
     slice_counts = gating(slice_flat)
     top_counts = gating(top_flat)
     flat_counts = gating(flat)

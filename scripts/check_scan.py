@@ -156,10 +156,14 @@ def main():
     modules = netlist.read_modules(args.netlist)
     module = modules[args.top]
     flat = netlist.Flat(modules, args.top)
-    scan_flops = sum(1 for cell, _, _ in flat.cells if cell.startswith("SDF"))
-    plain_flops = sum(1 for cell, _, _ in flat.cells if netlist.is_flop(cell) and not cell.startswith("SDF"))
+    # Leave the spare flops out, since they stay off the chains until a change connects them
+    spare_flops = sum(1 for cell, name, _ in flat.cells if netlist.is_flop(cell) and netlist.is_spare(name))
+    scan_flops = sum(1 for cell, name, _ in flat.cells if cell.startswith("SDF") and not netlist.is_spare(name))
+    plain_flops = sum(1 for cell, name, _ in flat.cells
+                      if netlist.is_flop(cell) and not cell.startswith("SDF") and not netlist.is_spare(name))
     width = netlist.port_width(module, "scan_in")
-    netlist.report("%d scan flops, %d flops without scan, %d chain ports" % (scan_flops, plain_flops, width))
+    netlist.report("%d scan flops, %d flops without scan, %d spare flops left out, %d chain ports"
+                   % (scan_flops, plain_flops, spare_flops, width))
     failures = []
     if width != args.chains:
         failures.append("the netlist has %d chain ports, not %d" % (width, args.chains))

@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import spares
+
 CHANNEL_CAP = 12.0
 
 # Half the M7 strap, half an M5 pin and 0.1 um for the via stack that each strap drops to the spine's rails
@@ -385,6 +387,7 @@ def main():
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("--slice-lef", default="build/ifu_slice/ifu_slice.lef")
     parser.add_argument("--figures", default="build/brail_ifu/floorplan.vars")
+    parser.add_argument("--spare-plan", help="the flow's spare plan, for a placed DEF")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -683,6 +686,14 @@ def main():
         print("  %d M7 straps, %d edge pins on each of %d slices, nearest %.3f um"
               % (len(straps), len(edge_pins), len(slices), nearest))
         report("strap clearance", problems, "no slice edge pin within %.3f um of an M7 strap" % STRAP_KEEP)
+
+    # Spare groups by region and unconnected
+    if args.spare_plan is None:
+        skipped.append("spare groups")
+        print("NOT RUN spare groups: no spare plan was given, as before placement")
+    else:
+        problems = spares.check(args.def_path, args.spare_plan, cell_lefs)
+        report("spare groups", problems, "every region holds its planned spare groups, each unconnected")
 
     print("Top floorplan check: %d passed, %d failed%s" % (
         len(passed), len(failed), ", %d not run" % len(skipped) if skipped else ""))

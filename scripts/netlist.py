@@ -267,6 +267,10 @@ def is_flop(cell):
     return cell.startswith(("DFF", "SDF", "ASYNC_DFF", "DHL", "DLL"))
 
 
+def is_spare(name):
+    return re.search(r"(^|[./])spare_[a-z]+_\d+_", plain(name)) is not None
+
+
 def is_clock_gate(cell):
     return cell.startswith("ICG")
 
