@@ -43,8 +43,12 @@ set sram_cells [get_lib_cells [lmap sram $srams { format */%s $sram }]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Report the worst paths each way
+# Report the worst paths each way, and the ten worst setup endpoints of each clock
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+foreach clock {clk_core clk_reg} {
+  puts "Worst ten setup endpoints of $clock"
+  report_checks -path_delay max -path_group $clock -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 set setup [worst_slack -max]
 set hold [worst_slack -min]
