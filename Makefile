@@ -192,10 +192,19 @@ early-ifu_slice: build/ifu_slice/placed.def
 
 ci-flow: build/ifu_slice/placed.def check-floorplan equiv check-top-floorplan
 
-# Landing checks: the design, bench, coverage and mutants, the slice flow, the early runs and the hazard windows
+# Landing checks: the slice flow, the early runs, the hazard windows, and the design, bench, coverage and mutants
+# of both levels
+CI_CHECKS := lock,design,bench,coverage,mutants
 ci: ci-flow early hazard-windows
-	signoff run signoff/ifu_slice.toml --only lock,design --out build/ci/ifu_slice
-	signoff run signoff/brail_ifu.toml --only lock,design,bench,coverage,mutants --out build/ci/brail_ifu
+	mkdir -p build/ci
+	@echo "Running the function checks of ifu_slice and brail_ifu side by side"
+	signoff run signoff/ifu_slice.toml --only $(CI_CHECKS) --out build/ci/ifu_slice > build/ci/ifu_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/brail_ifu.toml --only $(CI_CHECKS) --out build/ci/brail_ifu > build/ci/brail_ifu.log 2>&1 & top=$$!; \
+	wait $$slice; slice_status=$$?; \
+	wait $$top; top_status=$$?; \
+	for level in ifu_slice brail_ifu; do echo "Function checks of $$level"; cat build/ci/$$level.log; done; \
+	echo "Function checks exit with $$slice_status (ifu_slice) and $$top_status (brail_ifu)"; \
+	[ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 # Every level to GDS and through the sign-off command, then the project's own
 # checks; each runs even when one before it fails, and any failure fails make
