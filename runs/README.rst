@@ -112,9 +112,6 @@ records beside this file give the cause and the fix for each decision.
      - 36
      - \-
      - 4,039
-
-Records
--------
    * - top-route-3
      - brail_ifu
      - sign-off
@@ -345,6 +342,9 @@ Records
      - not run
      - not read
      - not read
+
+Records
+-------
 
 - ``slice-place-1``: first synthesis and placement of the slice on its own
   RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
