@@ -135,10 +135,11 @@ redirect_valid[4] into slice 4 through three of the top's hold buffers.
 Slew, read by cause
 -------------------
 
-The over-limit nets of release 1.0 were followed through the stages (laypnr's
-``report_check_types -max_slew`` at SS with the test controls' case analysis
-lifted, on the placement estimate, global routes and extraction). None of the
-changes tried was kept, and the flow's repair scripts are unchanged.
+The over-limit nets of release 1.0 were followed through the stages (the
+timer's ``report_check_types -max_slew`` at SS with the test controls' case
+analysis lifted, on the placement estimate, global routes and extraction).
+None of the changes tried was kept, and the flow's repair scripts are
+unchanged.
 
 .. list-table::
    :header-rows: 1
