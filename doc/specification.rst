@@ -737,13 +737,27 @@ leaves beside the macros. Its estimate of 24,000 instances at 0.11 to 0.15
 um2 each gives 2,640 to 3,600 um2, and the outline was set for the middle of
 that range.
 
-The floorplan script sizes the core from the synthesized cell area. The core
-area is the macro footprints plus the cell area divided by 0.52. The core is
-at least as wide as both data RAMs, both clause buffer pairs and three 9 um
-channels (93.9 um), and at least 4 um taller than a data RAM (88 um), and it
-keeps the proportions of that minimum. It is snapped to the 0.27 um rows and
-the 0.054 um sites, and a margin of four rows (1.08 um) for the pins
-surrounds it. The slice of the first synthesis is therefore 97.04 by 91.26 um.
+The slice is placed eight times and the top is routed against its abstract,
+so its outline is a constant that does not follow the netlist. The core is
+95.58 by 89.64 um, and a margin of four rows (1.08 um) for the pins surrounds
+it, which makes the slice 97.74 by 91.80 um (8,972.5 um2). Both core sides
+are whole 0.054 um sites and 0.27 um rows, and the floorplan stage stops
+with an error if they are not.
+
+The core was sized once, from the netlist of the frozen RTL, by the rule that
+the floorplan script applied to every synthesis until then. The rule makes
+the core area the macro footprints plus the cell area divided by 0.52. The
+core is at least as wide as both data RAMs, both clause buffer pairs and
+three 9 um channels (93.9 um) and at least 4 um taller than a data RAM
+(88 um), it keeps the proportions of that minimum, and its sides are rounded
+up to whole sites and rows. The rule gave the first synthesis a core of 94.88
+by 89.10 um (a slice of 97.04 by 91.26 um). The build just before the outline was
+fixed, on the frozen RTL, gave the core above, and those figures were written
+into the script. The outline was fixed because a new synthesis had moved the
+slice's pins under a top that was already routed (run record "Fixed slice outline and pins"). On the frozen
+RTL's netlist the floorplan stage reports 2,333.9 um2 of cells in this core,
+51.9% by the project's definition and 74.7% with the macros (CI run of
+commit c731c53).
 
 The data RAMs stand against the west edge (MY, pins east) and the east edge
 (R0, pins west), with their tops at the north edge. The tags and the L0
@@ -782,33 +796,40 @@ notch lies east of S7 and above the inner strip.
 
    * - band, south to north
      - height
-   * - south strip (S0 to S4 engine ports, south request subtree)
-     - 12 um
+   * - south strip (S0 to S4 engine ports, south request subtree), 45 rows
+     - 12.15 um
    * - row 0, S0 to S4, placed R0
-     - 100 um
-   * - spine (fill bus, clock trunk)
-     - 12 um
+     - 91.80 um
+   * - spine (fill bus, clock trunk), 44 rows
+     - 11.88 um
    * - row 1, S5 to S7, placed MX
-     - 100 um
+     - 91.80 um
    * - north strip (launch, register, ``clk_reg``, resets, scan, S5 to S7
-       engine ports, north request subtree)
-     - 12 um
+       engine ports, north request subtree), 45 rows
+     - 12.15 um
    * - total
-     - 236 um
+     - 219.78 um
 
 East of the short leg, above S3 and S4, the inner strip (hub and request
-root) takes the spine's place and is 24 um tall, and the notch fills the
-remaining 100 um.
+root) takes the place of the spine and the north strip and is 24.03 um tall,
+and the notch fills the remaining 91.80 um.
 
-These bands were set for the plan's 100 um slice. The slice of the first
-synthesis is 91.26 um tall, and the top outline is derived again from the
-hardened slice, with the strips, the spine and the channels kept at their
-widths.
+The plan drew these bands for a 100 um slice, 236 um in all. The floorplan
+script derives the built outline from the slice's abstract, so the top
+follows the fixed slice outline. Slice origins stay on a 0.432 um grid (the
+common multiple of the 0.054 um site and the 0.048 um M5 pitch), so that
+slice pins meet the top's tracks. The slice pitch is 102.384 um, which is the
+slice width rounded up to that grid (98.064 um) and a 4.32 um channel.
 
-The long leg is 560 um wide (five slices of 105 um, four channels of 4 um and
-about 10 um at each end). The short leg is 340 um wide and the notch 220 by
-100 um. The outline is about 0.11 mm2. A column about 10 um wide east of S7
-carries the north wires to the hub.
+The long leg is 525.312 um wide, with a west margin of 8.208 um and 9.83 um
+east of S4. The short leg is 321.084 um wide and ends 10.37 um east of S7,
+where a column carries the north wires to the hub. The notch is 204.228 by
+91.80 um. The die's bounding box is 525.312 by 219.78 um (115,452 um2), and
+the L covers 96,704 um2. The Brail-IFU integration, section Outline and
+placement, derives each of these sizes. The floorplan stage prints the die
+and the notch as ``Die 525.312 x 219.780 um less a notch of 204.228 x 91.800
+um at (321.084 127.980)`` (CI run of commit c731c53).
+
 Slices in row 1 are mirrored (MX) so that every slice's engine ports face
 its outer edge and its fill side faces the spine. No slice is rotated by 90
 degrees, because the ASAP7 metals are unidirectional.
@@ -822,8 +843,8 @@ S7.
 Spine tracks
 ~~~~~~~~~~~~
 
-The pitches come from the ASAP7 technology LEF. The spine is 12 um tall, and
-every layer may be filled to at most 70%.
+The pitches come from the ASAP7 technology LEF. The spine is 11.88 um tall,
+and every layer may be filled to at most 70%.
 
 .. list-table::
    :header-rows: 1
@@ -831,28 +852,28 @@ every layer may be filled to at most 70%.
 
    * - layer
      - pitch
-     - tracks in 12 um
+     - tracks in 11.88 um
      - at 70%
      - planned
    * - M2
      - 0.036 um
-     - 333
-     - 233
+     - 330
+     - 231
      - reserve
    * - M4
      - 0.048 um
-     - 250
-     - 175
+     - 247
+     - 172
      - 160
    * - M6
      - 0.064 um
-     - 187
-     - 131
+     - 185
+     - 129
      - 120
 
 The spine carries only the fill bus (256 data wires, the 3-bit entry and
 ``fill_valid`` for the six slices along it, 265 wires) and the clock trunk,
-counted as 15 tracks with its shields. That is 280 tracks, 64% of M4 and M6
+counted as 15 tracks with its shields. That is 280 tracks, 65% of M4 and M6
 together. M2 holds a rail on every row, and a band of the spine is kept
 free of rows, with its M2 left as reserve. Check this at global routing.
 
