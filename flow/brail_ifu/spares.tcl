@@ -13,14 +13,26 @@ foreach inst [$block getInsts] {
   if {[$box yMin] / double($dbu) > $north_y - 1e-3} { set s7_east [expr {max($s7_east, [$box xMax] / double($dbu))}] }
 }
 
-# Cut the core into the strips, the spine, the inner strip and the column east of S7
-# Rows 15 to 29 of the spine are kept for the fill bus and have no rows, so the row search never finds them.
+# Cut the core into the strips, the spine's west end, the inner strip and the column east of S7
+# Rows 15 to 29 of the spine are kept for the fill bus and have no rows, so the row search never finds them. The spine
+# carries the fill bus, the clock trunk and the slices' control wires west from the hub, and they thin out towards
+# its west end, which serves S0 and S5 alone: a group in the middle of the spine (x 153 um) left 403 tracks of
+# overflow above S2 at global route.
 set spare_boxes [dict create \
   south [list [list $inset_x $inset_y [expr {$die_width - $inset_x}] $south_y]] \
-  spine [list [list $inset_x [expr {$south_y + $slice_height}] $notch_x $north_y]] \
+  spine [list [list $inset_x [expr {$south_y + $slice_height}] [expr {$west_margin + 30.0}] $north_y]] \
   inner [list [list $notch_x [expr {$south_y + $slice_height}] [expr {$die_width - $inset_x}] [expr {$notch_y - $inset_y}]]] \
   north [list [list $inset_x [expr {$north_y + $slice_height}] $s7_east [expr {$die_height - $inset_y}]]] \
   column [list [list $s7_east $north_y [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]]]
+
+# Keep the groups 20 um clear of the core clock's port
+# The tree's root and the junction of its trunks stand in the rows around the port at the inner corner. With a group
+# 3 um from the root's place, the builder's earliest register came 88 ps later than in release 1.2.
+set clock_port [lindex [[$block findBTerm clk_core] getBPins] 0]
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set spare_keepouts [list [list [expr {$port_x - 20}] [expr {$port_y - 20}] [expr {$port_x + 20}] [expr {$port_y + 20}]]]
 
 # Share the groups by the top's own cells in each region
 set centres [cell_centres]
@@ -39,9 +51,9 @@ set spare_shares [share_spare_groups $spare_groups $weights]
 set ::spare_flops_later {}
 dict for {region count} $spare_shares {
   puts "Placing $count spare groups in the $region region"
-  place_spare_groups $region [dict get $spare_boxes $region] $count {} 1
+  place_spare_groups $region [dict get $spare_boxes $region] $count $spare_keepouts 1
 }
-write_spare_plan $::env(RESULTS_DIR)/spare_plan.tsv $spare_shares $spare_boxes {}
+write_spare_plan $::env(RESULTS_DIR)/spare_plan.tsv $spare_shares $spare_boxes $spare_keepouts
 
 # Let the groups' cells abut, since they stand fixed and the placement's padding is for the movable cells
 set_placement_padding -instances [get_cells spare_*] -left 0 -right 0
