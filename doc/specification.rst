@@ -877,6 +877,140 @@ counted as 15 tracks with its shields. That is 280 tracks, 65% of M4 and M6
 together. M2 holds a rail on every row, and a band of the spine is kept
 free of rows, with its M2 left as reserve. Check this at global routing.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional change made after the base
+layers are fixed needs new metal masks only. The spares stand in groups of
+twelve cells, abutted in one row, and every group holds the same mix.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - reason
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+   * - ``INVx1``
+     - 2
+     - the most used gate in both synthesized netlists; one serves as the
+       select inverter of the multiplexer
+   * - ``BUFx2``
+     - 1
+     - the most used buffer of both routed layouts
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - the two-input gates that both netlists use
+   * - ``AOI21x1``, ``OAI22x1``
+     - 1 each
+     - the inverting complex gates that both netlists use most
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one inverter, since the kit has no
+       multiplexer cell
+   * - ``XOR2x2``
+     - 1
+     - the exclusive-or of both netlists
+   * - ``SDFHx1``
+     - 2
+     - the scan flop that almost every register of both levels uses
+
+The mix was taken from the synthesized netlists of the frozen RTL. In the
+slice, ``INVx1`` is 4,040 of 16,491 cells and ``DFFHQNx1`` (later
+``SDFHx1``) 3,939. In the top, ``DFFHQNx1`` is 5,210 of 13,463 cells,
+``INVx1`` 2,721 and ``NOR2x1`` 1,197. The wide AND-OR cells that synthesis
+prefers (``AO32x1``, ``OA332x1``) are left out, because a change made by hand
+is built from small gates. Clock gates are left out too, because a new gate
+would need the tree balanced again, which a metal-only change cannot do.
+
+About 1% of each level's cells are spares. The routed layouts of release 1.2
+held 20,925 cells in the slice and 23,766 in the top's own logic, fillers and
+taps not counted, so the slice carries 17 groups (204 cells, 0.97%) and the
+top 20 groups (240 cells, 1.01%). A group is reached from its surroundings by
+a short wire, so the groups are spread by where each level's logic is.
+
+The flow adds the groups after global placement (the slice's spare stage and
+the top's placement). It cuts each level into regions, counts the placed
+cells in each, and gives every region at least one group and the rest by
+count. Inside a region it weighs bins of about 10 um by their cells, puts a
+group at every equal share of the weight, and then picks the open row place
+in that bin with the fewest cells around it near the bin's centre. The rows
+are found by query, clear of fixed cells and keep-outs, so a group never
+stands on a tap or in a macro's halo.
+
+.. list-table:: Spare regions
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - level
+     - region
+     - weight
+     - groups
+   * - slice
+     - south band, from the core's south edge to the clause buffers, with
+       the loader, the sequencer and the issue stage
+     - cells x 2
+     - 6
+   * - slice
+     - middle, between the clause buffers and the tag RAMs
+     - cells
+     - 8
+   * - slice
+     - north band, beside the tag RAMs
+     - cells
+     - 3
+   * - top
+     - south strip
+     - cells
+     - 3
+   * - top
+     - spine's west end (30 um over S0 and S5), outside the band kept for
+       the fill bus
+     - cells
+     - 1
+   * - top
+     - inner strip
+     - cells
+     - 3
+   * - top
+     - north strip, west of S7's east edge
+     - cells
+     - 10
+   * - top
+     - column east of S7
+     - cells
+     - 3
+
+The south band of the slice counts twice, because the loader, the sequencer
+and the issue stage change most often. At the top's placement the spine held
+none of the top's cells, so it has the one group that every region gets. The
+spine's region is its west end, where the fill bus, the clock trunk and the
+slices' control wires are fewest. A group in the middle of the spine, above
+S1, left 403 tracks of overflow at global routing above S2. No top group
+stands within 20 um of the ``clk_core`` port, where the tree's root and the
+junction of its trunks are placed. No slice group stands within 8.5 um in
+front of an SRAM pin edge, which is kept for the SRAM pins' hold buffers, so
+the channels between the clause buffers and the data RAMs hold none. A top
+group in a unit's fence joins that fence.
+
+Every input of a spare, the flops' clock and scan pins included, is tied to
+its group's ``TIELOx1``, and every output is left open. The cells are named
+``spare_REGION_NN_KIND`` (for example ``spare_south_03_nand2``) and their
+tie nets ``spare_REGION_NN_low``. They are placed fixed, and the gates, the
+tie cells and the tie nets are marked dont_touch, so that no repair, resizing
+or buffer removal changes them. The flops are left free of dont_touch,
+because a held flop stops the tree builder, and no later step touches them
+because they have no clock and drive nothing. Scan stitching leaves every
+``spare_`` flop out, and the clock tree never reaches them because their
+clock pins are on a tie net. In the top, the tree builder misplaced its
+buffers while the spare flops stood in the strips, so the top's spare flops
+are added after the clock tree, in places that a placement blockage keeps
+for them from the start. An ECO that uses a spare flop must connect its
+clock and put it on a chain.
+
 Clocking
 ~~~~~~~~
 
