@@ -2,7 +2,7 @@
 
 HANDOFF := build/handoff
 
-.PHONY: top-abstract top-views handoff-views
+.PHONY: top-abstract top-views handoff-views handoff-copies handoff-sdc
 
 # Top abstract from the final layout
 top-abstract: $(TOP)/brail_ifu.lef
@@ -46,33 +46,121 @@ $(TOP)/brail_ifu_fast.lib: $(call deps,$(TOP_VIEW) build/ifu_slice/ifu_slice_fas
 	$(TOP_ENV) VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" SLICE_LIBS=build/ifu_slice/ifu_slice_fast.lib \
 	  VIEW_SPEF=$(HANDOFF)/brail_ifu_FF.spef $(LAYOUT) -log $(TOP)/13_view_fast.log flow/brail_ifu/views.tcl
 
-# Every view of both levels under one folder
+# Every view of both levels under one folder, each copied from its level's build
 # The slow and fast Liberty views of both levels carry an estimate line. The slice's minimum period covers its
 # register paths through the SRAMs, whose models exist only at the typical corner, and the top's timer checks it at
 # every slice.
-HANDOFF_LEVELS := ifu_slice:build/ifu_slice brail_ifu:$(TOP)
+HANDOFF_LEVELS := ifu_slice brail_ifu
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := SS TT FF
 ESTIMATE = /* Estimate: the minimum period of the slice covers paths through SRAMs (fakeram_256x128, fakeram_32x46, fakeregfile_128x64) whose models exist only at the typical corner */
-HANDOFF_VIEWS = $(foreach level,ifu_slice brail_ifu,$(level).gds $(level).lef $(level).v \
-  $(foreach corner,SS TT FF,$(level)_$(corner).lib $(level)_$(corner).spef) $(foreach mode,func shift capture,$(level)_$(mode).sdc)) \
-  ifu_slice_common.sdc ifu_slice_ports.sdc
 
+define handoff_copies
+$(HANDOFF)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1).lef: build/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1).v: build/$(1)/final.def
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.v $$@
+
+$(HANDOFF)/$(1)_TT.lib: build/$(1)/$(1)_typical.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_SS.lib: build/$(1)/$(1)_slow.lib
+	@mkdir -p $$(@D)
+	sed '1a $$(ESTIMATE)' $$< > $$@
+
+$(HANDOFF)/$(1)_FF.lib: build/$(1)/$(1)_fast.lib
+	@mkdir -p $$(@D)
+	sed '1a $$(ESTIMATE)' $$< > $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+
+# Hand-off constraints, one file a level, mode and corner, with every port budget resolved on the final layout
+# Both the writing and the check run in OpenROAD's timer, where the sign-off command reads the constraints. In laypnr
+# the arrival script sdc.tcl takes another branch, and the slice's final.sdc of release 1.2 names another reference pin.
+TIMER = openroad -exit -no_init -no_splash -threads 1
+HANDOFF_LEFS_ifu_slice = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+HANDOFF_LEFS_brail_ifu = $(TECH_LEF) $(SC_LEF)
+CORNER_LIBS_SS = $(LIB_FILES) $(ADDITIONAL_LIBS)
+CORNER_LIBS_TT = $(TYPICAL_LIB_FILES) $(ADDITIONAL_LIBS)
+CORNER_LIBS_FF = $(FAST_LIB_FILES) $(ADDITIONAL_LIBS)
+SLICE_VIEW_SS := slow
+SLICE_VIEW_TT := typical
+SLICE_VIEW_FF := fast
+HANDOFF_CHECK := $(HANDOFF)/check
+
+# Arguments: level, mode, corner
+define handoff_sdc
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(call deps,scripts/handoff_sdc.tcl $(wildcard constraints/$(1)_*.sdc)) build/$(1)/final.def \
+  $(HANDOFF)/$(1)_$(3).spef $(if $(filter brail_ifu,$(1)),build/ifu_slice/ifu_slice.lef build/ifu_slice/ifu_slice_$(SLICE_VIEW_$(3)).lib)
+	@mkdir -p $(HANDOFF_CHECK)
+	@echo "Writing $$@"
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$$@ PROJECT_ROOT=$(CURDIR) \
+	  HANDOFF_LEFS="$$(HANDOFF_LEFS_$(1)) $(if $(filter brail_ifu,$(1)),build/ifu_slice/ifu_slice.lef)" \
+	  HANDOFF_LIBS="$$(CORNER_LIBS_$(3)) $(if $(filter brail_ifu,$(1)),build/ifu_slice/ifu_slice_$(SLICE_VIEW_$(3)).lib)" \
+	  HANDOFF_DEF=build/$(1)/final.def HANDOFF_SPEF=$(HANDOFF)/$(1)_$(3).spef \
+	  $(TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_write.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_write.log; rm -f $$@; exit 1; }
+
+$(HANDOFF_CHECK)/$(1)_$(2)_$(3)_project.tsv: $(call deps,scripts/handoff_slacks.tcl $(wildcard constraints/$(1)_*.sdc)) \
+  $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_$(3).spef $(if $(filter brail_ifu,$(1)),$(HANDOFF)/ifu_slice.lef $(HANDOFF)/ifu_slice_$(3).lib)
+	$$(call time_ports,$(1),$(2),$(3),project,$(CURDIR)/constraints/$(1)_$(2).sdc)
+
+$(HANDOFF_CHECK)/$(1)_$(2)_$(3)_handoff.tsv: $(call deps,scripts/handoff_slacks.tcl) $(HANDOFF)/$(1)_$(2)_$(3).sdc \
+  $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_$(3).spef $(if $(filter brail_ifu,$(1)),$(HANDOFF)/ifu_slice.lef $(HANDOFF)/ifu_slice_$(3).lib)
+	$$(call time_ports,$(1),$(2),$(3),handoff,$(HANDOFF)/$(1)_$(2)_$(3).sdc)
+
+$(HANDOFF_CHECK)/$(1)_$(2)_$(3).rpt: $(call deps,scripts/compare_port_slacks.py) \
+  $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_project.tsv $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_handoff.tsv
+	@python3 scripts/compare_port_slacks.py "$(1) $(2) $(3)" --project $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_project.tsv \
+	  --handoff $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_handoff.tsv --log $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_handoff.log \
+	  --sdc $(HANDOFF)/$(1)_$(2)_$(3).sdc --other-log $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_project.log \
+	  --other-log $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_write.log > $$@.part; status=$$$$?; \
+	  if [ $$$$status -ne 0 ]; then grep -v -e '^  [a-z_]* *[a-z]* *[0-9]* ports' -e '^FAIL ' $$@.part | head -30; fi; \
+	  tail -1 $$@.part; test $$$$status -eq 0 || { rm -f $$@.part; exit 1; }; \
+	  mv $$@.part $$@
+endef
+
+# Port slacks of one level, mode, corner and side in a session of the timer on the hand-off views alone
+time_ports = @mkdir -p $(HANDOFF_CHECK); echo "Timing $(1) in $(2) at $(3) with the $(4) constraints"; \
+  CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SIDE=$(4) CHECK_SDC=$(5) CHECK_SLACKS=$@ \
+  CHECK_LEFS="$(HANDOFF_LEFS_$(1)) $(if $(filter brail_ifu,$(1)),$(HANDOFF)/ifu_slice.lef)" \
+  CHECK_LIBS="$(CORNER_LIBS_$(3)) $(if $(filter brail_ifu,$(1)),$(HANDOFF)/ifu_slice_$(3).lib)" \
+  CHECK_NETLIST=$(HANDOFF)/$(1).v CHECK_SPEF=$(HANDOFF)/$(1)_$(3).spef \
+  $(TIMER) scripts/handoff_slacks.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
+  || { tail -5 $(HANDOFF_CHECK)/$(1)_$(2)_$(3)_$(4).log; rm -f $@; exit 1; }
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(level)_$(mode)_$(corner).sdc)))
+HANDOFF_REPORTS := $(patsubst %.sdc,$(HANDOFF_CHECK)/%.rpt,$(HANDOFF_SDCS))
+
+# Every hand-off SDC against the project's constraints
+handoff-sdc: $(HANDOFF)/sdc_check.rpt
+$(HANDOFF)/sdc_check.rpt: $(HANDOFF_REPORTS)
+	@cat $^ | grep -E '^(PASS|FAIL) ' > $@
+	@echo "Hand-off constraints: $$(grep -c '^PASS ' $@) of $(words $^) read alone and time every port as the project's do"
+
+HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) $(HANDOFF_SDCS)
+handoff-copies: $(addprefix $(HANDOFF)/,$(filter-out %.sdc %.spef,$(HANDOFF_VIEWS)))
+
+# Copy the views, then write and check the constraints, up to THREADS sessions at once
 handoff-views: build/ifu_slice/final.def build/ifu_slice/final.gds build/ifu_slice/ifu_slice.lef \
   build/ifu_slice/ifu_slice_slow.lib build/ifu_slice/ifu_slice_typical.lib build/ifu_slice/ifu_slice_fast.lib \
   $(TOP)/final.def $(TOP)/final.gds $(TOP)/brail_ifu.lef top-views \
-  $(foreach level,ifu_slice brail_ifu,$(foreach corner,SS TT FF,$(HANDOFF)/$(level)_$(corner).spef))
-	@mkdir -p $(HANDOFF)
-	@set -e; for entry in $(HANDOFF_LEVELS); do \
-	  level=$${entry%%:*}; folder=$${entry#*:}; \
-	  echo "Copying the views of $$level from $$folder"; \
-	  cp $$folder/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$folder/$$level.lef $(HANDOFF)/$$level.lef; \
-	  cp $$folder/final.v $(HANDOFF)/$$level.v; \
-	  cp $$folder/$${level}_typical.lib $(HANDOFF)/$${level}_TT.lib; \
-	  sed '1a $(ESTIMATE)' $$folder/$${level}_slow.lib > $(HANDOFF)/$${level}_SS.lib; \
-	  sed '1a $(ESTIMATE)' $$folder/$${level}_fast.lib > $(HANDOFF)/$${level}_FF.lib; \
-	  for mode in func shift capture; do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/; done; \
-	done
-	@cp constraints/ifu_slice_common.sdc constraints/ifu_slice_ports.sdc $(HANDOFF)/
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+	@$(MAKE) --no-print-directory -j $(THREADS) handoff-copies handoff-sdc
+	@echo "Hand-off constraints passing the check: $$(grep -c '^PASS ' $(HANDOFF)/sdc_check.rpt) of $(words $(HANDOFF_SDCS))"
 	@missing=""; for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || missing="$$missing $$view"; done; \
 	if [ -n "$$missing" ]; then echo "Missing hand-off views:$$missing"; exit 1; fi
 	@echo "Hand-off views in $(HANDOFF): $(words $(HANDOFF_VIEWS)) files"
