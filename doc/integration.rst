@@ -291,7 +291,8 @@ the inner strip, to every slice's clock pin and the top's registers.
 with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate.
 
 The port budgets count from the mean arrival of each clock at the block's own
-registers, not from the pin. You must therefore clock the engines and the
+registers, not from the pin (see Port budgets for the register that stands
+for it at each corner). You must therefore clock the engines and the
 memory side so that their registers see ``clk_core`` at the block's insertion
 delay. The specification caps that delay at 600 ps at SS, and the skew
 between any two ``clk_core`` registers of the block at 100 ps.
@@ -428,12 +429,11 @@ and on the inverters between its flops. On the final layouts the even chains
 Port budgets
 ------------
 
-The budgets below are the delays outside the block, counted from the mean
-register arrival of the port's clock, as ``constraints/brail_ifu_func.sdc``,
-``brail_ifu_shift.sdc`` and ``brail_ifu_capture.sdc`` set them and the
-``[[timing.port]]`` entries of the top's sign-off configuration check them.
-Every minimum delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every
-output drives 5 fF.
+The budgets below are the delays outside the block, as
+``constraints/brail_ifu_func.sdc``, ``brail_ifu_shift.sdc`` and
+``brail_ifu_capture.sdc`` set them and the ``[[timing.port]]`` entries of the
+top's sign-off configuration check them. Every minimum delay is 0. Inputs are
+driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -465,11 +465,11 @@ output drives 5 fF.
      - 2.0 ns
    * - ``scan_in`` and ``scan_out`` 0 to 32, each way
      - ``clk_core``
-     - 222 ps
+     - 55.5 ps
      - 2.0 ns
    * - ``scan_in[33]`` and ``scan_out[33]``
      - ``clk_reg``
-     - 1.0 ns
+     - 250 ps
      - 2.0 ns
    * - ``rst_core_n``, ``rst_reg_n`` to their synchronizers
      - none
@@ -479,6 +479,159 @@ output drives 5 fF.
      - none
      - constant
      - constant
+
+Outside shift the scan ports take a twentieth of their clock's period. They
+carry the last flop of each chain, which the tester samples only in shift.
+
+The slice has budgets of its own (``constraints/ifu_slice_func.sdc``,
+``ifu_slice_shift.sdc`` and ``ifu_slice_capture.sdc``, checked by the
+``[[timing.port]]`` entries of the slice's sign-off configuration). Where a
+slice port connects to a pin of the block, its budget is at least the block's
+own plus the top's wires to the slice edge. You need them only to time a
+slice on its own. Every port is timed against ``clk_core``, every minimum delay is 0, and
+drivers and loads are those of the block.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - ports
+     - func and capture
+     - shift
+   * - issue outputs
+     - 500 ps
+     - 2.0 ns
+   * - ``issue_ready``, redirect and release inputs
+     - 550 ps
+     - 2.0 ns
+   * - miss request outputs and ``miss_ready``
+     - 550 ps
+     - 2.0 ns
+   * - ``fill_valid``, ``fill_entry`` and ``fill_data``
+     - 700 ps
+     - 2.0 ns
+   * - ``fill_done``
+     - 600 ps
+     - 2.0 ns
+   * - launch inputs, ``rst_n``, ``prefetch_enable``, ``invalidate_req``
+     - 650 ps
+     - 2.0 ns
+   * - ``warp_free``, ``resident``, ``busy``, ``error_kind``, counters,
+       ``invalidate_ack``
+     - 650 ps
+     - 2.0 ns
+   * - ``scan_in`` and ``scan_out``, each way
+     - 650 ps
+     - 2.0 ns
+   * - ``scan_en``
+     - constant
+     - constant
+   * - ``test_mode``, which the slice does not read
+     - none
+     - none
+
+Where the budgets count from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean arrival of the port's clock at the
+registers of its own level (the block's own registers for ``brail_ifu``, and
+the registers of one slice for ``ifu_slice``), not from the clock pin. SRAMs
+and clock gates are left out of the mean. The project's constraints measure
+this mean on the layout with procedures of the sign-off installation, which
+your timer does not have. The hand-off constraints carry the result instead.
+For each clock they name, as the ``-reference_pin`` of every port delay, the
+clock pin of the register whose arrival is nearest the mean, and your timer
+adds the propagated arrival at that pin to each budget. That register is not
+the same at every corner, so there is one file for each mode and corner.
+
+For the logic on your side of the ports this means:
+
+- Your registers on these ports must see the clock at the reference arrival
+  of the table below, or you take the difference out of the budget. A
+  register of yours that is clocked 20 ps later than the reference pin leaves
+  20 ps less for an input path that it launches.
+- An input budget runs from the reference arrival, through your register's
+  clock-to-output and your wires, to the block's pin. An output budget runs
+  from the block's pin, through your wires, to your register's setup against
+  the next edge at the reference arrival.
+- The block's hold checks take your inputs to change no earlier than the
+  reference arrival, and the block's outputs do not change before it.
+- The files time the block only with its netlist and the parasitics of the
+  same corner loaded, because the reference pin lies inside the block. They
+  set the clocks propagated themselves.
+
+The table gives the reference pins of the func and capture files and the
+clock arrival at each, midway between early and late, in the timer with the
+sign-off parasitics of the corner. They are the pins that sign-off itself
+counts from at every corner.
+
+.. list-table:: Reference pins in func and capture (handoff-sdc-1)
+   :header-rows: 1
+   :widths: 14 12 8 52 14
+
+   * - level
+     - clock
+     - corner
+     - reference pin
+     - arrival
+   * - ``brail_ifu``
+     - ``clk_core``
+     - SS
+     - ``u_csr/u_core/g_count[4].u_fill/low[0]$_DFF_P_/CLK``
+     - 451.0 ps
+   * - ``brail_ifu``
+     - ``clk_core``
+     - TT
+     - ``u_csr/u_core/g_count[0].u_fill/low[8]$_DFF_P_/CLK``
+     - 338.6 ps
+   * - ``brail_ifu``
+     - ``clk_core``
+     - FF
+     - ``u_node_south/g_link_out.beat_q[13]$_DFF_P_/CLK``
+     - 275.5 ps
+   * - ``brail_ifu``
+     - ``clk_reg``
+     - SS
+     - ``u_csr/g_copy[5].counts[20]$_DFF_P_/CLK``
+     - 309.0 ps
+   * - ``brail_ifu``
+     - ``clk_reg``
+     - TT
+     - ``u_csr/g_copy[2].counts[9]$_DFF_P_/CLK``
+     - 236.7 ps
+   * - ``brail_ifu``
+     - ``clk_reg``
+     - FF
+     - ``u_csr/g_copy[5].counts[93]$_DFF_P_/CLK``
+     - 195.8 ps
+   * - ``ifu_slice``
+     - ``clk_core``
+     - SS
+     - ``u_sequencer.current_set_q[5]$_DFFE_PP_/CLK``
+     - 257.7 ps
+   * - ``ifu_slice``
+     - ``clk_core``
+     - TT
+     - ``u_prefetch.u_loader.clause_address[1][36]$_DFFE_PP_/CLK``
+     - 177.5 ps
+   * - ``ifu_slice``
+     - ``clk_core``
+     - FF
+     - ``u_issue.out_q[14]$_DFFE_PP_/CLK``
+     - 132.9 ps
+
+In shift the timer stops the clock at every clock gate. It disables the clock
+arc of the kit's gate cell (``ICGx``) while the cell's test enable, which is
+``scan_en``, is held at 1 as a constant, so it clocks only the registers
+ahead of the gates: 5 of the slice's 3,950 register clock pins, and 169 of
+the block's 4,087 ``clk_core`` pins (the eight slices among them) and 28 of
+its 1,144 ``clk_reg`` pins. The
+project's constraints then count from the mean of those registers, and so do
+the shift files (the slice's from ``u_clock_ctrl.hold_q[2]$_SDFFE_PP1P_/CLK``,
+280.3 ps at SS, against 257.7 ps in func), and each of them says so in a
+comment. Sign-off counts from the func pins in shift too. The difference is
+small against the 2.0 ns shift budgets, but a timer that reads the kit's
+Liberty as it is leaves the scan paths behind the gates untimed in shift.
 
 Hand-off views
 --------------
@@ -505,8 +658,28 @@ tools, as the README describes.
      - the routed Verilog netlist
    * - SPEF, SS, TT and FF
      - parasitics of the routed layout, one a corner
-   * - SDC, func, shift and capture
-     - the constraints of each mode
+   * - SDC, func, shift and capture, each at SS, TT and FF
+     - the constraints of each mode with every port budget resolved on the
+       final layout at that corner (see Port budgets). A file sources
+       nothing, and the slice's files hold their common margins and port
+       budgets themselves.
+
+``make handoff`` writes the constraints from each level's final layout and
+the parasitics of each corner, then checks every file before it finishes.
+Each is read in a timer session of its own on the hand-off netlist, the SPEF
+of its corner and, for the block, the slices' Liberty views, with no file of
+the sign-off installation loaded. It must read without a warning or an
+unmatched name, and every port must get the same worst setup and hold slack
+as with the project's constraints read in the same kind of session. A
+difference or a warning fails ``make handoff``. On the release 1.2 layouts
+all 18 files passed (handoff-sdc-1). The worst port setup slacks at SS in
+func, +20.3 ps for ``brail_ifu`` and +38.2 ps for ``ifu_slice``, equal the
+sign-off figures of release 1.2.
+
+The block's SPEF declares ``|`` as its hierarchy divider, because the flat
+instance names contain ``/``. With the netlist, read it under your timer's
+default divider. The SPEF's own divider left thousands of nets unmatched in
+OpenROAD.
 
 The SRAMs of the kit have typical-only models. A figure in these views that
 includes the SRAMs, such as power or drop, rests on them and is an estimate.
@@ -533,9 +706,13 @@ pending. What remains estimated or short of an aim is listed here.
        gives them.
    * - SRAM power and drop
      - estimates on typical-only models
+   * - shift timing in a timer that reads the kit's Liberty as it is
+     - the clock stops at every clock gate while ``scan_en`` is held at 1,
+       so the scan paths behind the gates are untimed and the shift files
+       count from the registers ahead of the gates (see Port budgets)
    * - the views of ``make handoff``
-     - built by ``make handoff`` in the release clone (release-1.2), 26
-       files. The Liberty views carry a header line that marks them as
+     - 36 files, built by ``make handoff`` on the release 1.2 layouts
+       (handoff-sdc-1). The Liberty views carry a header line that marks them as
        estimates where a path rests on the typical-only SRAM models. The
        top's LEF outline is the L's bounding box, and every layer is
        obstructed over the notch as well, so your placer must allow the
