@@ -345,6 +345,16 @@ Records
      - not run
      - not read
      - not read
+   * - handoff-sdc-1
+     - both
+     - hand-off constraints
+     - +38, +20
+     - 0
+     - +13.5, +15.9
+     - not run
+     - not run
+     - not read
+     - not read
 
 - ``slice-place-1``: first synthesis and placement of the slice on its own
   RTL. The slice synthesized to 15,709 cells against the 24,000 planned, at
@@ -477,3 +487,9 @@ Records
   ``--seed 2``. All passed; the first draw is unchanged and the second
   catches slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20. Same
   record.
+- ``handoff-sdc-1``: ``make handoff`` with commit ce933ec on the release 1.2
+  layouts, which writes each level's constraints for every mode and corner
+  with the budgets resolved, and checks them against the project's in the
+  timer. All 18 files passed; the figures are the worst port slacks (setup
+  at SS, hold at FF, func). The check failed as it should on a wrong
+  reference pin and a misspelled port. Record Resolved hand-off constraints.
