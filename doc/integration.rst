@@ -81,6 +81,86 @@ the short leg. The block's layout blocks every layer from M1 to M9 over the
 notch so that its own router stays out. Over the L, the block uses M1 to M7 for
 signals and M8 and M9 for its supply mesh, so no chip wire can cross it.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only functional change. They stand
+in groups of twelve cells abutted in one row: a ``TIELOx1`` that holds every
+input of the group low, two ``INVx1``, a ``BUFx2``, a ``NAND2x1``, a
+``NOR2x1``, an ``AOI21x1``, an ``OAI22x1``, an ``AO22x1`` (which serves as a
+two-input multiplexer with one of the inverters), an ``XOR2x2`` and two
+``SDFHx1`` scan flops. Every output is open. The cells are named
+``spare_REGION_NN_KIND`` and the group's tie net ``spare_REGION_NN_low``.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 12 16 12 12 48
+
+   * - level
+     - region
+     - groups
+     - cells
+     - where
+   * - slice
+     - south
+     - 6
+     - 72
+     - along the south edge below the clause buffers (x 11.7 to 84.9 um,
+       y 4.6 to 10.3 um), by the loader, sequencer and issue stage
+   * - slice
+     - middle
+     - 8
+     - 96
+     - between the clause buffers and the tag RAMs (x 26.4 to 66.5 um)
+   * - slice
+     - north
+     - 3
+     - 36
+     - beside the tag RAMs (y 85.6 to 90.5 um)
+   * - top
+     - south
+     - 3
+     - 36
+     - south strip, x 143.5 to 360.3 um
+   * - top
+     - spine
+     - 1
+     - 12
+     - spine's west end, at (11.4, 107.7) um
+   * - top
+     - inner
+     - 3
+     - 36
+     - inner strip, x 323.0 to 378.9 um
+   * - top
+     - north
+     - 10
+     - 120
+     - north strip, x 12.2 to 296.6 um
+   * - top
+     - column
+     - 3
+     - 36
+     - column east of S7, y 150.1 to 203.8 um
+
+Each slice therefore holds 204 spare cells in 17 groups, 34 of them flops,
+and the top 240 in 20 groups, 40 of them flops. Because the slice
+is placed eight times, a change to the slice uses the same spare in every
+copy. The flow writes the full list from the final database as
+``build/ifu_slice/spare_inventory.tsv`` and
+``build/brail_ifu/spare_inventory.tsv`` (instance, cell, x and y in um,
+region), which you use to pick the spares nearest a change.
+
+To use a spare, you disconnect the inputs that you need from the group's tie
+net, connect them and its output, and route the changed nets in metal alone.
+A spare flop also needs its clock pin taken off the tie net and joined to a
+leaf of the tree, and its scan input and output put on a chain, so that the
+scan check still shifts through every flop. The spares are fixed and marked
+dont_touch (the flops excepted), so no repair or legalization of the flow
+moves them. The floorplan checks of both levels count the groups by region
+and fail on a region without one, a spare outside its region or in front of
+an SRAM pin edge, and a spare that drives or reads anything but its tie net.
+
 Pins
 ----
 
