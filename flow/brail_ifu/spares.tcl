@@ -1,6 +1,11 @@
 # Brail-IFU top spare cells
 
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/9_eco.odb
+source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. spares.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Plan about 1% of the top's 23,766 routed cells of release 1.2 as spares, in groups of twelve
 set spare_groups 20
@@ -25,14 +30,14 @@ set spare_boxes [dict create \
   north [list [list $inset_x [expr {$north_y + $slice_height}] $s7_east [expr {$die_height - $inset_y}]]] \
   column [list [list $s7_east $north_y [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]]]
 
-# Keep the groups 20 um clear of the core clock's port
-# The tree's root and the junction of its trunks stand in the rows around the port at the inner corner. With a group
-# 3 um from the root's place, the builder's earliest register came 88 ps later than in release 1.2.
+# Keep the groups out of the junction of the spine, the column and the inner strip
+# The tree's root and the junction of its trunks, the fill port's buffers and every wire between the hub and the north
+# strip pass there, between S7's east edge and the clock port at the inner corner, so its rows and tracks are the
+# most crowded of the top.
 set clock_port [lindex [[$block findBTerm clk_core] getBPins] 0]
 set port_box [$clock_port getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-set spare_keepouts [list [list [expr {$port_x - 20}] [expr {$port_y - 20}] [expr {$port_x + 20}] [expr {$port_y + 20}]]]
+set spare_keepouts [list [list [expr {$s7_east - 10}] [expr {$south_y + $slice_height}] [expr {$notch_x + 30}] [expr {$port_y + 20}]]]
 
 # Share the groups by the top's own cells in each region
 set centres [cell_centres]
@@ -44,17 +49,33 @@ dict for {region boxes} $spare_boxes {
 }
 set spare_shares [share_spare_groups $spare_groups $weights]
 
-# Place the groups, fixed, with the flops' places kept by blockages until the clock tree is built
-# With the spare flops in place, the tree builder put every clock buffer of the strips into the spine and the tree's
-# slew at the registers reached 251 ps, whether their clock pins were tied or open, and without the flops it built
-# the tree of release 1.2. The groups join no unit fence, since they stand fixed and a fence binds only movable cells.
-set ::spare_flops_later {}
+# Place the groups in the open rows of the routed layout, fixed
+# Placed after global placement, fixed groups upset the top's clock tree or its global route in every one of eleven
+# probes: with the spare flops in the strips the builder put every clock buffer of the strips into the spine, and the
+# routes of the spine above S2 and of the junction east of S7, which release 1.2 left at 125% of their capacity, ran
+# over it. Added here, after the timing ECO, the groups take open rows that the layout leaves, and only their tie
+# nets are routed.
+read_guides $::env(RESULTS_DIR)/7_groute.guide
+global_route -start_incremental
 dict for {region count} $spare_shares {
   puts "Placing $count spare groups in the $region region"
   place_spare_groups $region [dict get $spare_boxes $region] $count $spare_keepouts 1
 }
 write_spare_plan $::env(RESULTS_DIR)/spare_plan.tsv $spare_shares $spare_boxes $spare_keepouts
-
-# Let the groups' cells abut, since they stand fixed and the placement's padding is for the movable cells
-set_placement_padding -instances [get_cells spare_*] -left 0 -right 0
 global_connect
+check_placement
+
+# Route the tie nets and stop on any marker
+global_route -end_incremental
+set report $::env(RESULTS_DIR)/9_spares_drc.rpt
+detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set markers 0
+if {[file exists $report]} {
+  set handle [open $report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "Router markers after the spare groups: $markers"
+if {$markers} { error "the route of the spare groups left $markers markers" }
+
+write_db $::env(RESULTS_DIR)/9_spares.odb
