@@ -18,12 +18,12 @@ SLICE_SPEF ?= $(firstword $(wildcard build/signoff/ifu_slice/parasitics/SS.spef 
 TOP_SPEF ?= $(firstword $(wildcard build/signoff/brail_ifu/parasitics/SS.spef build/brail_ifu/final.spef))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 
-.PHONY: checks check-scan check-xprop check-power check-slvt
+.PHONY: checks check-scan check-xprop check-power check-slvt check-spares
 
 # Run every check, then fail if any failed
 checks:
 	@failed=""; \
-	for target in check-scan check-xprop check-power check-slvt; do \
+	for target in check-scan check-xprop check-power check-slvt check-spares; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Checks failed:$$failed"; exit 1; fi; \
@@ -57,3 +57,11 @@ check-power:
 
 check-slvt:
 	python3 scripts/check_slvt.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST)
+
+# Count the spare groups of both final layouts by region, each unconnected
+check-spares:
+	status=0; \
+	for level in ifu_slice brail_ifu; do \
+	  python3 scripts/spares.py build/$$level/final.def --plan build/$$level/spare_plan.tsv --lef $(SC_LEF) || status=1; \
+	done; \
+	exit $$status
