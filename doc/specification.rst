@@ -932,14 +932,18 @@ taps not counted, so the slice carries 17 groups (204 cells, 0.97%) and the
 top 20 groups (240 cells, 1.01%). A group is reached from its surroundings by
 a short wire, so the groups are spread by where each level's logic is.
 
-The flow adds the groups after global placement (the slice's spare stage and
-the top's placement). It cuts each level into regions, counts the placed
-cells in each, and gives every region at least one group and the rest by
-count. Inside a region it weighs bins of about 10 um by their cells, puts a
-group at every equal share of the weight, and then picks the open row place
-in that bin with the fewest cells around it near the bin's centre. The rows
-are found by query, clear of fixed cells and keep-outs, so a group never
-stands on a tap or in a macro's halo.
+In the slice, the flow adds the groups right after global placement, in a
+stage of its own. In the top, it adds them after the timing ECO of the routed
+layout and routes their tie nets, because groups fixed at placement upset the
+top's clock tree or its global route in every probe (run record "Spare
+cells"). The same script serves both levels. It cuts the level into regions,
+counts the placed cells in each, and gives every region at least one group
+and the rest by count. Inside a region it weighs bins of about 10 um by their
+cells, puts a group at every equal share of the weight, and then picks the
+open row place in that bin with few cells around it near the bin's centre.
+The rows are found by query, clear of fixed cells (every placed cell in the
+top) and of keep-outs, so a group never stands on a tap, in a macro's halo or
+on another cell.
 
 .. list-table:: Spare regions
    :header-rows: 1
@@ -988,10 +992,11 @@ The south band of the slice counts twice, because the loader, the sequencer
 and the issue stage change most often. At the top's placement the spine held
 none of the top's cells, so it has the one group that every region gets. The
 spine's region is its west end, where the fill bus, the clock trunk and the
-slices' control wires are fewest. A group in the middle of the spine, above
-S1, left 403 tracks of overflow at global routing above S2. No top group
-stands within 20 um of the ``clk_core`` port, where the tree's root and the
-junction of its trunks are placed. No slice group stands within 8.5 um in
+slices' control wires are fewest. No top group stands in the junction of the
+spine, the column and the inner strip, between S7's east edge and 30 um east
+of the notch's corner, up to 20 um above the ``clk_core`` port, because the
+tree's root and trunks, the fill port's buffers and the wires between the
+hub and the north strip crowd it. No slice group stands within 8.5 um in
 front of an SRAM pin edge, which is kept for the SRAM pins' hold buffers, so
 the channels between the clause buffers and the data RAMs hold none. A top
 group in a unit's fence joins that fence.
@@ -1002,13 +1007,10 @@ its group's ``TIELOx1``, and every output is left open. The cells are named
 tie nets ``spare_REGION_NN_low``. They are placed fixed, and the gates, the
 tie cells and the tie nets are marked dont_touch, so that no repair, resizing
 or buffer removal changes them. The flops are left free of dont_touch,
-because a held flop stops the tree builder, and no later step touches them
-because they have no clock and drive nothing. Scan stitching leaves every
+because in the slice a held flop stops the tree builder, and no later step
+touches them because they have no clock and drive nothing. Scan stitching leaves every
 ``spare_`` flop out, and the clock tree never reaches them because their
-clock pins are on a tie net. In the top, the tree builder misplaced its
-buffers while the spare flops stood in the strips, so the top's spare flops
-are added after the clock tree, in places that a placement blockage keeps
-for them from the start. An ECO that uses a spare flop must connect its
+clock pins are on a tie net. An ECO that uses a spare flop must connect its
 clock and put it on a chain.
 
 Clocking
