@@ -86,7 +86,7 @@ proc free_intervals {row x_low x_high taken} {
 # The boxes are cut into bins of about spare_bin microns, weighted by the cells at their centres (bin_weight may scale
 # that). A group goes to every count-th part of the summed weight along a serpentine walk of the bins, and then to an
 # open row place in its bin with few placed cells around it, near the bin's centre.
-proc place_spare_groups {region boxes count keepouts {all_cells 0} {bin_weight ""}} {
+proc place_spare_groups {region boxes count keepouts {flops_later 0} {bin_weight ""}} {
   global spare_cells spare_tie spare_bin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -94,12 +94,12 @@ proc place_spare_groups {region boxes count keepouts {all_cells 0} {bin_weight "
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set centres [cell_centres]
 
-  # Take the fixed cells, or every placed cell on a legal layout, and the keep-outs out of the rows
-  # Two sites are kept beside every such cell, so that a placement padding never makes a group and a tap overlap.
+  # Take the fixed cells and the keep-outs out of the rows
+  # Two sites are kept beside every fixed cell, so that a placement padding never makes a group and a tap overlap.
   set gap [expr {2 * $site}]
   set taken [lmap box $keepouts { lmap value $box { expr {round($value * $dbu)} } }]
   foreach inst [$block getInsts] {
-    if {![$inst isFixed] && !$all_cells} continue
+    if {![$inst isFixed]} continue
     set cell [$inst getBBox]
     lappend taken [list [expr {[$cell xMin] - $gap}] [$cell yMin] [expr {[$cell xMax] + $gap}] [$cell yMax]]
   }
@@ -169,16 +169,11 @@ proc place_spare_groups {region boxes count keepouts {all_cells 0} {bin_weight "
     set x_high [expr {min($box_x_high, $bin_x_high + $margin)}]
     set y_low [expr {max($box_y_low, $bin_y_low - $margin)}]
     set y_high [expr {min($box_y_high, $bin_y_high + $margin)}]
-    set near_taken {}
-    foreach blocked $taken {
-      lassign $blocked b_x_low b_y_low b_x_high b_y_high
-      if {$b_x_high > $x_low && $b_x_low < $x_high && $b_y_high > $y_low && $b_y_low < $y_high} { lappend near_taken $blocked }
-    }
     foreach row [$block getRows] {
       set row_box [$row getBBox]
       if {[$row_box yMin] < $y_low || [$row_box yMax] > $y_high} continue
       set row_index [expr {[$row_box yMin] / $row_height}]
-      foreach interval [free_intervals $row $x_low $x_high $near_taken] {
+      foreach interval [free_intervals $row $x_low $x_high $taken] {
         lassign $interval low high
         set low [expr {[$row_box xMin] + (($low - [$row_box xMin] + $site - 1) / $site) * $site}]
         for {set x $low} {$x + $width <= $high} {incr x [expr {4 * $site}]} {
@@ -206,6 +201,12 @@ proc place_spare_groups {region boxes count keepouts {all_cells 0} {bin_weight "
     set y [[$row getBBox] yMin]
     foreach {kind cell} $members {
       set master [spare_master $cell]
+      if {$flops_later && [string match flop* $kind]} {
+        odb::dbBlockage_create $block $x $y [expr {$x + [$master getWidth]}] [expr {$y + $row_height}]
+        lappend ::spare_flops_later [list ${prefix}_$kind $cell $x $y [$row getOrient]]
+        incr x [$master getWidth]
+        continue
+      }
       set inst [odb::dbInst_create $block $master ${prefix}_$kind]
       $inst setOrient [$row getOrient]
       $inst setLocation $x $y
@@ -228,6 +229,34 @@ proc place_spare_groups {region boxes count keepouts {all_cells 0} {bin_weight "
   return $placed
 }
 
+# Put the spare flops into the places kept for them, fixed and tied low like the rest of their groups
+proc add_later_flops {path} {
+  set block [ord::get_db_block]
+  set handle [open $path]
+  set entries [lsearch -all -inline [split [read $handle] \n] "later\t*"]
+  close $handle
+  foreach entry $entries {
+    lassign [split $entry \t] kind name cell x y orient
+    set master [spare_master $cell]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] == $x && [$box yMin] == $y} { odb::dbBlockage_destroy $blockage }
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    regexp {^(spare_[a-z]+_\d+)_} $name -> prefix
+    set low [$block findNet ${prefix}_low]
+    $low setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal]} { $iterm connect $low }
+    }
+    $low setDoNotTouch 1
+  }
+  puts "Spare flops added in their kept places: [llength $entries]"
+}
+
 # Write the plan that the floorplan checks count against
 proc write_spare_plan {path shares boxes_of keepouts} {
   global spare_cells spare_tie
@@ -239,6 +268,9 @@ proc write_spare_plan {path shares boxes_of keepouts} {
   }
   foreach box $keepouts {
     puts $plan "keepout\t[join [lmap value $box { format %.3f $value }] ,]"
+  }
+  if {[info exists ::spare_flops_later]} {
+    foreach entry $::spare_flops_later { puts $plan "later\t[join $entry \t]" }
   }
   close $plan
 }

@@ -70,6 +70,11 @@ clock_tree_synthesis {*}$options
 detailed_placement
 check_placement
 
+# Add the spare flops, now that the tree is built
+source [file join [file dirname [info script]] .. spares.tcl]
+add_later_flops $::env(RESULTS_DIR)/spare_plan.tsv
+global_connect
+
 # Bring the slices' registers to the top's
 # The builder put the slices' registers 60 to 80 ps ahead of the top's at SS, which showed as hold misses on slice
 # outputs and as setup lost on slice inputs, whose budgets count from a top register. A chain ahead of each slice's

@@ -1,6 +1,6 @@
 # Brail-IFU top fill and final views
 
-set ::env(STAGE_DB) $::env(RESULTS_DIR)/9_spares.odb
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/9_eco.odb
 source [file join [file dirname [info script]] corners.tcl]
 
 # Fill every gap in the rows, with fillers of both flavours, and join them to the supplies

@@ -67,6 +67,9 @@ puts "Cells outside the fences: $loose"
 # each side spread them along the strip and leave tracks between cells.
 set_placement_padding -global -left 1 -right 1
 global_placement -random_seed 1 -timing_driven -density 0.45 -keep_resize_below_overflow 0
+
+# Add the spare groups where the top's cells have spread
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 
 # Repair slew and load, the test controls' nets included

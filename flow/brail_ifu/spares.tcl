@@ -1,11 +1,6 @@
 # Brail-IFU top spare cells
 
-set ::env(STAGE_DB) $::env(RESULTS_DIR)/9_eco.odb
-source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. spares.tcl]
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Plan about 1% of the top's 23,766 routed cells of release 1.2 as spares, in groups of twelve
 set spare_groups 20
@@ -30,14 +25,29 @@ set spare_boxes [dict create \
   north [list [list $inset_x [expr {$north_y + $slice_height}] $s7_east [expr {$die_height - $inset_y}]]] \
   column [list [list $s7_east $north_y [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]]]
 
-# Keep the groups out of the junction of the spine, the column and the inner strip
-# The tree's root and the junction of its trunks, the fill port's buffers and every wire between the hub and the north
-# strip pass there, between S7's east edge and the clock port at the inner corner, so its rows and tracks are the
-# most crowded of the top.
+# Keep the groups out of the junction east of S7 and out of the channels' mouths
+# The tree's root and trunks, the fill port's buffers and the wires between the hub and the north strip cross the
+# junction of the spine, the column and the inner strip, and every wire between the spine and a strip turns through
+# the 4.6 um channels between slices, so the groups stay 10 um clear of each channel and 15 um beyond its ends.
 set clock_port [lindex [[$block findBTerm clk_core] getBPins] 0]
 set port_box [$clock_port getBBox]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set spare_keepouts [list [list [expr {$s7_east - 10}] [expr {$south_y + $slice_height}] [expr {$notch_x + 30}] [expr {$port_y + 20}]]]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend slice_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
+foreach left $slice_boxes {
+  foreach right $slice_boxes {
+    lassign $left l_x_low l_y_low l_x_high l_y_high
+    lassign $right r_x_low r_y_low r_x_high r_y_high
+    if {abs($l_y_low - $r_y_low) > 1e-3 || $r_x_low <= $l_x_high || $r_x_low - $l_x_high > 10} continue
+    lappend spare_keepouts [list [expr {$l_x_high - 10}] [expr {$l_y_low - 15}] [expr {$r_x_low + 10}] [expr {$l_y_high + 15}]]
+  }
+}
+puts "Spare keep-outs: [llength $spare_keepouts]"
 
 # Share the groups by the top's own cells in each region
 set centres [cell_centres]
@@ -49,33 +59,17 @@ dict for {region boxes} $spare_boxes {
 }
 set spare_shares [share_spare_groups $spare_groups $weights]
 
-# Place the groups in the open rows of the routed layout, fixed
-# Placed after global placement, fixed groups upset the top's clock tree or its global route in every one of eleven
-# probes: with the spare flops in the strips the builder put every clock buffer of the strips into the spine, and the
-# routes of the spine above S2 and of the junction east of S7, which release 1.2 left at 125% of their capacity, ran
-# over it. Added here, after the timing ECO, the groups take open rows that the layout leaves, and only their tie
-# nets are routed.
-read_guides $::env(RESULTS_DIR)/7_groute.guide
-global_route -start_incremental
+# Place the groups, fixed, with the flops' places kept by blockages until the clock tree is built
+# With the spare flops in place, the tree builder put every clock buffer of the strips into the spine and the tree's
+# slew at the registers reached 251 ps, whether their clock pins were tied or open, and without the flops it built
+# the tree of release 1.2. The groups join no unit fence, since they stand fixed and a fence binds only movable cells.
+set ::spare_flops_later {}
 dict for {region count} $spare_shares {
   puts "Placing $count spare groups in the $region region"
   place_spare_groups $region [dict get $spare_boxes $region] $count $spare_keepouts 1
 }
 write_spare_plan $::env(RESULTS_DIR)/spare_plan.tsv $spare_shares $spare_boxes $spare_keepouts
+
+# Let the groups' cells abut, since they stand fixed and the placement's padding is for the movable cells
+set_placement_padding -instances [get_cells spare_*] -left 0 -right 0
 global_connect
-check_placement
-
-# Route the tie nets and stop on any marker
-global_route -end_incremental
-set report $::env(RESULTS_DIR)/9_spares_drc.rpt
-detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set markers 0
-if {[file exists $report]} {
-  set handle [open $report]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "Router markers after the spare groups: $markers"
-if {$markers} { error "the route of the spare groups left $markers markers" }
-
-write_db $::env(RESULTS_DIR)/9_spares.odb
