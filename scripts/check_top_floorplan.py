@@ -690,8 +690,7 @@ def main():
     # Spare groups by region and unconnected
     if args.spare_plan is None:
         skipped.append("spare groups")
-        print("NOT RUN spare groups: no spare plan was given; the top's spares are added after the routing ECO, and"
-              " make checks counts them on the final layout")
+        print("NOT RUN spare groups: no spare plan was given, as before placement")
     else:
         problems = spares.check(args.def_path, args.spare_plan, cell_lefs)
         report("spare groups", problems, "every region holds its planned spare groups, each unconnected")

@@ -52,6 +52,12 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
         location = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(1)) if place else None
         spares[plain(words[1])] = (words[2], location)
+    kept = set()
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for statement in (blockages.group(1).split(";") if blockages else []):
+        rect = re.search(r"- PLACEMENT.*?RECT \( (\S+) (\S+) \)", statement, re.S)
+        if rect:
+            kept.add((int(rect.group(1)), int(rect.group(2))))
     nets = {}
     body = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
     for statement in body.split(";"):
@@ -61,13 +67,14 @@ def read_def(path):
         connections = [(plain(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
         if any(instance.startswith(PREFIX) for instance, _ in connections):
             nets[plain(words[1])] = connections
-    return spares, nets
+    return spares, nets, kept, units
 
 
 def read_plan(path):
     mix = None
     regions = collections.OrderedDict()
     keepouts = []
+    later = {}
     with open(path) as plan:
         for line in plan:
             fields = line.rstrip("\n").split("\t")
@@ -78,11 +85,13 @@ def read_plan(path):
                 regions[fields[1]] = (int(fields[2]), boxes)
             elif fields[0] == "keepout":
                 keepouts.append(tuple(float(value) for value in fields[1].split(",")))
+            elif fields[0] == "later":
+                later[fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
             else:
                 raise ValueError("unknown line in %s: %s" % (path, line.strip()))
     if mix is None or not regions:
         raise ValueError("%s has no mix or no region" % path)
-    return mix, regions, keepouts
+    return mix, regions, keepouts, later
 
 
 def inside(box, x, y):
@@ -93,10 +102,23 @@ def check(def_path, plan_path, lef_paths, pin_zones=(), report=print):
     """Return the list of problems with the spares of a layout against the plan"""
     problems = []
     cells = read_lef_cells(lef_paths)
-    mix, regions, keepouts = read_plan(plan_path)
+    mix, regions, keepouts, later = read_plan(plan_path)
     keepouts = keepouts + list(pin_zones)
-    spares, nets = read_def(def_path)
+    spares, nets, kept, units = read_def(def_path)
     report("Checking %d spare cells against the plan of %d regions" % (len(spares), len(regions)))
+
+    # Count a flop that comes after the clock tree by the blockage that keeps its place
+    waiting = 0
+    for name, (cell, x, y) in sorted(later.items()):
+        if name in spares:
+            continue
+        if (x, y) not in kept:
+            problems.append("spare flop %s is neither placed nor kept by a blockage" % name)
+            continue
+        spares[name] = (cell + "_ASAP7_75t_R", (x / units, y / units, "KEPT"))
+        waiting += 1
+    if waiting:
+        report("  %d spare flops kept by blockages until the clock tree is built" % waiting)
 
     # Group the spares by region and group number
     groups = collections.defaultdict(dict)
@@ -129,7 +151,7 @@ def check(def_path, plan_path, lef_paths, pin_zones=(), report=print):
                 if box[0] + 1e-3 < location[0] + width and location[0] < box[2] - 1e-3 and box[1] + 1e-3 < location[1] + height \
                         and location[1] < box[3] - 1e-3:
                     problems.append("%s_%s at (%.3f %.3f) lies in front of an SRAM pin edge" % (label, kind, location[0], location[1]))
-            if location[2] not in ("FIXED", "FIRM"):
+            if location[2] not in ("FIXED", "FIRM", "KEPT"):
                 problems.append("%s_%s is %s, not fixed" % (label, kind, location[2]))
         counts[region] += 1
 
@@ -145,9 +167,9 @@ def check(def_path, plan_path, lef_paths, pin_zones=(), report=print):
     for net, connections in nets.items():
         for instance, pin in connections:
             pins_of[instance][pin] = net
-    for name, (master, _) in sorted(spares.items()):
+    for name, (master, location) in sorted(spares.items()):
         match = NAME.match(name)
-        if not match:
+        if not match or (location and location[2] == "KEPT"):
             continue
         tie_net = "spare_%s_%s_low" % (match.group(1), match.group(2))
         for pin, direction in sorted(cells.get(master, {"pins": {}})["pins"].items()):
