@@ -62,7 +62,7 @@ $(TOP)/1_floorplan.odb: $(call deps,$(TOP)/synth.v flow/brail_ifu/floorplan.tcl 
 $(TOP)/2_power_grid.odb: $(call deps,$(TOP)/1_floorplan.odb flow/brail_ifu/power_grid.tcl)
 	$(TOP_FLOW) -log $(TOP)/2_power_grid.log flow/brail_ifu/power_grid.tcl
 
-$(TOP)/placed.def: $(call deps,$(TOP)/2_power_grid.odb flow/brail_ifu/place.tcl flow/brail_ifu/load.tcl)
+$(TOP)/placed.def: $(call deps,$(TOP)/2_power_grid.odb flow/brail_ifu/place.tcl flow/brail_ifu/load.tcl flow/brail_ifu/spares.tcl flow/spares.tcl)
 	$(TOP_FLOW) -log $(TOP)/3_place.log flow/brail_ifu/place.tcl
 
 $(TOP)/4_spine_usage.rpt: $(call deps,$(TOP)/placed.def flow/brail_ifu/global_route.tcl)
@@ -74,7 +74,7 @@ $(TOP)/4_scan.odb: $(call deps,$(TOP)/placed.def flow/brail_ifu/scan.tcl flow/br
 
 # The builder's own tree by default; TOP_CLOCK_TREE=clock_trunk lays the hand trunk with its chains instead
 TOP_CLOCK_TREE ?= cts
-$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/$(TOP_CLOCK_TREE).tcl flow/brail_ifu/clock_chains.tcl flow/brail_ifu/test_trees.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
+$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/$(TOP_CLOCK_TREE).tcl flow/brail_ifu/clock_chains.tcl flow/brail_ifu/test_trees.tcl flow/spares.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/5_cts.log flow/brail_ifu/$(TOP_CLOCK_TREE).tcl
 
 $(TOP)/6_repair.odb: $(call deps,$(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TOP_CORNERS))
@@ -91,11 +91,7 @@ $(TOP)/9_eco.odb: $(call deps,$(TOP)/8_route.odb flow/brail_ifu/eco.tcl flow/bra
   $(call content,build/ifu_slice/ifu_slice_slow_spread.txt)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/9_eco.log flow/brail_ifu/eco.tcl
 
-# Spare groups in the open rows of the routed layout, with their tie nets routed
-$(TOP)/9_spares.odb: $(call deps,$(TOP)/9_eco.odb flow/brail_ifu/spares.tcl flow/spares.tcl $(TOP_CORNERS))
-	$(TOP_ROUTE_FLOW) -log $(TOP)/9_spares.log flow/brail_ifu/spares.tcl
-
-$(TOP)/final.def: $(call deps,$(TOP)/9_spares.odb flow/brail_ifu/final.tcl flow/spares.tcl $(TOP_CORNERS))
+$(TOP)/final.def: $(call deps,$(TOP)/9_eco.odb flow/brail_ifu/final.tcl flow/spares.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/10_final.log flow/brail_ifu/final.tcl
 
 # GDS of the top with the eight slices merged in
@@ -124,7 +120,8 @@ $(TOP)/clock_arrivals.rpt: $(call deps,$(TOP)/6_repair.odb flow/brail_ifu/clock_
 
 # Floorplan of the placed top, with the power grid's straps
 check-top-floorplan: $(TOP)/placed.def
-	python3 scripts/check_top_floorplan.py $(TOP)/placed.def --slice-lef $(SLICE_LEF) --figures $(TOP)/floorplan.vars
+	python3 scripts/check_top_floorplan.py $(TOP)/placed.def --slice-lef $(SLICE_LEF) --figures $(TOP)/floorplan.vars \
+	  --spare-plan $(TOP)/spare_plan.tsv
 
 # Constraints and taps of the placed top
 early-brail_ifu: $(TOP)/placed.def build/ifu_slice/ifu_slice_typical.lib
