@@ -932,18 +932,15 @@ taps not counted, so the slice carries 17 groups (204 cells, 0.97%) and the
 top 20 groups (240 cells, 1.01%). A group is reached from its surroundings by
 a short wire, so the groups are spread by where each level's logic is.
 
-In the slice, the flow adds the groups right after global placement, in a
-stage of its own. In the top, it adds them after the timing ECO of the routed
-layout and routes their tie nets, because groups fixed at placement upset the
-top's clock tree or its global route in every probe (run record "Spare
-cells"). The same script serves both levels. It cuts the level into regions,
-counts the placed cells in each, and gives every region at least one group
-and the rest by count. Inside a region it weighs bins of about 10 um by their
-cells, puts a group at every equal share of the weight, and then picks the
-open row place in that bin with few cells around it near the bin's centre.
-The rows are found by query, clear of fixed cells (every placed cell in the
-top) and of keep-outs, so a group never stands on a tap, in a macro's halo or
-on another cell.
+The flow adds the groups right after global placement, in a stage of its
+own in the slice and in the top's placement stage. The same script serves
+both levels. It cuts the level into regions, counts the placed cells in
+each, and gives every region at least one group and the rest by count.
+Inside a region it weighs bins of about 10 um by their cells, puts a group
+at every equal share of the weight, and then picks the open row place in
+that bin with few cells around it near the bin's centre. The rows are found
+by query, clear of fixed cells and of keep-outs, so a group never stands on
+a tap or in a macro's halo.
 
 .. list-table:: Spare regions
    :header-rows: 1
@@ -993,13 +990,15 @@ and the issue stage change most often. At the top's placement the spine held
 none of the top's cells, so it has the one group that every region gets. The
 spine's region is its west end, where the fill bus, the clock trunk and the
 slices' control wires are fewest. No top group stands in the junction of the
-spine, the column and the inner strip, between S7's east edge and 30 um east
-of the notch's corner, up to 20 um above the ``clk_core`` port, because the
-tree's root and trunks, the fill port's buffers and the wires between the
-hub and the north strip crowd it. No slice group stands within 8.5 um in
-front of an SRAM pin edge, which is kept for the SRAM pins' hold buffers, so
-the channels between the clause buffers and the data RAMs hold none. A top
-group in a unit's fence joins that fence.
+spine, the column and the inner strip (from 10 um west of S7's east edge to
+30 um east of the notch's corner, up to 20 um above the ``clk_core`` port),
+because the tree's root and trunks, the fill port's buffers and the wires
+between the hub and the north strip crowd it. No top group stands within
+10 um of a channel between two slices or 15 um beyond its ends, because
+every wire between the spine and a strip turns there. A group in the middle
+of the spine and one beside the tree's root pushed the top's global route or
+its tree over their limits, and a run with a group by the channel between S6
+and S7 left 712 tracks of overflow above S2 (run record "Spare cells").
 
 Every input of a spare, the flops' clock and scan pins included, is tied to
 its group's ``TIELOx1``, and every output is left open. The cells are named
@@ -1007,11 +1006,15 @@ its group's ``TIELOx1``, and every output is left open. The cells are named
 tie nets ``spare_REGION_NN_low``. They are placed fixed, and the gates, the
 tie cells and the tie nets are marked dont_touch, so that no repair, resizing
 or buffer removal changes them. The flops are left free of dont_touch,
-because in the slice a held flop stops the tree builder, and no later step
-touches them because they have no clock and drive nothing. Scan stitching leaves every
+because a held flop stops the tree builder, and no later step touches them
+because they have no clock and drive nothing. Scan stitching leaves every
 ``spare_`` flop out, and the clock tree never reaches them because their
-clock pins are on a tie net. An ECO that uses a spare flop must connect its
-clock and put it on a chain.
+clock pins are on a tie net. In the top, the tree builder misplaced its
+buffers whenever spare flops stood in the strips, even with their clock
+pins open, so the top's spare flops are added right after the clock tree is
+built, in places that placement blockages keep for them from the spare
+stage on. An ECO that uses a spare flop must connect its clock and put it on
+a chain.
 
 Clocking
 ~~~~~~~~
