@@ -352,6 +352,66 @@ records beside this file give the cause and the fix for each decision.
      - not run
      - not read
      - not read
+   * - slice-signoff-5
+     - ifu_slice
+     - sign-off
+     - +38
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,925
+     - 3,031
+   * - top-signoff-22
+     - brail_ifu
+     - sign-off
+     - +20
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 23,766
+     - 3,892
+   * - flat-probe-1
+     - both
+     - flat timing
+     - +5.0
+     - 0
+     - +9.8
+     - not run
+     - not run
+     - not read
+     - not read
+   * - slice-signoff-6
+     - ifu_slice
+     - sign-off
+     - +38
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 21,302
+     - 3,082
+   * - flat-probe-2
+     - both
+     - flat timing
+     - +21.4
+     - 0
+     - +12.5
+     - not run
+     - not run
+     - not read
+     - not read
+   * - spares-probe-1 to 13
+     - brail_ifu
+     - clock tree to sign-off
+     - see record
+     - see record
+     - see record
+     - 0 to 712
+     - see record
+     - not read
+     - not read
 
 Records
 -------
@@ -493,3 +553,21 @@ Records
   timer. All 18 files passed; the figures are the worst port slacks (setup
   at SS, hold at FF, func). The check failed as it should on a wrong
   reference pin and a misspelled port. Record Resolved hand-off constraints.
+- ``flat-probe-1``: flat timing of the release 1.2 sign-off layouts with
+  the script of commit 98f630a, which lists the ten worst setup endpoints of
+  each clock. The figures equal release 1.2's; the list is the "before" of
+  the flat setup table in the record Release 1.3.
+- ``slice-signoff-6``: the slice with its 17 spare groups and the engine
+  inputs' hold padding, built from placement to GDS on the working build
+  between commits 98f630a and 6ff879d and signed off whole (SIGNOFF PASS).
+  Record Spare cells.
+- ``flat-probe-2``: flat timing and the flat clock report on the layouts of
+  slice-signoff-6 and spares-probe-10, with the script of commit 98f630a.
+  Flat setup and hold pass (+21.4 ps at SS, +12.5 ps at FF) and the clock
+  report reads 595.6 ps of insertion and 74.2 ps of skew at SS; the top of
+  that probe failed its own sign-off on routing and LVS. Design review row
+  CL-26.
+- ``spares-probe-1`` to ``spares-probe-13``: the top with spare groups, each
+  from placement to the clock tree, global route, detailed route or
+  sign-off, on the working build between commits a532e15 and 6ff879d. None
+  closed; the record Spare cells lists each change and outcome.

@@ -141,6 +141,79 @@ slice without any spares already ran its tree 160 ps deeper than release 1.2
 at the tree stage, so the next step is to make the top's tree and its
 junction east of S7 robust to a changed slice before the spares go back in.
 
+Flat setup at the engine ports
+------------------------------
+
+Release 1.2 left flat setup 5.0 ps at SS on ``redirect_valid[4]`` into slice
+4, because the top's ECO padded the port's hold with two buffers ahead of
+the port buffer, on the trunk that also feeds the input's long branch inside
+the slice (``redirect_warp_q[5]``), while the short branches that needed the
+delay were the slice's ``redirect_valid_q`` and ``redirect_pc_q`` enables.
+The slice now holds its engine inputs 30 ps longer for hold in its own
+repair, which puts the delay on those short branches at their registers
+(260 hold buffers in the slice, on 159 endpoints), and the top's ECO then
+left no hold buffer on an engine port (34 port hold buffers in all, against
+152). Flat timing now lists the ten worst setup endpoints of each clock. The
+"after" column is flat-probe-2, on the slice of slice-signoff-6 and the top
+of spares-probe-10, whose own sign-off failed on routing and LVS, so the
+figures are not signed off.
+
+.. list-table:: Ten worst flat setup endpoints of clk_core at SS, func
+   :header-rows: 1
+
+   * - release 1.2 (flat-probe-1)
+     - slack
+     - working build (flat-probe-2)
+     - slack
+   * - slice 4 ``redirect_warp_q[5]``
+     - +5.0 ps
+     - slice 4 ``redirect_pc_q[73]``
+     - +21.4 ps
+   * - hub ``g_port_out.valid_q``
+     - +7.1 ps
+     - slice 4 ``redirect_pc_q[83]``
+     - +21.4 ps
+   * - slice 4 ``u_issue.skid_count_q[1]``
+     - +11.5 ps
+     - slice 4 ``redirect_pc_q[63]``
+     - +22.2 ps
+   * - hub ``g_port_out.u_request_gate`` enable
+     - +14.1 ps
+     - slice 4 ``redirect_pc_q[65]``
+     - +23.3 ps
+   * - slice 3 ``redirect_warp_q[5]``
+     - +16.1 ps
+     - slice 4 ``redirect_pc_q[80]``
+     - +23.6 ps
+   * - hub ``turn[2]``
+     - +20.3 ps
+     - slice 4 ``redirect_pc_q[60]``
+     - +23.8 ps
+   * - slice 7 ``redirect_warp_q[5]``
+     - +23.5 ps
+     - hub ``g_port_out.u_request_gate`` enable
+     - +25.8 ps
+   * - hub ``g_input[1].g_link.slot_valid[0]``
+     - +24.8 ps
+     - slice 4 ``redirect_pc_q[71]``
+     - +28.2 ps
+   * - slice 6 ``redirect_warp_q[5]``
+     - +25.3 ps
+     - slice 7 ``redirect_pc_q[73]``
+     - +32.8 ps
+   * - slice 1 ``redirect_warp_q[5]``
+     - +26.9 ps
+     - slice 7 ``redirect_pc_q[83]``
+     - +32.8 ps
+
+.. code-block:: text
+
+   flat-probe-1  RESULT mode func corner SS setup 5.0 ps (TNS 0.0) hold 27.4 ps (TNS 0.0)
+   flat-probe-1  RESULT mode func corner FF setup 255.7 ps (TNS 0.0) hold 9.8 ps (TNS 0.0)
+   flat-probe-2  RESULT mode func corner SS setup 21.4 ps (TNS 0.0) hold 34.6 ps (TNS 0.0)
+   flat-probe-2  RESULT mode func corner FF setup 246.3 ps (TNS 0.0) hold 12.5 ps (TNS 0.0)
+   flat-probe-2  RESULT SS registers 35679 insertion 595.6 ps (limit 600) skew 74.2 ps (limit 100, aim 80 met)
+
 Checks
 ------
 
