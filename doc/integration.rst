@@ -84,8 +84,13 @@ signals and M8 and M9 for its supply mesh, so no chip wire can cross it.
 Spare cells
 -----------
 
-Both levels carry spare cells for a metal-only functional change. They stand
-in groups of twelve cells abutted in one row: a ``TIELOx1`` that holds every
+The flow at the commits after release 1.2 adds spare cells to both levels
+for a metal-only functional change. The layouts of release 1.2, which are the
+signed-off hand-off, carry none, and the top's layout with spares has not
+closed yet (README, section Status). The slice's figures below come from run
+slice-signoff-6 and the top's from the placement of spares-probe-13 (run
+record "Spare cells"). The spares stand in groups of twelve cells abutted in
+one row: a ``TIELOx1`` that holds every
 input of the group low, two ``INVx1``, a ``BUFx2``, a ``NAND2x1``, a
 ``NOR2x1``, an ``AOI21x1``, an ``OAI22x1``, an ``AO22x1`` (which serves as a
 two-input multiplexer with one of the inverters), an ``XOR2x2`` and two
@@ -121,7 +126,7 @@ two-input multiplexer with one of the inverters), an ``XOR2x2`` and two
      - south
      - 3
      - 36
-     - south strip, x 143.5 to 360.3 um
+     - south strip, groups at x 143.5, 284.8 and 355.5 um
    * - top
      - spine
      - 1
@@ -131,22 +136,23 @@ two-input multiplexer with one of the inverters), an ``XOR2x2`` and two
      - inner
      - 3
      - 36
-     - inner strip, x 323.0 to 378.9 um
+     - inner strip, groups at x 351.1 to 374.1 um
    * - top
      - north
      - 10
      - 120
-     - north strip, x 12.2 to 296.6 um
+     - north strip, groups at x 12.2 to 291.8 um
    * - top
      - column
      - 3
      - 36
-     - column east of S7, y 150.1 to 203.8 um
+     - column east of S7, groups at y 150.1 to 203.9 um
 
 Each slice therefore holds 204 spare cells in 17 groups, 34 of them flops,
 and the top 240 in 20 groups, 40 of them flops. Because the slice
 is placed eight times, a change to the slice uses the same spare in every
-copy. The flow writes the full list from the final database as
+copy. Once a level's layout is final, the flow writes the full list from its
+final database as
 ``build/ifu_slice/spare_inventory.tsv`` and
 ``build/brail_ifu/spare_inventory.tsv`` (instance, cell, x and y in um,
 region), which you use to pick the spares nearest a change.
@@ -786,6 +792,10 @@ pending. What remains estimated or short of an aim is listed here.
        gives them.
    * - SRAM power and drop
      - estimates on typical-only models
+   * - spare cells
+     - the release 1.2 layouts carry none. The slice signs off with its 17
+       groups (slice-signoff-6), but the top with its groups has not closed
+       (run record "Spare cells"), so no layout with spares is handed off yet
    * - shift timing in a timer that reads the kit's Liberty as it is
      - the clock stops at every clock gate while ``scan_en`` is held at 1,
        so the scan paths behind the gates are untimed and the shift files
