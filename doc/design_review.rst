@@ -561,3 +561,95 @@ first routed tops. Each names the run or check that answers it.
      - the mutants check of run bench-signoff-2 with seed 2: slice 29 of 30
        and 20 of 20, top 30 of 30 and 19 of 20 (run record "Survivors of a
        second mutation draw")
+   * - CL-21
+     - The hand-off SDCs were copies of the project's constraints, which
+       source a file of the sign-off installation and call its
+       ``at_mean_arrival`` (the slice's also source two project files), so
+       an integrator's timer could read none of them.
+     - high
+     - ``make handoff`` writes one SDC per level, mode and corner from the
+       final layout, with the clock and reference pin of every budget named
+       and the slice's files inlined, sourcing nothing. Each is read in a
+       timer session without the sign-off file and must give every port
+       the project's slacks, or make fails.
+     - run handoff-sdc-1 on the release 1.2 layouts: 18 of 18 files read
+       without a warning, with the same slack at every port; the check
+       failed on a wrong reference pin and on a misspelled port (run record
+       "Resolved hand-off constraints")
+   * - CL-22
+     - The integration notes gave the scan ports 222 ps (chains 0 to 32)
+       and 1.0 ns (chain 33) outside shift, while the top's constraints
+       and sign-off configuration budget a twentieth of the period (55.5 ps
+       and 250 ps).
+     - medium
+     - The port budget table gives 55.5 ps and 250 ps, and a slice budget
+       table was added. Every row of both was compared line by line with
+       the func, shift and capture SDCs of both levels.
+     - the port budget section of the integration notes; the comparison is
+       listed in run record "Resolved hand-off constraints"
+   * - CL-23
+     - The specification's floorplan section still sized the slice from
+       each synthesis (97.04 x 91.26 um) and gave the plan's 236 um bands,
+       so a reader got neither the fixed slice nor the built die.
+     - low
+     - The section gives the fixed 97.74 x 91.80 um outline and its
+       derivation from the frozen RTL's netlist, and the built bands, legs,
+       notch and spine tracks of the 525.312 x 219.78 um die.
+     - the figures agree with the floorplan stages' printouts (slice core
+       95.58 x 89.64 um, and ``Die 525.312 x 219.780 um``) in the build of
+       spares-probe-13
+   * - CL-24
+     - The runs table ended at top-route-2, because the "Records" heading
+       stood inside it, so the later rows rendered outside the table with no
+       docutils warning, and the contents page used a Sphinx directive that
+       plain docutils rejects.
+     - low
+     - The heading follows the table, and the contents page lists the
+       documents by title.
+     - docutils 0.19 renders the README and every document in ``doc/`` and
+       ``runs/`` without a message, and the runs table holds every row
+   * - CL-25
+     - The top-route-4 run record named the layout tool outside ``tools/``.
+     - low
+     - The record names the timer and an OpenROAD command instead.
+     - a case-insensitive search of every tracked file outside ``tools/``
+       finds none of the four tools' names
+   * - CL-26
+     - Flat setup had 5.0 ps of margin at SS, on ``redirect_valid[4]`` into
+       slice 4, because the top's ECO put two hold buffers at the port, on
+       the trunk of a net whose long branch inside the slice was the setup
+       path; the top's own sign-off read +20.3 ps there.
+     - medium
+     - The slice holds its engine inputs (``issue_ready``, ``redirect_*``,
+       ``release_*``) 30 ps longer for hold in its own repair, so the delay
+       sits on each input's short paths at their capturing registers, and
+       the top's ECO no longer pads these ports on the trunk (port hold
+       buffers at the top 152 before, 34 after, none on an engine port).
+       Flat timing lists the ten worst setup endpoints of each clock.
+     - flat-probe-2: flat setup +21.4 ps at SS and hold +12.5 ps at FF
+       (flat-probe-1 on release 1.2: +5.0 and +9.8 ps), with the ten worst
+       endpoints before and after in run record "Spare cells". Not signed
+       off, because the top layout of that probe failed its own sign-off on
+       routing and no top on the new slice has closed yet
+   * - CL-27
+     - CI ran only the lock and design checks for ``ifu_slice``, so a
+       change that broke the slice's bench, coverage or mutant draw could
+       land, since only the whole sign-off ran them.
+     - medium
+     - ``make ci`` runs lock, design, bench, coverage and mutants for both
+       levels side by side, each with its own output folder and log, and
+       either failing fails make.
+     - CI passed on c731c53 in a clean clone in 9.6 minutes, and a broken
+       slice design check made ``make ci`` exit 2; CI passed on 6ff879d in 8.6 minutes, with both levels' spare checks
+   * - CL-28
+     - Neither level had a spare cell, so any functional change after the
+       base layers were fixed needed new masks for the whole block.
+     - medium
+     - Both levels' flows add spare groups of twelve cells, about 1% of
+       their cells, spread by where their logic is, tied low, fixed and kept
+       out of repair, scan and the clock tree. The flow writes an inventory,
+       and the floorplan checks count the groups by region in CI.
+     - slice-signoff-6 (the slice with spares, SIGNOFF PASS); the floorplan
+       checks of both levels, which failed on a moved and on a connected
+       spare (run record "Spare cells"). Open for the top: thirteen probes
+       of its spares did not close, so release 1.2 stays signed off
