@@ -9,7 +9,8 @@ its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
 the signed-off design. The probes ran on the working build between commits
 a532e15 and 6ff879d, each from the top's placement to the stage named, with
-the slice of that build unless a row says otherwise.
+the slice of that build unless a row says otherwise, at 8 threads (probes
+1 to 10) or 12 threads (probes 11 to 13).
 
 Slice
 -----
