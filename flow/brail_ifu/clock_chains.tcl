@@ -111,7 +111,7 @@ proc tune_groups {groups rounds} {
       dict set last_change $name $change
       incr changes [expr {abs($change)}]
     }
-    detailed_placement
+    legalize
     time_tree
     puts "Chain round $round: $changes stages added or taken off"
     if {$changes == 0} break

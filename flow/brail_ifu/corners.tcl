@@ -63,3 +63,6 @@ proc report_hold_classes {label} {
   }
   if {![dict size $counts]} { puts "Hold misses $label: none" }
 }
+
+# Legalize with the loose cells in their fences
+source [file join [file dirname [info script]] fences.tcl]

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "Clock gates moved to their registers' centre: %d, %d of them from over 30 um, the farthest from %.0f um" \
   $moved $far $farthest]
-detailed_placement
+legalize
 check_placement
 source [file join [file dirname [info script]] test_trees.tcl]
 buffer_test_trees
@@ -67,7 +67,7 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 clock_tree_synthesis {*}$options
 
 # Legalize the tree cells
-detailed_placement
+legalize
 check_placement
 
 # Add the spare flops, now that the tree is built

@@ -365,7 +365,7 @@ proc repair_and_route {round} {
   repair_timing -setup -setup_margin 5
   repair_timing -setup -setup_margin 25
   repair_timing -hold -hold_margin 15 -setup_margin 10
-  detailed_placement
+  legalize
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(RESULTS_DIR)/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

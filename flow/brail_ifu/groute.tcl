@@ -14,7 +14,7 @@ report_corners
 # Hold waits for the extracted layout, because the routes' estimate of the clock's wires is no closer to it than the
 # placement's, and a hold repair here added 6,000 buffers.
 repair_timing -setup -setup_margin 10
-detailed_placement
+legalize
 check_placement
 
 # Route every net again

@@ -17,3 +17,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Legalize with the loose cells in their fences
+source [file join [file dirname [info script]] fences.tcl]

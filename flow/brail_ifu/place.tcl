@@ -75,13 +75,13 @@ estimate_parasitics -placement
 # Repair slew and load, the test controls' nets included
 # Case analysis holds scan_en and test_mode constant, and without -case_ports their nets would keep every load on one buffer.
 repair_design -case_ports
-detailed_placement
+legalize
 check_placement
 
 # Repair setup before the clock tree
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement
+legalize
 check_placement
 
 # Report placed timing at SS

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Slice outputs buffered at their pins: $pin_buffers"
-detailed_placement
+legalize
 check_placement
 
 # Repair slew and load, the scan enable's tree included, with a margin for the extracted wires
@@ -61,7 +61,7 @@ check_placement
 # as well (top-route-13), against the BUFx16f repeaters that drove one load over 231 to 244 um on top-route-12 and
 # read 0.32 to 0.36 ns in sign-off, left the route 38 detoured nets where it had left 19, and was dropped.
 repair_design -case_ports -slew_margin 20
-detailed_placement
+legalize
 
 # Repair setup at SS, then hold at both corners, on the placement estimate
 # The setup margin of 20 ps is kept for the routes to come, and hold keeps 10 ps for the extracted wires. Hold buffers
@@ -76,7 +76,7 @@ estimate_parasitics -placement
 set options [expr {[info exists ::repair_setup_options] ? $::repair_setup_options : {}}]
 repair_timing -setup -setup_margin 20 {*}$options
 repair_timing -hold -hold_margin 10 -setup_margin 20
-detailed_placement
+legalize
 check_placement
 
 estimate_parasitics -placement

@@ -193,11 +193,11 @@ puts "Removing [llength $repair_buffers] repair buffers"
 if {[llength $repair_buffers]} { remove_buffers {*}$repair_buffers }
 
 # Legalize the wider flops, then buffer the scan enable, the long links and the long nets
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 30
-detailed_placement
+legalize
 check_placement
 
 # Buffer the scan enable's and test mode's trees again with room for the routes

@@ -42,6 +42,6 @@ proc buffer_test_trees {} {
   repair_design -case_ports -slew_margin 30 -max_wire_length 80
   unset_dont_use $small
   unset_dont_touch $held
-  detailed_placement
+  legalize
   check_placement
 }
