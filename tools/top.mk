@@ -18,7 +18,7 @@ TOP_FLOW = $(TOP_ENV) $(LAYOUT)
 # Stages behind placement read both corners and the layout tool's hooks
 TOP_ROUTE_FLOW = $(TOP_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" SLICE_FAST_LIBS="$(SLICE_FAST_LIBS)" \
   FLOW_HOOKS=tools/top_hooks.tcl $(LAYOUT)
-TOP_CORNERS = flow/brail_ifu/corners.tcl tools/top_hooks.tcl constraints/brail_ifu_flow.sdc
+TOP_CORNERS = flow/brail_ifu/corners.tcl flow/brail_ifu/fences.tcl tools/top_hooks.tcl constraints/brail_ifu_flow.sdc
 
 EARLY_LEVELS += brail_ifu
 SIGNOFF_LEVELS += brail_ifu
@@ -62,19 +62,19 @@ $(TOP)/1_floorplan.odb: $(call deps,$(TOP)/synth.v flow/brail_ifu/floorplan.tcl 
 $(TOP)/2_power_grid.odb: $(call deps,$(TOP)/1_floorplan.odb flow/brail_ifu/power_grid.tcl)
 	$(TOP_FLOW) -log $(TOP)/2_power_grid.log flow/brail_ifu/power_grid.tcl
 
-$(TOP)/placed.def: $(call deps,$(TOP)/2_power_grid.odb flow/brail_ifu/place.tcl flow/brail_ifu/load.tcl flow/brail_ifu/spares.tcl flow/spares.tcl)
+$(TOP)/placed.def: $(call deps,$(TOP)/2_power_grid.odb flow/brail_ifu/place.tcl flow/brail_ifu/load.tcl flow/brail_ifu/fences.tcl flow/brail_ifu/spares.tcl flow/spares.tcl)
 	$(TOP_FLOW) -log $(TOP)/3_place.log flow/brail_ifu/place.tcl
 
 $(TOP)/4_spine_usage.rpt: $(call deps,$(TOP)/placed.def flow/brail_ifu/global_route.tcl)
 	$(TOP_FLOW) -log $(TOP)/4_global_route.log flow/brail_ifu/global_route.tcl
 
 # Scan chains, clock tree and repair behind it
-$(TOP)/4_scan.odb: $(call deps,$(TOP)/placed.def flow/brail_ifu/scan.tcl flow/brail_ifu/test_trees.tcl tools/top_hooks.tcl)
+$(TOP)/4_scan.odb: $(call deps,$(TOP)/placed.def flow/brail_ifu/scan.tcl flow/brail_ifu/test_trees.tcl flow/brail_ifu/fences.tcl tools/top_hooks.tcl)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/4_scan.log flow/brail_ifu/scan.tcl
 
 # The builder's own tree by default; TOP_CLOCK_TREE=clock_trunk lays the hand trunk with its chains instead
 TOP_CLOCK_TREE ?= cts
-$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/$(TOP_CLOCK_TREE).tcl flow/brail_ifu/clock_chains.tcl flow/brail_ifu/test_trees.tcl flow/spares.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
+$(TOP)/5_cts.odb: $(call deps,$(TOP)/4_scan.odb flow/brail_ifu/$(TOP_CLOCK_TREE).tcl flow/brail_ifu/clock_chains.tcl flow/brail_ifu/test_trees.tcl flow/brail_ifu/fences.tcl flow/spares.tcl tools/top_hooks.tcl) $(SLICE_CONTENT)
 	$(TOP_ROUTE_FLOW) -log $(TOP)/5_cts.log flow/brail_ifu/$(TOP_CLOCK_TREE).tcl
 
 $(TOP)/6_repair.odb: $(call deps,$(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TOP_CORNERS))
