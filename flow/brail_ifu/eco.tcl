@@ -376,9 +376,12 @@ proc repair_and_route {round} {
 }
 repair_and_route 1
 
-# Run a second round where the new routes cost a path its slack or left a net over a slew limit
+# Run more rounds, up to four in all, while the new routes cost a path its slack or leave a net over a slew limit
 # On top-route-18 the router still led one of the launch unit's nets round the detour east of S7 after the three
-# passes (300 um of wire for 115 um, 0.44 ns of slew at SS), so the slew repair of the first round runs once more.
+# passes (300 um of wire for 115 um, 0.44 ns of slew at SS), so the slew repair of the first round runs once more. On
+# the first top of the release 1.3 flow with fenced repair buffers, the second round's route then led the hub's
+# fill_valid net to slice 6 round a detour behind a BUFx2 (562 ps), which left setup at -75.3 ps at SS and 30 pins
+# over a slew limit, so a round follows whenever the one before left either.
 proc slew_violations {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set count 0
@@ -391,9 +394,11 @@ proc slew_violations {} {
 }
 set slews [slew_violations]
 puts "Pins over a slew limit after round 1: $slews"
-if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0 || $slews > 0} {
-  repair_and_route 2
-  puts "Pins over a slew limit after round 2: [slew_violations]"
+for {set round 2} {$round <= 4} {incr round} {
+  if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 && $slews == 0} break
+  repair_and_route $round
+  set slews [slew_violations]
+  puts "Pins over a slew limit after round $round: $slews"
 }
 report_slice_clocks "after the ECO"
 report_flat_skew "after the ECO"
