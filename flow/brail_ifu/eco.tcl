@@ -95,8 +95,12 @@ proc retune_slice_chains {} {
 # gets one chain stage ahead of it (about 15 ps at SS), and the net that fed the leaf is routed again. The aim of 80 ps
 # is taken 10 ps lower here, because on top-route-17 sign-off's extraction put the slices' latest registers 9 ps and
 # the top's earliest 4.5 ps later than this one does (skew 83.9 ps flat, 79.2 ps here). Only leaves that clock top
-# registers alone are taken. The setup and hold repair of the round then follow.
+# registers alone are taken. The setup and hold repair of the round then follow. A leaf short of the floor by less
+# than a third of a stage is left, since its stage would overshoot by more than twice what it mends: on the first top
+# with the junction kept free, 31 of the 123 leaves delayed were within 5 ps of the floor, among them the launch
+# unit's gated leaves, whose port registers then stood 67.4 ps from the port registers' mean in sign-off (limit 55.6).
 set skew_aim 70.0
+set stage_overshoot 5.0
 proc read_slice_spread {} {
   set file [regsub {\.lib$} [lindex $::env(SLICE_LIBS) 0] {_spread.txt}]
   set handle [open $file]
@@ -171,7 +175,7 @@ proc delay_early_leaves {} {
   set floor [expr {$latest - $skew_aim}]
   set delayed 0
   dict for {name earliest} [top_clock_leaves] {
-    if {$earliest >= $floor} continue
+    if {$earliest >= $floor - $::stage_overshoot} continue
     set leaf [$block findInst $name]
     set master [[$leaf getMaster] getName]
     if {![string match BUF* $master] && ![string match ICG* $master]} {
@@ -370,6 +374,13 @@ proc repair_and_route {round} {
   global_route -end_incremental
   detailed_route -output_drc $::env(RESULTS_DIR)/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   route_detours_again $::env(RESULTS_DIR)/9_eco_drc.rpt
+  # Route once more where the detour passes left violations, and stop if any remain
+  # On the first top with the junction kept free, the first detour pass of the ECO's route ended with 878 violations
+  # and, with no net detoured any more, the stage went on, so that sign-off found 127 shorts in the GDS.
+  if {[file size $::env(RESULTS_DIR)/9_eco_drc.rpt] > 0} {
+    detailed_route -output_drc $::env(RESULTS_DIR)/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  }
+  if {[file size $::env(RESULTS_DIR)/9_eco_drc.rpt] > 0} { error "ECO round $round left violations in 9_eco_drc.rpt" }
   time_routed
   puts "ECO round $round"
   report_corners
