@@ -48,8 +48,10 @@ build/ifu_slice/ifu_slice.lef: build/ifu_slice/final.def
 content = $(patsubst %,$(STAMPS)/%.md5,$(1))
 SLICE_CONTENT = $(call content,$(SLICE_LEF) build/ifu_slice/ifu_slice_slow.lib $(SLICE_FAST_LIBS))
 
-# Top synthesis with the slice as a black box, read from its abstract, which is built first
-$(TOP)/synth.v: $(call deps,$(TOP_RTL) constraints/brail_ifu_flow.sdc tools/synth_top.tcl) | $(SLICE_LEF)
+# Top synthesis with the slice as a black box, read from its abstract, which is built first. Synthesis times the
+# slice's ports from its slow view, so it is redone when the views change: a working build that kept the release 1.2
+# netlist after the slice changed placed and routed a different top from a clean build of the same commit.
+$(TOP)/synth.v: $(call deps,$(TOP_RTL) constraints/brail_ifu_flow.sdc tools/synth_top.tcl) $(SLICE_CONTENT) | $(SLICE_LEF)
 	mkdir -p $(TOP)
 	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" $(TOP_SYNTHESIZE) 2>&1 | tee $(TOP)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
