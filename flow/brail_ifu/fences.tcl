@@ -29,6 +29,57 @@ proc block_junction {} {
   puts [format "Soft placement blockage over the junction: (%.3f %.3f) to (%.3f %.3f)" $x_low $y_low $x_high $y_high]
 }
 
+# Keep the spine free of cells where a channel between slices crosses it
+# Every wire between the north and the south strip that does not take the column turns into the spine there, and the
+# repair's buffers on those wires gathered at the crossing: in the clean build of commit 9cf8060 the spine between
+# x 200 and 220 um held 718 loose cells, and the global route stopped with 503 gcell edges over capacity, up to 157%
+# at (215.5, 115.1) um, the crossing of the channels S1-S2 and S6-S7. Hard placement blockages cover each crossing,
+# 10 um either side of the channel and 15 um into each channel's end, row by row between the fixed tap cells, so
+# that the legalizer moves the cells put there to the free rows beside it. The junction east of S7 is handled above.
+proc block_crossings {} {
+  global west_margin pitch_x slice_width south_y slice_height north_y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} { lappend fixed [$inst getBBox] }
+  }
+  set pieces 0
+  foreach k {0 1} {
+    set channel_low [expr {$west_margin + $k * $pitch_x + $slice_width}]
+    set channel_high [expr {$west_margin + ($k + 1) * $pitch_x}]
+    set x_low [expr {round(($channel_low - 10.0) * $dbu)}]
+    set x_high [expr {round(($channel_high + 10.0) * $dbu)}]
+    set y_low [expr {round(($south_y + $slice_height - 15.0) * $dbu)}]
+    set y_high [expr {round(($north_y + 15.0) * $dbu)}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+      set start [expr {max([$box xMin], $x_low)}]
+      set end [expr {min([$box xMax], $x_high)}]
+      set cuts {}
+      foreach cell $fixed {
+        if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax] || [$cell xMax] <= $start || [$cell xMin] >= $end} continue
+        lappend cuts [list [$cell xMin] [$cell xMax]]
+      }
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_low cut_high
+        if {$cut_low > $start} {
+          odb::dbBlockage_create $block $start [$box yMin] $cut_low [$box yMax]
+          incr pieces
+        }
+        set start [expr {max($start, $cut_high)}]
+      }
+      if {$end > $start} {
+        odb::dbBlockage_create $block $start [$box yMin] $end [$box yMax]
+        incr pieces
+      }
+    }
+    puts [format "Placement blockages over the crossing of the channel at x %.3f to %.3f um: %d pieces so far" \
+      $channel_low $channel_high $pieces]
+  }
+}
+
 proc join_fences {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -67,6 +67,7 @@ puts "Cells outside the fences: $loose"
 # each side spread them along the strip and leave tracks between cells.
 set_placement_padding -global -left 1 -right 1
 block_junction
+block_crossings
 global_placement -random_seed 1 -timing_driven -density 0.45 -keep_resize_below_overflow 0
 
 # Add the spare groups where the top's cells have spread
