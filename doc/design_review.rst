@@ -649,7 +649,15 @@ first routed tops. Each names the run or check that answers it.
        their cells, spread by where their logic is, tied low, fixed and kept
        out of repair, scan and the clock tree. The flow writes an inventory,
        and the floorplan checks count the groups by region in CI.
-     - slice-signoff-6 (the slice with spares, SIGNOFF PASS); the floorplan
-       checks of both levels, which failed on a moved and on a connected
-       spare (run record "Spare cells"). Open for the top: thirteen probes
-       of its spares did not close, so release 1.2 stays signed off
+     - slice-signoff-6 (the slice with spares, SIGNOFF PASS), and the same
+       slice rebuilt byte for byte in a clean clone (clean-build-1); the
+       floorplan checks of both levels, which failed on a moved and on a
+       connected spare (run record "Spare cells"). Open for the top:
+       nineteen probes of its spares did not close, so release 1.2 stays
+       signed off. The second series mended three causes that it found:
+       repair and tree buffers pushed out of the fences (now joined to the
+       fence they stand in), 813 buffers in the junction east of S7 and 718
+       at the channel crossing above S2 (those rows now kept free), and a
+       top netlist that did not follow the slice's views (now synthesized
+       again when they change). The clean netlist still leaves 9 edges over
+       in the register block at global route (spares-probe-19)

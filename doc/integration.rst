@@ -88,7 +88,7 @@ The flow at the commits after release 1.2 adds spare cells to both levels
 for a metal-only functional change. The layouts of release 1.2, which are the
 signed-off hand-off, carry none, and the top's layout with spares has not
 closed yet (README, section Status). The slice's figures below come from run
-slice-signoff-6 and the top's from the placement of spares-probe-13 (run
+slice-signoff-6 and the top's from the placement of spares-probe-19 (run
 record "Spare cells"). The spares stand in groups of twelve cells abutted in
 one row: a ``TIELOx1`` that holds every
 input of the group low, two ``INVx1``, a ``BUFx2``, a ``NAND2x1``, a
@@ -136,17 +136,17 @@ two-input multiplexer with one of the inverters), an ``XOR2x2`` and two
      - inner
      - 3
      - 36
-     - inner strip, groups at x 351.1 to 374.1 um
+     - inner strip, groups at x 351.1 to 373.8 um
    * - top
      - north
      - 10
      - 120
-     - north strip, groups at x 12.2 to 291.8 um
+     - north strip, groups at x 13.1 to 292.7 um
    * - top
      - column
      - 3
      - 36
-     - column east of S7, groups at y 150.1 to 203.9 um
+     - column east of S7, groups at y 148.0 to 206.3 um
 
 Each slice therefore holds 204 spare cells in 17 groups, 34 of them flops,
 and the top 240 in 20 groups, 40 of them flops. Because the slice

@@ -877,6 +877,22 @@ counted as 15 tracks with its shields. That is 280 tracks, 65% of M4 and M6
 together. M2 holds a rail on every row, and a band of the spine is kept
 free of rows, with its M2 left as reserve. Check this at global routing.
 
+Free rows
+~~~~~~~~~
+
+The layout flow keeps the spine's rows free of cells in three places where
+every wire between the strips, the hub and the western slices turns: the
+junction, the spine's last 20 um before the notch, where it meets the column
+east of S7, the inner strip and the channel between S2 and S3; and the two
+crossings of the spine with the channels between slices (S0-S1 with S5-S6,
+and S1-S2 with S6-S7), 10 um either side of the channel and 15 um into its
+ends. The repair's buffers gathered in these places and took the tracks of
+the wires that pass: 813 buffers in the junction led fill bus bits round
+300 um detours, and 718 at the crossing above S2 stopped the global route
+(run record "Spare cells"). Cells that land in the junction go into the
+hub's fence beside it, and those at a crossing to the free spine rows next
+to it.
+
 Spare cells
 ~~~~~~~~~~~
 

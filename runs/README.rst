@@ -412,6 +412,36 @@ records beside this file give the cause and the fix for each decision.
      - see record
      - not read
      - not read
+   * - spares-probe-14 to 18
+     - brail_ifu
+     - global route to sign-off
+     - -75.3 to +45.8
+     - see record
+     - +6.8 to +17.2
+     - 0 to 1
+     - 0 to 878
+     - not read
+     - 3,872 (probe 18)
+   * - clean-build-1
+     - both
+     - slice sign-off, PASS; top global route
+     - +38 (slice)
+     - 0
+     - +12.4 (slice)
+     - 503 (top)
+     - 0 (slice)
+     - 21,302 (slice)
+     - 3,082 (slice)
+   * - spares-probe-19
+     - brail_ifu
+     - global route
+     - \-
+     - \-
+     - \-
+     - 9
+     - \-
+     - not read
+     - not read
 
 Records
 -------
@@ -571,3 +601,19 @@ Records
   from placement to the clock tree, global route, detailed route or
   sign-off, on the working build between commits a532e15 and 6ff879d. None
   closed; the record Spare cells lists each change and outcome.
+- ``spares-probe-14`` to ``spares-probe-18``: the top with spare groups on
+  the working build at 8 threads between commits 33a0e65 and 9cf8060, each
+  from placement to the ECO and, for probes 16 to 18, the top's sign-off,
+  with the release 1.2 top netlist, which that build had kept. The figures
+  are the ECO's own for setup at SS and hold at FF, the global route's
+  overflow and the router's violations left after the ECO; probe 18's top
+  failed sign-off on port skew alone (setup +33.1 ps, hold +11.6 ps, 3,872
+  um2). Record Spare cells, section Top, second series.
+- ``clean-build-1``: ``make signoff THREADS=8`` in a clean clone of commit
+  9cf8060. The slice gave SIGNOFF PASS with the figures and the final
+  layout of slice-signoff-6; the top synthesized a new netlist against the
+  slice's views and its global route stopped with 503 edges over. Same
+  record.
+- ``spares-probe-19``: the top on the netlist of clean-build-1 with the
+  spine kept free at the channel crossings (commit 5b17aaa), to global
+  route, which stopped with 9 edges over in the north strip. Same record.

@@ -347,7 +347,7 @@ drives all the loads; both halves are routed again. On this layout that is
 
 top-route-16 put the buffers at the halfway point as it fell. The legalizer
 then moved 12 of them about 100 um back to the drivers' end of the spine
-(``DPL-9537``: no place free nearer), because the spine east of the notch is
+(the legalizer found no place free nearer), because the spine east of the notch is
 the hub's fence, which keeps other cells out, and some points fell in the
 channels between slices, whose row pieces are too short for a BUFx16f. The
 first half of each net then kept its full length, and the buffers crowded

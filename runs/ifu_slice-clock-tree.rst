@@ -18,7 +18,7 @@ The registers on those leaves came late, and the leaves' slew broke the aim:
 .. code-block:: text
 
    slow: setup -3.8 ps, hold -99.1 ps
-   [INFO CTS-0903] Estimated: skew 73.1 ps, slew 156.4 ps
+   tree builder's estimate: skew 73.1 ps, slew 156.4 ps
    slow mean 278.6 ps: 3,698 registers at 270 to 280 ps, 142 at 310 to 320 ps
 
 An SRAM clock pin has 25 fF in its Liberty, about as much as 40 flop clock

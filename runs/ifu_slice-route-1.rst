@@ -15,7 +15,7 @@ The fill stage stopped at once:
 
 .. code-block:: text
 
-   [ERROR DPL-0050] No fillers found for LVTN.
+   fill stage: no filler cell of the LVT flavour was offered
 
 The placement mixes RVT and LVT cells, and a gap beside an LVT cell takes an
 LVT filler. The stage now offers ``FILLER`` and ``FILLERxp5`` in both

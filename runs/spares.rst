@@ -4,13 +4,15 @@ Spare cells
 Both levels' flows now add spare groups of twelve cells for metal-only
 changes (specification, section Spare cells). The slice places its 17 groups
 right after global placement and signs off with them. The top's 20 groups
-did not close in thirteen probes: the top's clock tree, its global route and
+did not close in nineteen probes: the top's clock tree, its global route and
 its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
-the signed-off design. The probes ran on the working build between commits
-a532e15 and 6ff879d, each from the top's placement to the stage named, with
-the slice of that build unless a row says otherwise, at 8 threads (probes
-1 to 10) or 12 threads (probes 11 to 13).
+the signed-off design. The first series of probes ran on the working build
+between commits a532e15 and 6ff879d, each from the top's placement to the
+stage named, with the slice of that build unless a row says otherwise, at 8
+threads (probes 1 to 10) or 12 threads (probes 11 to 13). A second series
+(probes 14 to 19, section Top, second series) found and mended three causes
+of the spread, and the top still did not close.
 
 Slice
 -----
@@ -141,6 +143,119 @@ layout with spares stays open. Probe 12 shows that the top built on this
 slice without any spares already ran its tree 160 ps deeper than release 1.2
 at the tree stage, so the next step is to make the top's tree and its
 junction east of S7 robust to a changed slice before the spares go back in.
+
+Top, second series
+------------------
+
+A second series of probes ran on the working build at 8 threads between
+commits 33a0e65 and 5b17aaa, each from the top's placement, and found three
+causes that the first series had not seen. Probes 14 to 18 used the top
+netlist of release 1.2: the working build had kept it after the slice
+changed, because the top's synthesis, which times the slice's ports from its
+slow view, depended on that view only by order (fixed in commit 5b4e9ca). A
+clean clone of commit 9cf8060 (run clean-build-1) therefore synthesized a
+slightly different netlist (13,627 cells against 13,624) and placed and
+routed a different top, and probe 19 ran on that netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - probe
+     - change
+     - outcome
+   * - spares-probe-14
+     - the flow of commit 33a0e65 (probe 13's) at 8 threads
+     - the tree of probe 13 again (mean arrival 525.9 ps, slice 4's clock
+       pin at 178.9 ps of slew). The leaf buffers and chain stages of
+       slices 3 and 4, whose clock pins lie under the inner strip's fence,
+       stood at x 319.5 and 517.8 um, 50 and 150 um from the pins, and 811
+       loose repair buffers stood in the spine between x 300 and 320 um:
+       new buffers join no fence, so the legalizer moved every one put down
+       inside a fence to the nearest rows outside it
+   * - spares-probe-15
+     - every loose cell joins the fence it stands in before each
+       legalization (commit e811f0a)
+     - every slice's mean register arrival within 8 ps of the top's, at
+       36.2 ps of slew at most; global route passed. The detailed route
+       left 8 nets on 330 um detours round the junction east of S7, and
+       the ECO's second round left -75.3 ps of setup at SS and 30 pins over
+       a slew limit, after 1,370 hold buffers
+   * - spares-probe-16
+     - up to four ECO rounds (commit 46cfb5f)
+     - rounds 3 and 4 read -60.8 ps with 36 pins and +26.0 ps with 20 pins
+       over a slew limit. Its sign-off failed only on slew (11 pins, 532 ps
+       at SS against 320 ps, on a 279 um wire for a 92 um reach into the
+       launch unit) and on the checks that follow from it
+   * - spares-probe-17
+     - the spine's last 20 um before the notch kept free of cells, its
+       loose cells joined to the hub's fence (commit 901c795)
+     - 20 loose cells left there, no edge over at global route, the
+       detailed route clean in nine iterations and no detour after two
+       passes, one ECO round at +37.4 ps and +17.2 ps with no slew
+       violation; but 123 clock leaves delayed and 3,924 hold buffers, and
+       the ECO's first detour pass ended with 878 violations that the stage
+       let through. Sign-off failed routing, DRC, LVS (127 shorts) and port
+       skew
+   * - spares-probe-18
+     - leaves within 5 ps of the skew floor left as they are, and the ECO
+       routes again and stops where a detour pass leaves violations
+       (commit 9cf8060)
+     - 92 leaves delayed, 352 hold buffers in two rounds, +45.8 ps and
+       +14.9 ps with no slew violation. Sign-off passed 28 checks, routing,
+       LVS, DRC and drop among them (setup +33.1 ps at SS, hold +11.6 ps),
+       and failed on port skew: the 44 registers behind the launch unit's
+       gate came 71.7 ps after the port registers' mean (limit 55.6 ps),
+       because the tree fed the gate's leaf through a buffer that
+       legalization had put in the south strip, 200 um away and back
+   * - clean-build-1
+     - ``make signoff`` in a clean clone of commit 9cf8060 at 8 threads
+     - the slice gave SIGNOFF PASS (28 passed); the top's global route
+       stopped with 503 edges over, up to 157% at (215.5, 115.1) um, where
+       718 loose buffers stood in the spine between x 200 and 220 um, at
+       the crossing of the channels S1-S2 and S6-S7
+   * - spares-probe-19
+     - the spine kept free of cells at both channel crossings, 10 um either
+       side and 15 um into each channel (commit 5b17aaa), on the netlist of
+       clean-build-1
+     - 9 edges over, up to 126% at (188.1, 206.3) um, in the register
+       block of the north strip; 150 congestion iterations in place of the
+       router's default left the same 9 edges. The tree's mean register
+       arrival at the top rose to 557.9 ps (482.9 ps in release 1.2), which
+       put the slices' latest registers at about 608 ps on the placement
+       estimate (a clock pin at up to 313.4 ps and 294.5 ps inside the
+       slice), over the 600 ps insertion limit
+
+Each probe's change stays in the flow because it mended what it aimed at,
+as measured: the fences took the slices' clock leaves back to their pins,
+the junction's and the crossings' free rows removed the overflow there
+(none at the junction, 503 edges to 9 at the crossings), and the ECO now
+stops where its route leaves violations instead of handing them to
+sign-off. What remains is the register block's congestion in the north
+strip on the clean netlist, a tree 75 ps deeper than release 1.2's, and the
+port skew of the launch unit's gated registers, each of which moved from
+one probe to the next with no change near it. The top's layout has no
+margin for a small change: release 1.2 already stood at 125% in two
+places, and any change to the slice, the netlist or the placement moves
+the tree and the congested places. The top with spares therefore stays
+open after nineteen probes, and release 1.2 stays the signed-off design.
+
+.. code-block:: text
+
+   spares-probe-16  SIGNOFF FAIL brail_ifu (not signed off): 27 passed; failed: electrical, levels, record
+   spares-probe-16  slew/func/SS: 11 pins over; worst u_launch/u_free_gate/_034_/C 0.5319 ns (at most 0.32)
+   spares-probe-17  SIGNOFF FAIL brail_ifu (not signed off): 24 passed; failed: routing, drc, lvs, clocks, levels, record
+   spares-probe-18  SIGNOFF FAIL brail_ifu (not signed off): 28 passed; failed: clocks, record
+   spares-probe-18  port_skew/func/SS/clk_core: 0.071735 ns (at most 0.05555),
+                    u_launch/to_slice_pc[37]$_DFF_P_/CLK at 0.5619, mean 0.4902; 44 of 452 port registers over
+   clean-build-1    SIGNOFF PASS ifu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   clean-build-1    brail_ifu global route stopped with congestion: 503 edges over, tightest (215.5, 115.1) um at 157%
+   spares-probe-19  global route: 9 edges over, tightest (188.1, 206.3) um at 126%
+
+The record check fails on every new layout until the recorded figures are
+written for a release, and the levels check fails where no sign-off run of
+the slice has judged that build's slice GDS; neither names a fault of the
+layout.
 
 Flat setup at the engine ports
 ------------------------------
