@@ -36,6 +36,15 @@ proc block_junction {} {
 # at (215.5, 115.1) um, the crossing of the channels S1-S2 and S6-S7. Hard placement blockages cover each crossing,
 # 10 um either side of the channel and 15 um into each channel's end, row by row between the fixed tap cells, so
 # that the legalizer moves the cells put there to the free rows beside it. The junction east of S7 is handled above.
+# The blockages serve the placement and its repairs only, and are taken off before the clock tree: kept for the tree,
+# they moved its buffers off the trunk's way along the spine, and the top's mean register arrival rose from 525.7 ps
+# (clean-build-1) to 557.9 ps, with 20.4 mm of tree wire against 16.0 mm (spares-probe-19).
+set crossing_blockages {}
+proc open_crossings {} {
+  foreach blockage $::crossing_blockages { odb::dbBlockage_destroy $blockage }
+  puts "Placement blockages over the channel crossings taken off: [llength $::crossing_blockages]"
+  set ::crossing_blockages {}
+}
 proc block_crossings {} {
   global west_margin pitch_x slice_width south_y slice_height north_y
   set block [ord::get_db_block]
@@ -65,13 +74,13 @@ proc block_crossings {} {
       foreach cut [lsort -integer -index 0 $cuts] {
         lassign $cut cut_low cut_high
         if {$cut_low > $start} {
-          odb::dbBlockage_create $block $start [$box yMin] $cut_low [$box yMax]
+          lappend ::crossing_blockages [odb::dbBlockage_create $block $start [$box yMin] $cut_low [$box yMax]]
           incr pieces
         }
         set start [expr {max($start, $cut_high)}]
       }
       if {$end > $start} {
-        odb::dbBlockage_create $block $start [$box yMin] $end [$box yMax]
+        lappend ::crossing_blockages [odb::dbBlockage_create $block $start [$box yMin] $end [$box yMax]]
         incr pieces
       }
     }

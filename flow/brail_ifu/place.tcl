@@ -86,6 +86,9 @@ repair_timing -setup
 legalize
 check_placement
 
+# Open the channel crossings again for the clock tree
+open_crossings
+
 # Report placed timing at SS
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
