@@ -653,11 +653,13 @@ first routed tops. Each names the run or check that answers it.
        slice rebuilt byte for byte in a clean clone (clean-build-1); the
        floorplan checks of both levels, which failed on a moved and on a
        connected spare (run record "Spare cells"). Open for the top:
-       nineteen probes of its spares did not close, so release 1.2 stays
+       twenty-four probes of its spares did not close, so release 1.2 stays
        signed off. The second series mended three causes that it found:
        repair and tree buffers pushed out of the fences (now joined to the
        fence they stand in), 813 buffers in the junction east of S7 and 718
-       at the channel crossing above S2 (those rows now kept free), and a
-       top netlist that did not follow the slice's views (now synthesized
-       again when they change). The clean netlist still leaves 9 edges over
-       in the register block at global route (spares-probe-19)
+       at the channel crossing above S2 (those rows now kept free during
+       placement), and a top netlist that did not follow the slice's views
+       (now synthesized again when they change). On the clean netlist the
+       global route now passes, but the tree stands 55 ps deeper than
+       release 1.2's and the top without spares has the same deep tree
+       (spares-probe-22 to 24)

@@ -432,13 +432,13 @@ records beside this file give the cause and the fix for each decision.
      - 0 (slice)
      - 21,302 (slice)
      - 3,082 (slice)
-   * - spares-probe-19
+   * - spares-probe-19 to 24
      - brail_ifu
      - global route
      - \-
      - \-
      - \-
-     - 9
+     - 0 to 742
      - \-
      - not read
      - not read
@@ -614,6 +614,10 @@ Records
   layout of slice-signoff-6; the top synthesized a new netlist against the
   slice's views and its global route stopped with 503 edges over. Same
   record.
-- ``spares-probe-19``: the top on the netlist of clean-build-1 with the
-  spine kept free at the channel crossings (commit 5b17aaa), to global
-  route, which stopped with 9 edges over in the north strip. Same record.
+- ``spares-probe-19`` to ``spares-probe-24``: the top on the netlist of
+  clean-build-1, each from placement to global route: the spine kept free
+  at the channel crossings (commit 5b17aaa, 9 edges over), three changes
+  taken back (routability-driven placement, a spare group moved, no spares
+  at all), the crossings opened again before the tree (commit 5fcd89b, no
+  edge over) and the slices' clock leaves moved to their pins (742 edges
+  over, taken back). Same record.

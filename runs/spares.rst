@@ -4,14 +4,14 @@ Spare cells
 Both levels' flows now add spare groups of twelve cells for metal-only
 changes (specification, section Spare cells). The slice places its 17 groups
 right after global placement and signs off with them. The top's 20 groups
-did not close in nineteen probes: the top's clock tree, its global route and
+did not close in twenty-four probes: the top's clock tree, its global route and
 its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
 the signed-off design. The first series of probes ran on the working build
 between commits a532e15 and 6ff879d, each from the top's placement to the
 stage named, with the slice of that build unless a row says otherwise, at 8
 threads (probes 1 to 10) or 12 threads (probes 11 to 13). A second series
-(probes 14 to 19, section Top, second series) found and mended three causes
+(probes 14 to 24, section Top, second series) found and mended three causes
 of the spread, and the top still did not close.
 
 Slice
@@ -155,7 +155,7 @@ changed, because the top's synthesis, which times the slice's ports from its
 slow view, depended on that view only by order (fixed in commit 5b4e9ca). A
 clean clone of commit 9cf8060 (run clean-build-1) therefore synthesized a
 slightly different netlist (13,627 cells against 13,624) and placed and
-routed a different top, and probe 19 ran on that netlist.
+routed a different top, and probes 19 to 24 ran on that netlist.
 
 .. list-table::
    :header-rows: 1
@@ -225,20 +225,52 @@ routed a different top, and probe 19 ran on that netlist.
        put the slices' latest registers at about 608 ps on the placement
        estimate (a clock pin at up to 313.4 ps and 294.5 ps inside the
        slice), over the 600 ps insertion limit
+   * - spares-probe-20
+     - routability-driven global placement, on probe 19
+     - 38 edges over, up to 135% at the same place; taken back
+   * - spares-probe-21
+     - the north strip's first 2 um above the slices kept free of spare
+       groups, on probe 19, since one group stood at (192.1, 208.2) um
+       beside the tightest place
+     - the group moved to (191.6, 219.2) um and the global route was the
+       same to the track (9 edges over); taken back
+   * - spares-probe-22
+     - no spare group at the top at all, on probe 19
+     - no edge over at global route (tightest 134% at (297.5, 115.1) um),
+       and the tree's mean register arrival 570.3 ps: the spares do not
+       deepen the tree; taken back
+   * - spares-probe-23
+     - the crossings' blockages taken off after the placement's repairs,
+       before the tree (commit 5fcd89b), on the netlist of clean-build-1
+     - no edge over at global route (tightest 129% at (189.2, 206.3) um),
+       mean register arrival 537.7 ps with 19.8 mm of tree wire; the tree
+       builder's leaf for slice 4 stood at x 321.1 um, 150 um from the
+       slice's clock pin (178.1 ps of slew)
+   * - spares-probe-24
+     - on probe 23, each slice's own clock leaf more than 30 um from the
+       slice's pin moved beside the pin after the tree
+     - the leaves of slices 3 and 4 moved 55 and 150 um, and every slice's
+       mean register arrival came within 10 ps of the top's (mean 544.1
+       ps); but the repair then put its buffers elsewhere and the global
+       route stopped with 742 edges over, up to 161% at (301.0, 115.1) um,
+       the west edge of the junction's free rows; taken back
 
-Each probe's change stays in the flow because it mended what it aimed at,
-as measured: the fences took the slices' clock leaves back to their pins,
-the junction's and the crossings' free rows removed the overflow there
-(none at the junction, 503 edges to 9 at the crossings), and the ECO now
-stops where its route leaves violations instead of handing them to
-sign-off. What remains is the register block's congestion in the north
-strip on the clean netlist, a tree 75 ps deeper than release 1.2's, and the
-port skew of the launch unit's gated registers, each of which moved from
-one probe to the next with no change near it. The top's layout has no
+The changes of probes 15 to 19 and 23 stay in the flow because each mended
+what it aimed at, as measured: the fences took the slices' clock leaves back
+to their pins, the junction's and the crossings' free rows removed the
+overflow there (none at the junction, 503 edges to none at the crossings
+once the tree may use their rows), and the ECO now stops where its route
+leaves violations instead of handing them to sign-off. Probes 20 to 22 and
+24 were taken back. What remains on the clean netlist is a tree 55 ps deeper than
+release 1.2's, whose leaf for slice 4 stands at the junction, and the
+register block's congested place above S6 at 129%, each of which moved
+from one probe to the next with no change near it; probe 22 shows that the
+top without spares has the same deep tree, and probe 24 that moving two
+clock buffers turned a clean global route into 742 edges over. The top's layout has no
 margin for a small change: release 1.2 already stood at 125% in two
 places, and any change to the slice, the netlist or the placement moves
 the tree and the congested places. The top with spares therefore stays
-open after nineteen probes, and release 1.2 stays the signed-off design.
+open after twenty-four probes, and release 1.2 stays the signed-off design.
 
 .. code-block:: text
 
@@ -251,6 +283,9 @@ open after nineteen probes, and release 1.2 stays the signed-off design.
    clean-build-1    SIGNOFF PASS ifu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    clean-build-1    brail_ifu global route stopped with congestion: 503 edges over, tightest (215.5, 115.1) um at 157%
    spares-probe-19  global route: 9 edges over, tightest (188.1, 206.3) um at 126%
+   spares-probe-22  no spares: global route no edge over, tightest (297.5, 115.1) um at 134%; tree mean 570.3 ps
+   spares-probe-23  global route no edge over, tightest (189.2, 206.3) um at 129%; tree mean 537.7 ps
+   spares-probe-24  global route 742 edges over, tightest (301.0, 115.1) um at 161%
 
 The record check fails on every new layout until the recorded figures are
 written for a release, and the levels check fails where no sign-off run of
