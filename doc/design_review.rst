@@ -660,6 +660,7 @@ first routed tops. Each names the run or check that answers it.
        at the channel crossing above S2 (those rows now kept free during
        placement), and a top netlist that did not follow the slice's views
        (now synthesized again when they change). On the clean netlist the
-       global route now passes, but the tree stands 55 ps deeper than
-       release 1.2's and the top without spares has the same deep tree
+       global route now passes, but the detailed route leaves 5,204
+       violations in the register block, the tree stands 55 ps deeper than
+       release 1.2's, and the top without spares has the same deep tree
        (spares-probe-22 to 24)

@@ -434,12 +434,12 @@ records beside this file give the cause and the fix for each decision.
      - 3,082 (slice)
    * - spares-probe-19 to 24
      - brail_ifu
-     - global route
+     - global route, detailed route (probe 23)
      - \-
      - \-
      - \-
      - 0 to 742
-     - \-
+     - 5,204 (probe 23)
      - not read
      - not read
 
@@ -619,5 +619,6 @@ Records
   at the channel crossings (commit 5b17aaa, 9 edges over), three changes
   taken back (routability-driven placement, a spare group moved, no spares
   at all), the crossings opened again before the tree (commit 5fcd89b, no
-  edge over) and the slices' clock leaves moved to their pins (742 edges
-  over, taken back). Same record.
+  edge over, then 5,204 violations left by the detailed route in the
+  register block) and the slices' clock leaves moved to their pins (742
+  edges over, taken back). Same record.

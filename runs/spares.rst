@@ -245,7 +245,9 @@ routed a different top, and probes 19 to 24 ran on that netlist.
      - no edge over at global route (tightest 129% at (189.2, 206.3) um),
        mean register arrival 537.7 ps with 19.8 mm of tree wire; the tree
        builder's leaf for slice 4 stood at x 321.1 um, 150 um from the
-       slice's clock pin (178.1 ps of slew)
+       slice's clock pin (178.1 ps of slew). The detailed route then
+       stopped with 5,204 violations, all in the north strip between x 80
+       and 240 um, the register block (2,470 on M2, 1,751 on M4)
    * - spares-probe-24
      - on probe 23, each slice's own clock leaf more than 30 um from the
        slice's pin moved beside the pin after the tree
@@ -263,7 +265,8 @@ once the tree may use their rows), and the ECO now stops where its route
 leaves violations instead of handing them to sign-off. Probes 20 to 22 and
 24 were taken back. What remains on the clean netlist is a tree 55 ps deeper than
 release 1.2's, whose leaf for slice 4 stands at the junction, and the
-register block's congested place above S6 at 129%, each of which moved
+register block in the north strip, which the global route passes at 129%
+but the detailed route does not (5,204 violations), each of which moved
 from one probe to the next with no change near it; probe 22 shows that the
 top without spares has the same deep tree, and probe 24 that moving two
 clock buffers turned a clean global route into 742 edges over. The top's layout has no
@@ -285,6 +288,7 @@ open after twenty-four probes, and release 1.2 stays the signed-off design.
    spares-probe-19  global route: 9 edges over, tightest (188.1, 206.3) um at 126%
    spares-probe-22  no spares: global route no edge over, tightest (297.5, 115.1) um at 134%; tree mean 570.3 ps
    spares-probe-23  global route no edge over, tightest (189.2, 206.3) um at 129%; tree mean 537.7 ps
+   spares-probe-23  detailed route stopped: 5204 violations, x 80 to 240 um, y 200 to 220 um
    spares-probe-24  global route 742 edges over, tightest (301.0, 115.1) um at 161%
 
 The record check fails on every new layout until the recorded figures are
