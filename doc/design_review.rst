@@ -653,7 +653,7 @@ first routed tops. Each names the run or check that answers it.
        slice rebuilt byte for byte in a clean clone (clean-build-1); the
        floorplan checks of both levels, which failed on a moved and on a
        connected spare (run record "Spare cells"). Open for the top:
-       twenty-four probes of its spares did not close, so release 1.2 stays
+       twenty-five probes of its spares did not close, so release 1.2 stays
        signed off. The second series mended three causes that it found:
        repair and tree buffers pushed out of the fences (now joined to the
        fence they stand in), 813 buffers in the junction east of S7 and 718
@@ -661,6 +661,6 @@ first routed tops. Each names the run or check that answers it.
        placement), and a top netlist that did not follow the slice's views
        (now synthesized again when they change). On the clean netlist the
        global route now passes, but the detailed route leaves 5,204
-       violations in the register block, the tree stands 55 ps deeper than
-       release 1.2's, and the top without spares has the same deep tree
-       (spares-probe-22 to 24)
+       violations in the register block, and the top without spares fails
+       the detailed route in the same place (spares-probe-25), so the
+       spares are not what keeps the top open

@@ -4,14 +4,14 @@ Spare cells
 Both levels' flows now add spare groups of twelve cells for metal-only
 changes (specification, section Spare cells). The slice places its 17 groups
 right after global placement and signs off with them. The top's 20 groups
-did not close in twenty-four probes: the top's clock tree, its global route and
+did not close in twenty-five probes: the top's clock tree, its global route and
 its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
 the signed-off design. The first series of probes ran on the working build
 between commits a532e15 and 6ff879d, each from the top's placement to the
 stage named, with the slice of that build unless a row says otherwise, at 8
 threads (probes 1 to 10) or 12 threads (probes 11 to 13). A second series
-(probes 14 to 24, section Top, second series) found and mended three causes
+(probes 14 to 25, section Top, second series) found and mended three causes
 of the spread, and the top still did not close.
 
 Slice
@@ -155,7 +155,7 @@ changed, because the top's synthesis, which times the slice's ports from its
 slow view, depended on that view only by order (fixed in commit 5b4e9ca). A
 clean clone of commit 9cf8060 (run clean-build-1) therefore synthesized a
 slightly different netlist (13,627 cells against 13,624) and placed and
-routed a different top, and probes 19 to 24 ran on that netlist.
+routed a different top, and probes 19 to 25 ran on that netlist.
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +256,32 @@ routed a different top, and probes 19 to 24 ran on that netlist.
        ps); but the repair then put its buffers elsewhere and the global
        route stopped with 742 edges over, up to 161% at (301.0, 115.1) um,
        the west edge of the junction's free rows; taken back
+   * - spares-probe-25
+     - probe 23 with no spare group at the top at all
+     - mean register arrival 499.4 ps and 1 edge over at global route, and
+       the detailed route stopped with 5,449 violations in the same place,
+       the register block between x 100 and 200 um: the top on this slice
+       and netlist does not route without spares either; taken back
 
 The changes of probes 15 to 19 and 23 stay in the flow because each mended
 what it aimed at, as measured: the fences took the slices' clock leaves back
 to their pins, the junction's and the crossings' free rows removed the
 overflow there (none at the junction, 503 edges to none at the crossings
 once the tree may use their rows), and the ECO now stops where its route
-leaves violations instead of handing them to sign-off. Probes 20 to 22 and
-24 were taken back. What remains on the clean netlist is a tree 55 ps deeper than
-release 1.2's, whose leaf for slice 4 stands at the junction, and the
-register block in the north strip, which the global route passes at 129%
-but the detailed route does not (5,204 violations), each of which moved
-from one probe to the next with no change near it; probe 22 shows that the
-top without spares has the same deep tree, and probe 24 that moving two
-clock buffers turned a clean global route into 742 edges over. The top's layout has no
-margin for a small change: release 1.2 already stood at 125% in two
+leaves violations instead of handing them to sign-off. Probes 20 to 22, 24
+and 25 were taken back. What remains on the clean netlist is the register
+block in the north strip, which the global route passes at 129% but the
+detailed route does not (5,204 violations), and a tree whose mean register
+arrival moved between 499.4 and 570.3 ps from probe to probe (482.9 ps in
+release 1.2) with no change near it. Probes 22 and 25 show that the top
+without spares has the same spread of trees and fails the detailed route
+in the register block just as the top with spares does, and probe 24 that
+moving two clock buffers turned a clean global route into 742 edges over.
+The spares are therefore not what keeps the top open on this slice and
+netlist. The top's layout has no margin for a small change: release 1.2 already stood at 125% in two
 places, and any change to the slice, the netlist or the placement moves
 the tree and the congested places. The top with spares therefore stays
-open after twenty-four probes, and release 1.2 stays the signed-off design.
+open after twenty-five probes, and release 1.2 stays the signed-off design.
 
 .. code-block:: text
 
@@ -290,6 +298,7 @@ open after twenty-four probes, and release 1.2 stays the signed-off design.
    spares-probe-23  global route no edge over, tightest (189.2, 206.3) um at 129%; tree mean 537.7 ps
    spares-probe-23  detailed route stopped: 5204 violations, x 80 to 240 um, y 200 to 220 um
    spares-probe-24  global route 742 edges over, tightest (301.0, 115.1) um at 161%
+   spares-probe-25  no spares: detailed route stopped: 5449 violations, x 100 to 200 um, y 200 to 220 um
 
 The record check fails on every new layout until the recorded figures are
 written for a release, and the levels check fails where no sign-off run of
