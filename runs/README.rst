@@ -432,13 +432,13 @@ records beside this file give the cause and the fix for each decision.
      - 0 (slice)
      - 21,302 (slice)
      - 3,082 (slice)
-   * - spares-probe-19 to 25
+   * - spares-probe-19 to 26
      - brail_ifu
      - global route, detailed route (probes 23 and 25)
      - \-
      - \-
      - \-
-     - 0 to 742
+     - 0 to 1,684
      - 5,204 and 5,449
      - not read
      - not read
@@ -614,12 +614,13 @@ Records
   layout of slice-signoff-6; the top synthesized a new netlist against the
   slice's views and its global route stopped with 503 edges over. Same
   record.
-- ``spares-probe-19`` to ``spares-probe-25``: the top on the netlist of
+- ``spares-probe-19`` to ``spares-probe-26``: the top on the netlist of
   clean-build-1, each from placement to global route: the spine kept free
   at the channel crossings (commit 5b17aaa, 9 edges over), three changes
   taken back (routability-driven placement, a spare group moved, no spares
   at all), the crossings opened again before the tree (commit 5fcd89b, no
   edge over, then 5,204 violations left by the detailed route in the
   register block), the slices' clock leaves moved to their pins (742
-  edges over, taken back) and probe 23 without spares (5,449 violations in
-  the same place, taken back). Same record.
+  edges over, taken back), probe 23 without spares (5,449 violations in
+  the same place, taken back) and with the north strip's fence left out of
+  the joining (1,684 edges over, taken back). Same record.

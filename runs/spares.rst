@@ -4,14 +4,14 @@ Spare cells
 Both levels' flows now add spare groups of twelve cells for metal-only
 changes (specification, section Spare cells). The slice places its 17 groups
 right after global placement and signs off with them. The top's 20 groups
-did not close in twenty-five probes: the top's clock tree, its global route and
+did not close in twenty-six probes: the top's clock tree, its global route and
 its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
 the signed-off design. The first series of probes ran on the working build
 between commits a532e15 and 6ff879d, each from the top's placement to the
 stage named, with the slice of that build unless a row says otherwise, at 8
 threads (probes 1 to 10) or 12 threads (probes 11 to 13). A second series
-(probes 14 to 25, section Top, second series) found and mended three causes
+(probes 14 to 26, section Top, second series) found and mended three causes
 of the spread, and the top still did not close.
 
 Slice
@@ -155,7 +155,7 @@ changed, because the top's synthesis, which times the slice's ports from its
 slow view, depended on that view only by order (fixed in commit 5b4e9ca). A
 clean clone of commit 9cf8060 (run clean-build-1) therefore synthesized a
 slightly different netlist (13,627 cells against 13,624) and placed and
-routed a different top, and probes 19 to 25 ran on that netlist.
+routed a different top, and probes 19 to 26 ran on that netlist.
 
 .. list-table::
    :header-rows: 1
@@ -262,14 +262,20 @@ routed a different top, and probes 19 to 25 ran on that netlist.
        the detailed route stopped with 5,449 violations in the same place,
        the register block between x 100 and 200 um: the top on this slice
        and netlist does not route without spares either; taken back
+   * - spares-probe-26
+     - probe 23 with loose cells left out of the north strip's fence, in
+       case those joined to it had crowded the register block
+     - 1,684 edges over at global route, up to 304% at (299.8, 101.5) um,
+       the mouth of the channel between S2 and S3, and a mean register
+       arrival of 587.7 ps; taken back
 
 The changes of probes 15 to 19 and 23 stay in the flow because each mended
 what it aimed at, as measured: the fences took the slices' clock leaves back
 to their pins, the junction's and the crossings' free rows removed the
 overflow there (none at the junction, 503 edges to none at the crossings
 once the tree may use their rows), and the ECO now stops where its route
-leaves violations instead of handing them to sign-off. Probes 20 to 22, 24
-and 25 were taken back. What remains on the clean netlist is the register
+leaves violations instead of handing them to sign-off. Probes 20 to 22 and
+24 to 26 were taken back. What remains on the clean netlist is the register
 block in the north strip, which the global route passes at 129% but the
 detailed route does not (5,204 violations), and a tree whose mean register
 arrival moved between 499.4 and 570.3 ps from probe to probe (482.9 ps in
@@ -281,7 +287,7 @@ The spares are therefore not what keeps the top open on this slice and
 netlist. The top's layout has no margin for a small change: release 1.2 already stood at 125% in two
 places, and any change to the slice, the netlist or the placement moves
 the tree and the congested places. The top with spares therefore stays
-open after twenty-five probes, and release 1.2 stays the signed-off design.
+open after twenty-six probes, and release 1.2 stays the signed-off design.
 
 .. code-block:: text
 
@@ -299,6 +305,7 @@ open after twenty-five probes, and release 1.2 stays the signed-off design.
    spares-probe-23  detailed route stopped: 5204 violations, x 80 to 240 um, y 200 to 220 um
    spares-probe-24  global route 742 edges over, tightest (301.0, 115.1) um at 161%
    spares-probe-25  no spares: detailed route stopped: 5449 violations, x 100 to 200 um, y 200 to 220 um
+   spares-probe-26  global route 1684 edges over, tightest (299.8, 101.5) um at 304%
 
 The record check fails on every new layout until the recorded figures are
 written for a release, and the levels check fails where no sign-off run of
