@@ -64,7 +64,10 @@ if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
   set options $::clock_tree_options
 }
-clock_tree_synthesis {*}$options
+# Rule only the root's nets double
+# With the rule on the upper half of the levels, 298 clock nets in the north strip took double width and spacing in
+# the register block, where the router then left over 5,000 violations; release 1.2's tree had 228 there.
+clock_tree_synthesis {*}$options -apply_ndr root_only
 
 # Legalize the tree cells
 legalize
