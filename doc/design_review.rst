@@ -653,8 +653,8 @@ first routed tops. Each names the run or check that answers it.
        slice rebuilt byte for byte in a clean clone (clean-build-1); the
        floorplan checks of both levels, which failed on a moved and on a
        connected spare (run record "Spare cells"). Open for the top:
-       twenty-six probes of its spares did not close, so release 1.2 stays
-       signed off. The second series mended three causes that it found:
+       thirty-three probes of its spares did not close, so release 1.2
+       stays signed off. The second series mended three causes that it found:
        repair and tree buffers pushed out of the fences (now joined to the
        fence they stand in), 813 buffers in the junction east of S7 and 718
        at the channel crossing above S2 (those rows now kept free during
@@ -663,4 +663,9 @@ first routed tops. Each names the run or check that answers it.
        global route now passes, but the detailed route leaves 5,204
        violations in the register block, and the top without spares fails
        the detailed route in the same place (spares-probe-25), so the
-       spares are not what keeps the top open
+       spares are not what keeps the top open. The third series put the
+       tree's double-width rule on its root nets alone, after which the
+       register block routes clean (spares-probe-27); the top's sign-off
+       then fails on two scan port wires, on 29 detoured nets of the
+       register block and the north request node, and on one routing
+       marker, and the changes tried against them were taken back

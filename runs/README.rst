@@ -442,6 +442,26 @@ records beside this file give the cause and the fix for each decision.
      - 5,204 and 5,449
      - not read
      - not read
+   * - spares-probe-27
+     - brail_ifu
+     - sign-off, FAIL
+     - -112.5
+     - -203.9
+     - +9.6
+     - 0
+     - 0 (1 router marker)
+     - 23,361
+     - 3,921
+   * - spares-probe-28 to 33
+     - brail_ifu
+     - global route to ECO
+     - -119.1 to +23.5 (global route or ECO start)
+     - see record
+     - see record
+     - 0 to 3,475
+     - 950 and 1,034 (ECO)
+     - not read
+     - not read
 
 Records
 -------
@@ -624,3 +644,13 @@ Records
   edges over, taken back), probe 23 without spares (5,449 violations in
   the same place, taken back) and with the north strip's fence left out of
   the joining (1,684 edges over, taken back). Same record.
+- ``spares-probe-27`` to ``spares-probe-33``: the top on the netlist of
+  clean-build-1 on the working build at 8 threads, from commit c3f52c3. The
+  tree's double-width rule on its root nets alone (commit 08a4cef, probe
+  27) let the register block route in detail, and the top's sign-off then
+  failed on slew (31 pins at SS), one capacitance miss, setup on
+  ``scan_in[23]`` (-112.5 ps) and one routing marker, with clocks, LVS,
+  DRC and drop passing. A stage kept at each slice's pin, port buffers
+  moved to their ports in placement, after the tree or in the ECO, and a
+  lower share of the north strip's M2 and M4 for the global route were each
+  taken back. Record Spare cells, section Top, third series.

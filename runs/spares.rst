@@ -4,7 +4,7 @@ Spare cells
 Both levels' flows now add spare groups of twelve cells for metal-only
 changes (specification, section Spare cells). The slice places its 17 groups
 right after global placement and signs off with them. The top's 20 groups
-did not close in twenty-six probes: the top's clock tree, its global route and
+did not close in thirty-three probes: the top's clock tree, its global route and
 its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
 the signed-off design. The first series of probes ran on the working build
@@ -12,7 +12,9 @@ between commits a532e15 and 6ff879d, each from the top's placement to the
 stage named, with the slice of that build unless a row says otherwise, at 8
 threads (probes 1 to 10) or 12 threads (probes 11 to 13). A second series
 (probes 14 to 26, section Top, second series) found and mended three causes
-of the spread, and the top still did not close.
+of the spread, and the top still did not close. A third series (probes 27
+to 33) let the register block route in detail, and the top's sign-off then
+failed on a few slew, capacitance and setup misses and one routing marker.
 
 Slice
 -----
@@ -311,6 +313,127 @@ The record check fails on every new layout until the recorded figures are
 written for a release, and the levels check fails where no sign-off run of
 the slice has judged that build's slice GDS; neither names a fault of the
 layout.
+
+Top, third series
+-----------------
+
+The third series ran on the working build at 8 threads from commit c3f52c3,
+on the netlist of clean-build-1, each probe from placement or the clock tree
+onwards. It first asked why the register block had routed in release 1.2
+and did not route on the clean netlist. Its placement is no denser than
+release 1.2's (46 to 62% of the north strip's area in each 10 um west of the
+column, against 46 to 61%), but the tree of probe 23 ran 19.8 mm of wire
+against 15.6 mm, with 563 of its cells in the north strip against 481, and
+298 of the clock nets there carried the tree's double-width, double-spacing
+rule against 228. The builder puts that rule on the upper half of its
+levels unless told otherwise. The detailed route of probe 25 started from
+22,772 violations, 5,695 of them shorts on M6, where release 1.2's had
+started from 10,134.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - probe
+     - change
+     - outcome
+   * - spares-probe-27
+     - the double rule on the tree's root nets alone (commit 08a4cef), on
+       probe 23
+     - the same tree (mean register arrival 537.7 ps) with 2 ruled clock
+       nets in the north strip. No edge over at global route (tightest
+       125%), and the detailed route started from 8,897 violations and
+       ended clean. The ECO then worked through four rounds at 40, 81, 47
+       and 49 pins over a slew limit, most of them on nets that the router
+       led round detours in the register block, and its fourth round's
+       route cost 85.9 ps on ``scan_in[23]``. Sign-off failed on slew,
+       capacitance, setup and one routing marker only (lines below);
+       clocks, port skew, LVS, DRC and drop passed
+   * - spares-probe-28
+     - as 27, every slice's chain keeping one stage at its pin
+     - the tree of probe 27, with slice 4's pin driven by its own stage on
+       the placement estimate (324.0 ps against 291.5 ps); the detailed
+       route passed, and the probe went on as 30
+   * - spares-probe-29
+     - as 28, with every port buffer over 20 um from its port moved beside
+       it after global placement, and the ECO's wire splitting extended to
+       nets near a capacitance limit
+     - 99 buffers moved, and the tree's mean register arrival rose to 597.8
+       ps (latest 605.0 ps). The ECO started from -74.9 ps at SS and its
+       first round's route left violations, so the stage stopped; taken
+       back
+   * - spares-probe-30
+     - as 28, with the port buffers moved after the tree instead
+     - no edge over at global route (tightest 124%) and the detailed route
+       clean; the ECO started from +23.5 ps at SS and -17.0 ps at FF, but
+       slice 4's stage put its pin 39.0 ps after the other slices' median
+       and its registers at 612.0 to 636.6 ps, over the flat insertion
+       limit of 600 ps (flat skew 120.8 ps), and the ECO only takes stages
+       off; stopped in the ECO and taken back
+   * - spares-probe-31
+     - as 30 without the stage kept at each slice's pin
+     - the global route stopped with 3,475 edges over, up to 321% at
+       (302.1, 101.5) um in the junction east of S7; taken back
+   * - spares-probe-32
+     - probe 27 with two changes to the ECO: every port buffer over 20 um
+       from its port moved beside it in the first round, and the wire
+       splitting extended to nets near a capacitance limit
+     - the layout of probe 27 up to the route, then 98 buffers moved, and
+       the first round's route left 950 violations in the register block
+       (x 120 to 200 um), so the stage stopped; taken back
+   * - spares-probe-33
+     - as 32, with the north strip's M2 and M4 offered to the global route
+       at 70 and 80% of their tracks, so that long wires there go up to M6
+     - no edge over at global route, but the tightest place was no better
+       (130% at (188.1, 212.0) um), a clock gate's enable ran 235 ps of
+       detour (-119.1 ps at SS), and the ECO's first round left 1,034
+       violations; taken back
+
+Probe 27 mends what it aimed at and stays in the flow: the register block
+now routes in detail, and the top's sign-off fails on a few nets only.
+
+.. code-block:: text
+
+   spares-probe-27  SIGNOFF FAIL brail_ifu (not signed off): 26 passed; failed: routing, slack, electrical, record
+   spares-probe-27  slew/func/SS: 31 pins over; worst load_slew30619/A 1.027 ns (at most 0.32)
+   spares-probe-27  capacitance/func/SS: 1 pins over; worst u_csr/u_core/g_count[0].u_issue/_172_/Y 37.5 fF (at most 23.04)
+   spares-probe-27  setup/func/SS: -0.1125 ns (at least 0), scan_in[23] to g_slice[5].u_slice/scan_in[3]
+   spares-probe-27  rules/Metal_Spacing/M5 and Lef58EolKeepOut/M5: 1 each, at (321.09, 127.96) um
+
+The two worst slews are the port wires of ``scan_in[21]`` and
+``scan_in[23]``, whose first buffers stood 88 and 116 um from their ports
+at the short leg's end and whose wires the router led 309 and 340 um.
+The other 29 pins over the limit at SS are on nets of the register block
+and the north request node that the router led round detours (one AOI21x1
+drives 239 um of wire for a reach of 44 um, the capacitance miss). The
+ECO's slew repair does not converge there: each round's route makes new
+detours in the same place (40, 81, 47, 49 and 60 pins over a limit before
+and after its four rounds). Moving the port buffers, during placement
+(probe 29), behind the tree (probe 31) or in the ECO (probes 32 and 33),
+each moved the congestion or the tree enough to lose more than it mended.
+
+Probes 28 to 30 also show what sets the depth of the top's tree. The
+builder keeps its cells out of the hub's fence, so the leaves that feed
+slices 3 and 4, whose clock pins face the inner strip at x 367.6 and 470.0
+um, stand at x 320 um at the spine's east end, 47 and 150 um away.
+Slice 4's pin then reads 180 ps of slew, and the builder balances every
+register against slice 4's registers behind that wire: the latest
+register was 551.1 ps in probe 27 (slice 4's pin at 306.6 ps plus its
+246.2 ps of insertion delay) and 605.0 ps in probe 29. With the hub's
+fence taken off for the tree, the two leaves stood at x 369.5 and 430.9
+um, but the tree ran 60.8 mm of wire and up to 832.4 ps, so that was taken
+back at once. A stage kept at every slice's pin after the tree (probes 28
+and 30) sharpens the pin but adds 55 ps to slice 4 that the ECO cannot
+take off again.
+
+After thirty-three probes the top with spares stays open and release 1.2
+stays the signed-off design. What remains is the register block's
+routing capacity, which no change of the flow so far gave enough room, and
+a clock tree whose depth follows the builder's leaf for slice 4. Both need
+a change of the floorplan, such as rows for the tree's cells in front of
+the slices' clock pins in the inner strip and a register block that
+spreads into the column east of S7 and the inner strip, ahead of any
+further probe.
 
 Flat setup at the engine ports
 ------------------------------
