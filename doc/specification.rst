@@ -893,6 +893,11 @@ the wires that pass: 813 buffers in the junction led fill bus bits round
 hub's fence beside it, and those at a crossing to the free spine rows next
 to it.
 
+The inner strip's first three rows above S3 and S4 lie outside the hub's
+fence. The clock tree builder keeps its cells out of a fence, and with the
+fence down to the slices' edge it fed the clock pins of slices 3 and 4 from
+the spine's east end, 47 and 150 um away, at up to 180 ps of slew.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -2,19 +2,19 @@ name,figure,value
 brail_ifu,bench_cycles,6687
 brail_ifu,bench_issue_rate_pct,99.7
 brail_ifu,bench_successor_gap_cycles,1
-brail_ifu,cell_area_um2,3892.25
+brail_ifu,cell_area_um2,3860.35
 brail_ifu,core_area_um2,115075
 brail_ifu,die_area_um2,115453
 brail_ifu,excepted_endpoints,10882
 brail_ifu,exceptions,30
-brail_ifu,hold_slack_ns,0.012631
+brail_ifu,hold_slack_ns,0.010712
 brail_ifu,max_delays_ns,16.111
 brail_ifu,period_ns,1.111
-brail_ifu,power_mw,418.581
-brail_ifu,setup_slack_ns,0.020271
-brail_ifu,synth_cells,13616
+brail_ifu,power_mw,418.726
+brail_ifu,setup_slack_ns,0.054626
+brail_ifu,synth_cells,13619
 brail_ifu,timed_endpoints,44579
-brail_ifu,wire_length_um,497195
+brail_ifu,wire_length_um,458708
 ifu_slice,bench_cycles,6687
 ifu_slice,bench_issue_rate_pct,99.7
 ifu_slice,bench_successor_gap_cycles,1

@@ -122,7 +122,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 set north_strip [list $inset_x [expr {$north_y + $slice_height}] [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]
 set column_box [list [expr {$west_margin + 3 * $pitch_x - $channel}] $north_y [expr {$notch_x - $inset_x}] [expr {$die_height - $inset_y}]]
 set south_strip [list $inset_x $inset_y [expr {$die_width - $inset_x}] $south_y]
-set inner_strip [list $notch_x [expr {$south_y + $slice_height}] [expr {$die_width - $inset_x}] [expr {$notch_y - $inset_y}]]
+# The hub's fence leaves the inner strip's first three rows above S3 and S4 to the clock tree, whose builder keeps
+# its cells out of a fence: with the fence down to the slices' edge, it put the leaves of slices 3 and 4 at the
+# spine's east end, 47 and 150 um from their clock pins, and balanced every register against slice 4's long wire.
+set inner_strip [list $notch_x [expr {$south_y + $slice_height + 3 * $row_height}] [expr {$die_width - $inset_x}] [expr {$notch_y - $inset_y}]]
 set fences [list \
   hub [list $inner_strip] {u_hub} \
   north [list $north_strip $column_box] {u_launch u_csr u_reg_reset u_core_reset u_node_56 u_node_north} \

@@ -36,6 +36,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[dict size $pin_tracks] == 0} { error "no M5 port pin found on the notch's lower edge" }
+
+# Keep the notch's corner blocked down to its edge on M5, west of the first port pin
+# The lift left the corner open too, and the router put a via stack there for the north request node's link to the
+# hub, whose M5 patch ended 0.035 um below the notch: sign-off read an end-of-line and a spacing marker against the
+# notch (spares-probe-27 and 34), and blocking the corner's track alone moved the stack one track west, with a corner
+# spacing marker instead (spares-probe-35). No pin stands there, so the blockage can start at the edge.
+set first_pin [tcl::mathfunc::min {*}[dict keys $pin_tracks]]
+odb::dbObstruction_create $block $m5 [expr {round($notch_x * $dbu)}] $edge [expr {$first_pin - round(0.1 * $dbu)}] \
+  [expr {$edge + round(0.5 * $dbu)}]
 set half_width [expr {[$m5 getWidth] / 2}]
 set depth [expr {round(0.1 * $dbu)}]
 set blocked 0
