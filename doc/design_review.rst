@@ -630,7 +630,9 @@ first routed tops. Each names the run or check that answers it.
        (flat-probe-1 on release 1.2: +5.0 and +9.8 ps), with the ten worst
        endpoints before and after in run record "Spare cells". Not signed
        off, because the top layout of that probe failed its own sign-off on
-       routing and no top on the new slice has closed yet
+       routing. On spares-probe-36, whose top gives SIGNOFF PASS, flat
+       timing reads +35.8 ps at SS and +8.8 ps at FF, but that layout is no
+       release, since its flat clock insertion delay is over 600 ps
    * - CL-27
      - CI ran only the lock and design checks for ``ifu_slice``, so a
        change that broke the slice's bench, coverage or mutant draw could
@@ -653,7 +655,7 @@ first routed tops. Each names the run or check that answers it.
        slice rebuilt byte for byte in a clean clone (clean-build-1); the
        floorplan checks of both levels, which failed on a moved and on a
        connected spare (run record "Spare cells"). Open for the top:
-       thirty-three probes of its spares did not close, so release 1.2
+       thirty-eight probes of its spares did not close, so release 1.2
        stays signed off. The second series mended three causes that it found:
        repair and tree buffers pushed out of the fences (now joined to the
        fence they stand in), 813 buffers in the junction east of S7 and 718
@@ -665,7 +667,9 @@ first routed tops. Each names the run or check that answers it.
        the detailed route in the same place (spares-probe-25), so the
        spares are not what keeps the top open. The third series put the
        tree's double-width rule on its root nets alone, after which the
-       register block routes clean (spares-probe-27); the top's sign-off
-       then fails on two scan port wires, on 29 detoured nets of the
-       register block and the north request node, and on one routing
-       marker, and the changes tried against them were taken back
+       register block routes clean (spares-probe-27). With the hub's fence
+       three rows above S3 and S4 the tree's leaves reach those slices'
+       pins, the ECO converges in one round, and with the notch's corner
+       blocked on M5 the top with spares gives SIGNOFF PASS
+       (spares-probe-36). It stays open because the flat clock report
+       reads 617.1 ps of insertion at SS against 600 ps

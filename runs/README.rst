@@ -462,6 +462,46 @@ records beside this file give the cause and the fix for each decision.
      - 950 and 1,034 (ECO)
      - not read
      - not read
+   * - spares-probe-34
+     - brail_ifu
+     - sign-off, FAIL (routing); flat clock report, FAIL
+     - +54.6
+     - 0
+     - +10.7
+     - 0
+     - 0 (1 router marker)
+     - 23,579
+     - 3,860
+   * - spares-probe-35
+     - brail_ifu
+     - sign-off, FAIL (routing)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (1 router marker)
+     - not read
+     - not read
+   * - spares-probe-36
+     - brail_ifu
+     - sign-off, PASS; flat timing, PASS; flat clock report, FAIL
+     - +54.6 (flat +35.8)
+     - 0
+     - +10.7 (flat +8.8)
+     - 0
+     - 0
+     - 23,579
+     - 3,860
+   * - spares-probe-37 and 38
+     - brail_ifu
+     - ECO, flat timing and clock report
+     - +5.1 and +31.1 (ECO)
+     - 0
+     - -2.7 and -7.4 (flat)
+     - 0
+     - not run
+     - not read
+     - not read
 
 Records
 -------
@@ -654,3 +694,13 @@ Records
   moved to their ports in placement, after the tree or in the ECO, and a
   lower share of the north strip's M2 and M4 for the global route were each
   taken back. Record Spare cells, section Top, third series.
+- ``spares-probe-34`` to ``spares-probe-38``: the flow of probe 27 with the
+  hub's fence three rows above S3 and S4 (probe 34) and the notch's M5
+  blockage down to its edge at the corner (probe 36), both in commit
+  34edb96. Probe 36's top gives SIGNOFF PASS (29 checks, figures recorded
+  in runs/signoff.csv) and passes flat timing (+35.8 ps at SS, +8.8 ps at
+  FF), and the flat clock report reads 617.1 ps of insertion at SS against
+  600 ps. A skew aim of 40 ps for the tree builder, blocking the corner's
+  track alone (probe 35) and two ECO rules against the insertion delay
+  (probes 37 and 38) were taken back. Record Spare cells, section Top,
+  third series.

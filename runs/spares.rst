@@ -4,7 +4,7 @@ Spare cells
 Both levels' flows now add spare groups of twelve cells for metal-only
 changes (specification, section Spare cells). The slice places its 17 groups
 right after global placement and signs off with them. The top's 20 groups
-did not close in thirty-three probes: the top's clock tree, its global route and
+did not close in thirty-eight probes: the top's clock tree, its global route and
 its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
 the signed-off design. The first series of probes ran on the working build
@@ -13,8 +13,9 @@ stage named, with the slice of that build unless a row says otherwise, at 8
 threads (probes 1 to 10) or 12 threads (probes 11 to 13). A second series
 (probes 14 to 26, section Top, second series) found and mended three causes
 of the spread, and the top still did not close. A third series (probes 27
-to 33) let the register block route in detail, and the top's sign-off then
-failed on a few slew, capacitance and setup misses and one routing marker.
+to 38) let the register block route, and the top with its spares then gave
+SIGNOFF PASS, but its flat clock insertion delay read 617.1 ps against the
+600 ps of the specification.
 
 Slice
 -----
@@ -426,14 +427,86 @@ back at once. A stage kept at every slice's pin after the tree (probes 28
 and 30) sharpens the pin but adds 55 ps to slice 4 that the ECO cannot
 take off again.
 
-After thirty-three probes the top with spares stays open and release 1.2
-stays the signed-off design. What remains is the register block's
-routing capacity, which no change of the flow so far gave enough room, and
-a clock tree whose depth follows the builder's leaf for slice 4. Both need
-a change of the floorplan, such as rows for the tree's cells in front of
-the slices' clock pins in the inner strip and a register block that
-spreads into the column east of S7 and the inner strip, ahead of any
-further probe.
+Five more probes followed from that finding, on the flow of probe 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - probe
+     - change
+     - outcome
+   * - spares-probe-34
+     - the hub's fence starting three rows above S3 and S4, so that the
+       inner strip's first rows are open to the tree
+     - the leaves of slices 3 and 4 at their pins (largest clock slew at a
+       register 37.7 ps against 180.1 ps), 15.9 mm of tree wire against
+       19.8 mm and 504 tree cells in the north strip against 563, mean
+       register arrival 531.5 ps. Global route tightest 121% (1.4% of the
+       die over 100%), the detailed route clean in a minute, and the ECO
+       done in one round at +55.2 ps at SS and +14.4 ps at FF with no pin
+       over a slew limit. Sign-off passed 28 checks and failed routing on
+       one marker, again at the notch's corner. The flat clock report read
+       617.1 ps of insertion at SS (limit 600 ps) and 73.7 ps of skew
+   * - spares-probe-35
+     - as 34, with the M5 track on the notch's west edge blocked at the
+       notch's lower edge like the others
+     - the router moved the via stack one track west, and sign-off read a
+       corner spacing marker there instead; taken back
+   * - spares-probe-36
+     - as 34, with the notch's M5 blockage kept down to its edge west of
+       the first port pin (commit 34edb96)
+     - SIGNOFF PASS for the top, 29 checks passed: setup +54.6 ps at SS,
+       hold +10.7 ps at FF, port skew 52.0 ps (limit 55.6 ps), clock slew
+       at a register 30.5 ps, static drop 1.58%, 23,579 cells and 3,860.3
+       um2. The flat clock report is that of probe 34 (the same tree)
+   * - spares-probe-37
+     - as 36, with the ECO taking chain stages off every slice whose latest
+       register lies over 585 ps on its extraction and sizing up to BUFx16f
+       the tree's buffers above the top's registers over 585 ps
+     - one stage took 24 to 40 ps off a slice, so slice 3 lost 79 ps with
+       two; the flat clock report read 600.8 ps at the launch unit's
+       registers and flat hold -2.7 ps at FF; taken back
+   * - spares-probe-38
+     - as 37, taking stages off one at a time and sizing the buffers that
+       feed the launch unit's clock gate alone as well
+     - the slices' latest registers at 573.3 to 593.0 ps and the launch
+       unit's in range, but the latest top register, in the register block,
+       at 601.1 ps (limit 600 ps), and flat hold -7.4 ps at FF on
+       ``fill_req_ready`` into the hub, whose budget counts from a mean
+       arrival that the earlier slices had moved; taken back
+
+.. code-block:: text
+
+   spares-probe-34  SIGNOFF FAIL brail_ifu (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+   spares-probe-34  rules/Metal_Spacing/M5 and Lef58EolKeepOut/M5: 1 each, _0065_ at (321.09, 127.96) um
+   spares-probe-34  RESULT SS registers 35679 insertion 617.1 ps (limit 600) skew 73.7 ps (limit 100, aim 80 met)
+   spares-probe-34  RESULT FF registers 35679 insertion 377.3 ps (limit 600) skew 62.8 ps (limit 100, aim 80 met)
+   spares-probe-36  SIGNOFF PASS brail_ifu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   spares-probe-38  RESULT SS registers 35679 insertion 601.1 ps (limit 600) skew 64.3 ps (limit 100, aim 80 met)
+   spares-probe-38  RESULT mode func corner FF setup 287.0 ps (TNS 0.0) hold -7.4 ps (TNS -21.3)
+
+The changes of probes 34 and 36 stay in the flow: the hub's fence gave the
+builder room at the slices' pins, after which the register block routed
+with room to spare and the ECO converged at once, and the corner blockage
+removed the last routing marker. The top with its spares then gives SIGNOFF
+PASS on the working build. What keeps it from a release is the clock
+tree's depth, which the project's flat clock report holds to the 600 ps of
+the specification. On probe 34 the latest registers were slice 3's (617.1
+ps) and six of the launch unit's (613.9 ps), which stand at the foot of the
+column east of S7 behind the unit's gate in the north strip, 300 um of
+branch away, while every other top register arrived by 592.6 ps. The tree
+is deep because of its shape: its route to the south request node, for
+example, runs from a node in the north strip at (125.1, 208.2) um across
+the north slices, the spine and the south slices to (151.1, 10.0) um and
+back east to x 311 um, for registers that stand 105 um below the root. A
+skew aim of 40 ps in place of 20 ps for the builder left its latest sink
+later (549.9 ps against 538.1 ps on its own estimate) and was taken back at
+the tree stage. Probes 37 and 38 brought the slices and the launch unit
+under the limit in the ECO, but each stage taken off a slice moved another
+register or a port budget over its own limit, so the tree needs a shape
+that reaches the strips from the spine directly rather than more repair
+behind it. Release 1.2 stays the signed-off design.
 
 Flat setup at the engine ports
 ------------------------------
