@@ -655,7 +655,7 @@ first routed tops. Each names the run or check that answers it.
        slice rebuilt byte for byte in a clean clone (clean-build-1); the
        floorplan checks of both levels, which failed on a moved and on a
        connected spare (run record "Spare cells"). Open for the top:
-       thirty-eight probes of its spares did not close, so release 1.2
+       thirty-nine probes of its spares did not close, so release 1.2
        stays signed off. The second series mended three causes that it found:
        repair and tree buffers pushed out of the fences (now joined to the
        fence they stand in), 813 buffers in the junction east of S7 and 718

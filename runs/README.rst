@@ -492,9 +492,9 @@ records beside this file give the cause and the fix for each decision.
      - 0
      - 23,579
      - 3,860
-   * - spares-probe-37 and 38
+   * - spares-probe-37 to 39
      - brail_ifu
-     - ECO, flat timing and clock report
+     - ECO, flat timing and clock report (37 and 38)
      - +5.1 and +31.1 (ECO)
      - 0
      - -2.7 and -7.4 (flat)
@@ -694,13 +694,13 @@ Records
   moved to their ports in placement, after the tree or in the ECO, and a
   lower share of the north strip's M2 and M4 for the global route were each
   taken back. Record Spare cells, section Top, third series.
-- ``spares-probe-34`` to ``spares-probe-38``: the flow of probe 27 with the
+- ``spares-probe-34`` to ``spares-probe-39``: the flow of probe 27 with the
   hub's fence three rows above S3 and S4 (probe 34) and the notch's M5
   blockage down to its edge at the corner (probe 36), both in commit
   34edb96. Probe 36's top gives SIGNOFF PASS (29 checks, figures recorded
   in runs/signoff.csv) and passes flat timing (+35.8 ps at SS, +8.8 ps at
   FF), and the flat clock report reads 617.1 ps of insertion at SS against
   600 ps. A skew aim of 40 ps for the tree builder, blocking the corner's
-  track alone (probe 35) and two ECO rules against the insertion delay
-  (probes 37 and 38) were taken back. Record Spare cells, section Top,
+  track alone (probe 35) and three ECO rules against the insertion delay
+  (probes 37 to 39) were taken back. Record Spare cells, section Top,
   third series.

@@ -4,7 +4,7 @@ Spare cells
 Both levels' flows now add spare groups of twelve cells for metal-only
 changes (specification, section Spare cells). The slice places its 17 groups
 right after global placement and signs off with them. The top's 20 groups
-did not close in thirty-eight probes: the top's clock tree, its global route and
+did not close in thirty-nine probes: the top's clock tree, its global route and
 its detailed route moved with every change of the placement, and the
 release 1.3 slice alone was enough to move them. Release 1.2 therefore stays
 the signed-off design. The first series of probes ran on the working build
@@ -13,7 +13,7 @@ stage named, with the slice of that build unless a row says otherwise, at 8
 threads (probes 1 to 10) or 12 threads (probes 11 to 13). A second series
 (probes 14 to 26, section Top, second series) found and mended three causes
 of the spread, and the top still did not close. A third series (probes 27
-to 38) let the register block route, and the top with its spares then gave
+to 39) let the register block route, and the top with its spares then gave
 SIGNOFF PASS, but its flat clock insertion delay read 617.1 ps against the
 600 ps of the specification.
 
@@ -427,7 +427,7 @@ back at once. A stage kept at every slice's pin after the tree (probes 28
 and 30) sharpens the pin but adds 55 ps to slice 4 that the ECO cannot
 take off again.
 
-Five more probes followed from that finding, on the flow of probe 27.
+Six more probes followed from that finding, on the flow of probe 27.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +475,12 @@ Five more probes followed from that finding, on the flow of probe 27.
        at 601.1 ps (limit 600 ps), and flat hold -7.4 ps at FF on
        ``fill_req_ready`` into the hub, whose budget counts from a mean
        arrival that the earlier slices had moved; taken back
+   * - spares-probe-39
+     - as 38, sizing up the slices' chain stages (to BUFx4, BUFx6f, then
+       BUFx12f) before taking any off
+     - every slice under 585 ps after the first ECO round with no stage
+       taken off, but the second round's route left slice 3's pin at 346.1
+       ps with 63.0 ps of slew and its registers up to 650.5 ps; taken back
 
 .. code-block:: text
 
@@ -502,9 +508,9 @@ the north slices, the spine and the south slices to (151.1, 10.0) um and
 back east to x 311 um, for registers that stand 105 um below the root. A
 skew aim of 40 ps in place of 20 ps for the builder left its latest sink
 later (549.9 ps against 538.1 ps on its own estimate) and was taken back at
-the tree stage. Probes 37 and 38 brought the slices and the launch unit
-under the limit in the ECO, but each stage taken off a slice moved another
-register or a port budget over its own limit, so the tree needs a shape
+the tree stage. Probes 37 to 39 brought the slices and the launch unit
+under the limit in the ECO, but each stage taken off or sized up moved
+another register, a port budget or a later round's route over its limit, so the tree needs a shape
 that reaches the strips from the spine directly rather than more repair
 behind it. Release 1.2 stays the signed-off design.
 
