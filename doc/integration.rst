@@ -449,7 +449,7 @@ alone. The engines and the memory side must be reset by ``rst_core_n`` too.
 The memory side must be out of reset and counting credits within 12
 ``clk_core`` cycles of ``rst_core_n`` rising, since the block sends its four
 fill credits on consecutive cycles from the 19th. ``launch_ready`` stays low
-after either reset until the register side has sent the control set to the
+after a core reset until the register side has sent the control set to the
 core, which it can do only once both resets have ended. The register port
 answers throughout a core reset.
 

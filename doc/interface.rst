@@ -14,7 +14,7 @@ next to its pin, apart from the clocks, resets, ``scan_en`` and ``test_mode``,
 and apart from the ready inputs of the valid/ready ports (``issue_ready``,
 ``fill_req_ready`` and, at the slice, ``miss_ready``) and ``launch_valid``.
 These go straight to register enables or qualify a registered offer through
-one gate, so that an offer is held exactly while it waits and is taken once.
+one gate, so that each transfer is taken once.
 Vectors for slice ``i`` sit at index ``i`` of each per-slice port, for example
 ``issue_data[128*i +: 128]`` and ``issue_warp[3*i +: 3]``.
 
@@ -110,7 +110,7 @@ quadword waits for ``issue_ready``.
    * - ``issue_end``
      - 1
      - out
-     - with ``issue_last``, the clause ends the program (kind 2 or 3)
+     - the clause ends the program (kind 2 or 3), high only with ``issue_last``
    * - ``issue_empty``
      - 1
      - out
@@ -148,7 +148,12 @@ high, no other warp ready and the successor's slots clear, the first quadword
 of a successor clause that is already resident leaves at most 4 cycles after
 its predecessor's last quadword (a gap of at most 3 idle cycles). In the full
 load workload every slice issues an instruction quadword in at least 98% of
-the cycles.
+the cycles. That workload holds ``issue_ready`` high and keeps every slice
+launching from a pool of four programs of three to five sequential clauses
+with ``count`` 8 to 15, headers at every line offset and a quarter of the
+clauses setting or waiting on a dependency slot, with every eighth launch a
+new program of one to three clauses with ``count`` 4 to 10 that makes each
+slice's miss stream (fills return in 8 to 24 cycles).
 
 Redirect port
 -------------
@@ -224,8 +229,9 @@ Release port
      - the warp has finished; free its slot
 
 A release clears the named busy slots. A slot cleared in cycle ``t`` is seen
-by the ready flags of cycle ``t + 2`` (one cycle for the pin register). A slot
-that is set by a pick and cleared by a release in the same cycle ends busy.
+by the ready flags of cycle ``t + 2`` (one cycle for the pin register). A
+release at the pins in the cycle before a pick that sets the same slot leaves
+it busy.
 ``release_end`` frees the warp slot. The engine must send every
 ``release_dep`` of a warp no later than its ``release_end``, because a later
 release would clear a slot of the next warp in that slot. The slice then reports the slot on its
@@ -266,9 +272,9 @@ Launch port
      - warp slot within that slice
 
 A launch transfers in a cycle in which ``launch_valid`` and ``launch_ready``
-are both high. While ``launch_ready`` is high, ``launch_slice`` and
-``launch_slot`` name where the next launch goes, and the launcher records them
-at the transfer. The dispatcher picks the enabled slice with the fewest
+are both high. ``launch_slice`` and ``launch_slot`` can change in any cycle
+without a transfer; the launcher records them in the transfer cycle. The
+dispatcher picks the enabled slice with the fewest
 resident warps (the lowest index on a tie) and the lowest free slot in it.
 ``launch_ready`` is low while no enabled slice has a free slot, during a core
 reset, and after a core reset until the control set has arrived from the
@@ -388,7 +394,8 @@ The port is a four-phase handshake on ``clk_reg``. The requester raises
 ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, the IFU
 raises ``csr_ack``, the requester drops ``csr_req`` and the IFU then drops
 ``csr_ack``. Every access is acknowledged within 4 ``clk_reg`` cycles of
-``csr_req`` rising, also while the core is in reset. A request raised while
+``csr_req`` rising, also while the core is in reset, and the IFU drops
+``csr_ack`` within 4 ``clk_reg`` cycles of ``csr_req`` falling. A request raised while
 the register side is still in reset (until 3 ``clk_reg`` cycles after
 ``rst_reg_n`` rises) is acknowledged within 4 cycles of that reset's end. A
 write to a read-only or
@@ -396,6 +403,8 @@ unused address is ignored and a read of an unused address returns 0.
 
 Register map
 ~~~~~~~~~~~~
+
+Unused bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -420,22 +429,22 @@ Register map
      - ``INVALIDATE``
      - RW
      - 0
-     - write bit 0 as 1 to invalidate every L0; reads bit 0 high until it has completed
+     - write bit 0 as 1 to invalidate every L0; reads bit 0 high until it has completed. A write while one is in progress starts another after it.
    * - 0x03
      - ``STATUS``
      - RO
      - \-
-     - bits 7:0 slice busy (last snapshot), bit 8 core in reset (seen through a two-flop synchronizer, so it rises and falls within 3 ``clk_reg`` cycles of the core's internal reset), bit 9 the snapshot copy is stale (set by a register reset or a core reset, cleared when a snapshot started after the last core reset completes), bit 10 control set in transfer, bit 11 snapshot in progress
+     - bits 7:0 slice busy (last snapshot), bit 8 core in reset (seen through a two-flop synchronizer, so it rises and falls within 3 ``clk_reg`` cycles of the core's internal reset), bit 9 the snapshot copy is stale (set by a register reset or a core reset, cleared when a snapshot started after the last core reset completes), bit 10 control set in transfer (high from a ``CONTROL`` or ``ERROR`` write, or from either reset, until the control set's handshake has closed), bit 11 snapshot in progress
    * - 0x04
      - ``ERROR``
      - RW1C
      - 0
-     - bits 7:0 a slice met a reserved clause kind. Writing 1 clears the bit at once and clears the core's flag through the next control transfer.
+     - bits 7:0 a slice met a reserved clause kind. Writing 1 clears the bit at once and clears the core's flag through the next control transfer. The write itself starts that transfer.
    * - 0x05
      - ``SNAPSHOT``
      - RW
      - 0
-     - write bit 0 as 1 to copy every counter, the busy bits and ``ERROR`` from the core; reads bit 0 high until the copy has arrived
+     - write bit 0 as 1 to copy every counter, the busy bits and ``ERROR`` from the core; reads bit 0 high until the copy has arrived. A write while one is in progress starts another after it. A ``SNAPSHOT`` written during a core reset starts after the core leaves reset.
    * - 0x10 + 4i
      - ``ISSUED[i]``
      - RO
@@ -466,11 +475,12 @@ A write to ``CONTROL`` can take effect in the core as early as the cycle of
 its ``csr_ack``, and it takes effect within 12 ``clk_core`` cycles plus 4
 ``clk_reg`` cycles of it. A second write before the first
 has reached the core is held and sent after it, so the last value written
-always wins. Launches already offered on ``launch_slice`` are not withdrawn
-when their slice is disabled, but no later offer names it. Clearing
-``CONTROL`` bit 8 stops new prefetch requests from the moment the value
-reaches the slices, and a prefetch request that already waits in a miss
-queue may still be sent.
+always wins. The offer on ``launch_slice`` is formed again in every cycle
+without a transfer, so it moves off a slice once the value that disables the
+slice has reached the core. Clearing ``CONTROL`` bit 8 stops new prefetch
+requests from the moment the value reaches the slices, and a prefetch request
+that already waits in a miss queue may still be sent. A next-line probe queued
+by a demand miss before the change may also still be sent.
 
 After a register reset alone, ``launch_ready`` is not withdrawn. The control
 set that follows carries the reset value of ``CONTROL``, and it takes effect
@@ -521,8 +531,9 @@ reset.
 After a core reset alone, the engines have been reset with it and hold no
 earlier work, so no release can refer to a warp from before the reset. After
 either reset ends the register side sends the whole control set (``CONTROL``)
-once to the core as a real transfer. ``launch_ready`` stays low until it has
-arrived, so the values read back are the values in effect. During a core
+once to the core as a real transfer. After a core reset ``launch_ready``
+stays low until it has arrived, so the values read back are the values in
+effect. During a core
 reset, writes complete in ``clk_reg``, and a read of ``STATUS`` shows bit 8
 set within 3 ``clk_reg`` cycles of the reset reaching the core.
 
@@ -559,7 +570,7 @@ Where requests meet
        next
    * - fill requests of several slices in one cycle
      - the order is free; the request tree is fair among slices
-   * - a release and a pick that set the same slot in one cycle
+   * - a release at the pins in the cycle before a pick that sets the same slot
      - the slot ends busy
 
 Test ports
@@ -630,7 +641,7 @@ index), are these.
    * - ``launch_valid``
      - 1
      - in
-     - one-cycle launch of a warp into ``launch_warp``
+     - one-cycle launch of a warp into ``launch_warp``. Launches can arrive in consecutive cycles. A launch that meets a taken redirect waits in a two-entry queue, which starts one launch in each cycle without a taken redirect, and no more than two launches may wait at once. The dispatcher keeps three cycles between launches.
    * - ``launch_warp``
      - 3
      - in
@@ -682,7 +693,7 @@ index), are these.
    * - ``fill_done``
      - 1
      - out
-     - one-cycle pulse when a line's last beat has been written
+     - one-cycle pulse when a line's last beat has been written, high in the second cycle after the line's last beat at the pins
    * - ``prefetch_enable``
      - 1
      - in

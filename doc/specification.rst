@@ -491,10 +491,9 @@ Fill sequence
    * - ``b + 4``
      - Beat 3 is written at pair 3. The tag RAM of the way takes the tag and
        parity, and the valid bit is set unless an invalidate came while the
-       line was outstanding.
+       line was outstanding. ``fill_done`` pulses.
    * - ``b + 5``
-     - The entry wakes its parked loads, ``fill_done`` pulses and the entry
-       is freed.
+     - The entry wakes its parked loads and is freed.
 
 Bits 127:0 of a beat (the lower quadword) go to data RAM 0 and bits 255:128
 to data RAM 1.
@@ -549,9 +548,9 @@ sustain one line every 4 cycles). It returns a credit when a line's last beat
 has gone to its slice.
 
 The dispatcher keeps a mask of free slots for each slice, cleared at launch
-and set by ``warp_free``. Its offer is a register, held until it is taken,
-and ``launch_valid`` only qualifies it, so the path from the pin is one gate
-deep. The per-slice summary that forms the offer runs one cycle behind the
+and set by ``warp_free``. Its offer is a register, formed again in every
+cycle without a launch, and ``launch_valid`` only qualifies it, so the path
+from the pin is one gate deep. The per-slice summary that forms the offer runs one cycle behind the
 masks, and ``launch_ready`` therefore stays low for two cycles after each
 launch. Launches are at least three cycles apart.
 
@@ -596,7 +595,7 @@ through its own synchronizer, sets ``STATUS`` bit 8, completes writes in
 A register reset alone returns ``CONTROL`` and the register side's
 handshakes to their reset state. The core keeps working with its copy until
 the register side sends the control set after the reset, and the core then
-takes the reset values. ``launch_ready`` is low from the end of either reset
+takes the reset values. ``launch_ready`` is low from the end of a core reset
 until that control set has arrived. Both resets together behave as both of
 these at once.
 
