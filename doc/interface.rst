@@ -565,6 +565,11 @@ Where requests meet
    * - a write to ``CONTROL`` during a core reset
      - it completes in ``clk_reg``, and its value is the one sent when the
        core leaves reset
+   * - a core reset while a snapshot or an invalidate is in progress
+     - if it has not completed when ``STATUS`` bit 8 rises, it is sent again
+       once the core is out of reset and reads busy until then. The snapshot
+       sent again copies the counters from after the reset and clears
+       ``STATUS`` bit 9.
    * - a launch and ``warp_free`` of one slot in one cycle
      - the slot is not offered in that cycle; it is offered again from the
        next

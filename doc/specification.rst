@@ -591,6 +591,11 @@ transfer, ``launch_ready`` is low, and redirects, releases and fill beats are
 ignored. The register side keeps running. It sees the core's reset state
 through its own synchronizer, sets ``STATUS`` bit 8, completes writes in
 ``clk_reg``, and sends the whole control set once the core is out of reset.
+A control, snapshot or invalidate transfer that is still open when the
+register side sees the reset is dropped, because the core leaves reset with
+no acknowledge and would take the held request as a new one. The snapshot
+and the invalidate are sent again once the core is out of reset, the
+snapshot after the control set.
 
 A register reset alone returns ``CONTROL`` and the register side's
 handshakes to their reset state. The core keeps working with its copy until
@@ -603,9 +608,9 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core reset must reach every flop (gated ones included), must be seen by
-the register side as a level, and must last until any handshake that was
-open across the crossing has closed. Neither side may resume a transfer
-from before the reset.
+the register side as a level, and must last until the core sees low every
+request that was open across the crossing. Neither side may resume a
+transfer from before the reset.
 
 .. list-table:: ``rst_core_n``
    :header-rows: 1
@@ -617,16 +622,21 @@ from before the reset.
      - 3 cycles
    * - the register side sees the reset: two ``clk_reg`` stages and phase
      - 15 ns, 14 cycles
-   * - the open handshake closes: the register side's request falls and the
-       core's acknowledge is seen low, within three ``clk_reg`` cycles
-     - 15 ns, 14 cycles
+   * - the register side drops an open request at its next edge, and the
+       core sees it low after two stages and phase (5 ns and 3.3 ns)
+     - 8.3 ns, 8 cycles
    * - total, rounded up
-     - 31, so 32 cycles (35.5 ns)
+     - 25 cycles
+
+The core clears its acknowledge in the first cycle of the reset, and the
+register side sees it low long before the core leaves reset, so it sets no
+length. The minimum of 32 cycles (35.5 ns) leaves 7 cycles of margin over
+the 25.
 
 Inside the core, the reset reaches a slice's gated flops after the
 re-register (1), the slice pin register (1), the gate's enable register and
 the gate (2) and one edge of the gated clock, 8 cycles from the pin, well
-inside the crossing's 31. The slice's ``rst_n`` follows the pin 3 cycles
+inside the crossing's 25. The slice's ``rst_n`` follows the pin 3 cycles
 late and is asserted for at least 29 cycles.
 
 .. list-table:: ``rst_reg_n``

@@ -114,7 +114,9 @@ module ifu_csr (
   end
 
   // Send the control set, queuing a write that comes during a transfer.
-  // A reset of either side queues the whole set again.
+  // A reset of either side queues the whole set again. A transfer still open
+  // when the core's reset is seen is dropped, because the core leaves reset
+  // with no acknowledge and would take the held word as a new one.
   logic        control_pending;
   logic [7:0]  clear_pending;
   logic        control_req_q;
@@ -140,7 +142,7 @@ module ifu_csr (
       end else if (write_error) begin
         clear_pending <= clear_pending | wdata_q[7:0];
       end
-      control_req_q <= control_start || (control_req_q && !control_ack_sync);
+      control_req_q <= control_start || (control_req_q && !control_ack_sync && !core_in_reset);
     end
   end
 
@@ -164,10 +166,13 @@ module ifu_csr (
   // Take snapshots once the control channel is quiet, so an ERROR clear
   // reaches the core ahead of the copy. The copy counts as stale from a
   // register reset until a snapshot started after the last core reset.
+  // A snapshot still open when the core's reset is seen is dropped and
+  // started again after it.
   logic          snapshot_pending;
   logic          snapshot_req_q;
   logic          snapshot_ack_sync;
   logic          snapshot_start;
+  logic          snapshot_drop;
   logic          snapshot_copy;
   logic          snapshot_clean;
   logic          stale_q;
@@ -176,7 +181,8 @@ module ifu_csr (
   logic [7:0]    core_busy;
   logic [7:0]    core_error;
 
-  assign snapshot_start = snapshot_pending && !snapshot_req_q && !snapshot_ack_sync && !control_pending && control_idle;
+  assign snapshot_start = snapshot_pending && !snapshot_req_q && !snapshot_ack_sync && !control_pending && control_idle && !core_in_reset;
+  assign snapshot_drop = snapshot_req_q && !snapshot_ack_sync && core_in_reset;
   assign snapshot_copy = snapshot_req_q && snapshot_ack_sync;
 
   always_ff @(posedge clk_reg) begin
@@ -186,8 +192,8 @@ module ifu_csr (
       snapshot_clean <= 1'b0;
       stale_q <= 1'b1;
     end else begin
-      snapshot_pending <= (snapshot_pending && !snapshot_start) || write_snapshot;
-      snapshot_req_q <= snapshot_start || (snapshot_req_q && !snapshot_ack_sync);
+      snapshot_pending <= (snapshot_pending && !snapshot_start) || write_snapshot || snapshot_drop;
+      snapshot_req_q <= snapshot_start || (snapshot_req_q && !snapshot_ack_sync && !core_in_reset);
       snapshot_clean <= (snapshot_clean || snapshot_start) && !core_in_reset;
       stale_q <= core_in_reset || (stale_q && !(snapshot_copy && snapshot_clean));
     end
@@ -249,21 +255,25 @@ module ifu_csr (
   end
 
   // Invalidate handshake
+  // A command still open when the core's reset is seen is dropped and sent
+  // again after it.
   logic invalidate_pending;
   logic invalidate_command;
   logic invalidate_done_sync;
   logic invalidate_start;
+  logic invalidate_drop;
   logic invalidate_core_done;
 
-  assign invalidate_start = invalidate_pending && !invalidate_command && !invalidate_done_sync;
+  assign invalidate_start = invalidate_pending && !invalidate_command && !invalidate_done_sync && !core_in_reset;
+  assign invalidate_drop = invalidate_command && !invalidate_done_sync && core_in_reset;
 
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       invalidate_pending <= 1'b0;
       invalidate_command <= 1'b0;
     end else begin
-      invalidate_pending <= (invalidate_pending && !invalidate_start) || write_invalidate;
-      invalidate_command <= invalidate_start || (invalidate_command && !invalidate_done_sync);
+      invalidate_pending <= (invalidate_pending && !invalidate_start) || write_invalidate || invalidate_drop;
+      invalidate_command <= invalidate_start || (invalidate_command && !invalidate_done_sync && !core_in_reset);
     end
   end
 
