@@ -305,9 +305,13 @@ is being written in the same cycle as the start.
 
 The fetch pipeline holds loads of several warps at once, but never two of
 one warp. A clause touches up to three lines, and each line is looked up
-once. A load that continues into its next line takes the select stage ahead
-of everything else. Otherwise the select stage chooses in this order, round
-robin within each class:
+once. The data-read stage hands a clause's next line to a continuation
+register as soon as the header's count shows that the clause reaches it. A
+held line leaves the register at every finish of the data-read stage, and
+the register takes the next one in the same cycle, so a load never leaves
+that stage with its next line unsent. A load that continues into its next line takes
+the select stage ahead of everything else. Otherwise the select stage
+chooses in this order, round robin within each class:
 
 #. a woken replay
 #. a redirect
@@ -330,7 +334,10 @@ costs one extra cycle at the end of the clause.
 On a miss the load compares the miss queue. A matching entry takes the load
 as another waiter (a merge). No line is requested twice while it is
 outstanding. Otherwise the load allocates a free entry. Either way the load
-parks with its progress, and the loader goes on with other warps. A miss
+parks, and the loader goes on with other warps. One register keeps the
+progress of a parked continuation, which then resumes at the line that
+missed. The register is free again from the cycle in which that load is
+selected, and a continuation that finds it held resumes at its header. A miss
 that finds the queue full parks until any entry frees and then replays. A
 miss that meets an entry whose last beat is being written replays instead of
 parking, because that entry will not wake it. While ``prefetch_enable`` is

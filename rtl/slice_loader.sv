@@ -143,6 +143,7 @@ module slice_loader #(
 
   // Saved progress of a parked continuation
   logic             save_progress;
+  logic             saved_release;
   logic             saved_valid;
   logic [2:0]       saved_warp;
   logic [40:0]      saved_line;
@@ -240,9 +241,10 @@ module slice_loader #(
   logic             read_finish_last;
   logic             read_finish_idle;
   logic             read_handed;
+  logic             read_owes;
+  logic             read_hand_blocked;
   logic             read_accept;
   logic             read_to_continue;
-  logic             read_to_replay;
   logic             read_case_b;
   logic             read_dead;
   logic             read_start;
@@ -443,19 +445,17 @@ module slice_loader #(
   // A load that misses on its second or third line resumes there once the
   // fill arrives. Without this, warps that thrash one set can evict the
   // first line of a clause each time its later line comes in. One register
-  // serves the slice, and a load that finds it taken restarts at its header.
-  assign save_progress = hit_valid && hit_live && !hit_start && hit_kind == KIND_CONTINUE && (hit_park || hit_park_any || hit_replay) && !saved_valid;
+  // serves the slice. It takes a new load in the cycle in which it is
+  // released, and a load that finds it held restarts at its header.
+  assign saved_release = (select_warp_go && pick_resume) || (start_valid && start_warp == saved_warp) || (warp_resident & (1 << saved_warp)) == '0;
+  assign save_progress = hit_valid && hit_live && !hit_start && hit_kind == KIND_CONTINUE && (hit_park || hit_park_any || hit_replay) && (!saved_valid || saved_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       saved_valid <= 1'b0;
     end else if (save_progress) begin
       saved_valid <= 1'b1;
-    end else if (select_warp_go && pick_resume) begin
-      saved_valid <= 1'b0;
-    end else if (start_valid && start_warp == saved_warp) begin
-      saved_valid <= 1'b0;
-    end else if ((warp_resident & (1 << saved_warp)) == '0) begin
+    end else if (saved_release) begin
       saved_valid <= 1'b0;
     end
   end
@@ -713,18 +713,22 @@ module slice_loader #(
 
   // Flush a held odd quadword before the load leaves the stage
   assign read_hold_pending = read_case_b && read_any && !read_flushed && inside_clause(read_last_odd, read_count);
-  assign read_finish_idle = read_busy && !read_need && read_known;
+  assign read_finish_idle = read_busy && !read_need && read_known && !read_hand_blocked;
   assign read_finish = read_finish_idle || read_finish_last;
   assign read_flush_now = read_finish_idle && read_hold_pending;
   assign read_accept = !read_busy || read_finish;
   assign read_continues = read_next_line_distance <= {1'b0, read_count};
 
   // Hand the next line on as soon as the count shows that the clause reaches it
-  // Its lookup then overlaps the reads of this line. A load that still holds
-  // its continuation when it leaves, because the register was taken all
-  // along, replays from its header.
-  assign read_to_continue = read_busy && read_known && read_continues && !read_handed && !continue_valid && !read_dead && !read_start;
-  assign read_to_replay = read_finish && read_continues && !read_handed && continue_valid && !read_dead;
+  // Its lookup then overlaps the reads of this line. At a finish of the read
+  // stage the pipeline advances and the select stage takes a held
+  // continuation, so the register takes the new one in the same cycle.
+  assign read_owes = read_busy && read_known && read_continues && !read_handed && !read_dead;
+  assign read_to_continue = read_owes && (!continue_valid || read_finish) && !read_start;
+
+  // Hold the finish of a load that still owes its next line in a last beat's cycle
+  // The select stage skips that cycle, which would leave the register full.
+  assign read_hand_blocked = read_owes && continue_valid && beat_last;
 
   assign read_valid = read_now;
   assign read_way = read_way_q;
@@ -948,14 +952,12 @@ module slice_loader #(
     logic started;
     logic picked;
     logic from_hit;
-    logic from_read;
     logic completed;
     logic woken;
 
     assign started = start_valid && start_warp == w;
     assign picked = select_warp_go && pick_mask[w];
     assign from_hit = hit_valid && hit_live && hit_kind != KIND_PREFETCH && hit_warp == w;
-    assign from_read = read_to_replay && read_warp == w;
     assign completed = write_done && write_warp == w;
     assign woken = beat_last && ((parked[w] && park_entry[w] == beat_entry) || park_any[w]);
 
@@ -1014,10 +1016,6 @@ module slice_loader #(
           replay[w] <= hit_replay;
           parked[w] <= hit_park;
           park_any[w] <= hit_park_any;
-        end
-        if (from_read) begin
-          in_flight[w] <= 1'b0;
-          replay[w] <= 1'b1;
         end
         if (completed) begin
           in_flight[w] <= 1'b0;
