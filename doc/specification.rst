@@ -319,11 +319,24 @@ chooses in this order, round robin within each class:
 #. a successor (a resident warp with a free slot that is not done)
 #. a next-line prefetch probe
 
-All four warp classes share one pointer, the last warp selected from any of
-them. Each class takes the first of its warps after that warp in slot order,
-wrapping round to slot 0. The pointer moves only when a warp's load is
-selected, so it holds through idle cycles, through cycles that the select
-stage skips and through continuations and prefetch probes.
+A launch or successor class that a higher class passes while it waits
+becomes due. A due class goes ahead of redirects, a due launch ahead of a due
+successor, until its next pick. Woken replays always go first, as the fill
+rules require.
+
+Each class takes the first of its warps after a pointer in slot order,
+wrapping round to slot 0. Woken replays, and successors that are not due, go
+on from the last warp selected from any class. Redirects and launches go on
+from the last pick of their own class, and due successors from the last
+successor pick. A pointer moves only when a warp's load is selected, so it
+holds through idle cycles, through cycles that the select stage skips and
+through continuations and prefetch probes.
+
+While no woken replay is selected, a warp that waits as a redirect, a launch
+or a successor is passed by at most ``WARPS`` - 1 picks of its own class, and
+by at most two picks of other classes before each pick of its class. It is
+therefore selected after at most 3 x ``WARPS`` - 1 other warp loads (23 at
+``WARPS`` 8).
 
 The loader reads aligned pairs from the L0. A clause whose header sits on an
 even address has its first instruction on an odd one, and every pair of it

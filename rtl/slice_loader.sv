@@ -122,6 +122,22 @@ module slice_loader #(
   logic [WARPS-1:0] successor_pick;
   logic [2:0]       pick_warp;
   logic [2:0]       last_pick;
+  logic [2:0]       redirect_last;
+  logic [2:0]       launch_last;
+  logic [2:0]       successor_last;
+  logic [2:0]       successor_from;
+  logic             launch_due;
+  logic             successor_due;
+  logic [2:0]       last_pick_next;
+  logic [2:0]       successor_last_next;
+  logic             launch_due_next;
+  logic             successor_due_next;
+  logic             launch_first;
+  logic             successor_first;
+  logic             take_replay;
+  logic             take_redirect;
+  logic             take_launch;
+  logic             take_successor;
   logic             pick_any;
   logic             select_valid;
   logic             select_go;
@@ -348,19 +364,31 @@ module slice_loader #(
   // The classes are picked side by side and the winner drives a one-hot
   // mux, to keep the select stage short in front of the tag RAM address.
   assign replay_pick = round_robin(replay_mask, last_pick);
-  assign redirect_pick = round_robin(redirect_mask, last_pick);
-  assign launch_pick = round_robin(launch_mask, last_pick);
-  assign successor_pick = round_robin(successor_mask, last_pick);
+  assign redirect_pick = round_robin(redirect_mask, redirect_last);
+  assign launch_pick = round_robin(launch_mask, launch_last);
+  assign successor_pick = round_robin(successor_mask, successor_from);
+
+  // Choose the class
+  // A launch or successor class that a higher class has passed while it
+  // waited is due and goes ahead of redirects, launches before successors.
+  // A due successor pick goes on from the last successor pick. Woken replays
+  // still come first.
+  assign launch_first = launch_due && |launch_mask;
+  assign successor_first = successor_due && |successor_mask;
+  assign take_replay = |replay_mask;
+  assign take_launch = !take_replay && (launch_first || (!successor_first && !(|redirect_mask) && |launch_mask));
+  assign take_successor = !take_replay && !launch_first && (successor_first || (!(|redirect_mask) && !(|launch_mask)));
+  assign take_redirect = !take_replay && !launch_first && !successor_first && |redirect_mask;
 
   always_comb begin
-    if (|replay_mask) begin
+    if (take_replay) begin
       pick_mask = replay_pick;
-    end else if (|redirect_mask) begin
-      pick_mask = redirect_pick;
-    end else if (|launch_mask) begin
+    end else if (take_launch) begin
       pick_mask = launch_pick;
-    end else begin
+    end else if (take_successor) begin
       pick_mask = successor_pick;
+    end else begin
+      pick_mask = redirect_pick;
     end
   end
 
@@ -410,11 +438,53 @@ module slice_loader #(
   assign lookup_read = select_go;
   assign lookup_read_set = select_address[7:3];
 
+  // Move the pointers and mark a waiting class that a higher class passes
+  always_comb begin
+    last_pick_next = last_pick;
+    successor_last_next = successor_last;
+    launch_due_next = launch_due;
+    successor_due_next = successor_due;
+    if (select_warp_go) begin
+      last_pick_next = pick_warp;
+      if (take_successor) begin
+        successor_last_next = pick_warp;
+      end
+      if (take_launch) begin
+        launch_due_next = 1'b0;
+      end else if (take_redirect && |launch_mask) begin
+        launch_due_next = 1'b1;
+      end
+      if (take_successor) begin
+        successor_due_next = 1'b0;
+      end else if ((take_redirect || take_launch) && |successor_mask) begin
+        successor_due_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_pick <= 3'd0;
-    end else if (select_warp_go) begin
-      last_pick <= pick_warp;
+      redirect_last <= 3'd0;
+      launch_last <= 3'd0;
+      successor_last <= 3'd0;
+      successor_from <= 3'd0;
+      launch_due <= 1'b0;
+      successor_due <= 1'b0;
+    end else begin
+      last_pick <= last_pick_next;
+      successor_last <= successor_last_next;
+      launch_due <= launch_due_next;
+      successor_due <= successor_due_next;
+      if (select_warp_go && take_redirect) begin
+        redirect_last <= pick_warp;
+      end
+      if (select_warp_go && take_launch) begin
+        launch_last <= pick_warp;
+      end
+
+      // Register the successors' pointer so that no mux stands in front of their pick
+      successor_from <= successor_due_next ? successor_last_next : last_pick_next;
     end
   end
 
