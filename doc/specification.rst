@@ -355,7 +355,9 @@ that finds the queue full parks until any entry frees and then replays. A
 miss that meets an entry whose last beat is being written replays instead of
 parking, because that entry will not wake it. While ``prefetch_enable`` is
 high, a demand miss that allocates an entry also queues a probe of the next
-line. A probe that misses allocates an entry with ``miss_prefetch`` set, but
+line. The loader holds one probe. A later such miss replaces a probe that
+still waits, and a miss met while ``prefetch_enable`` is low leaves it as it
+is. A probe that misses allocates an entry with ``miss_prefetch`` set, but
 only while two entries are free, to keep the last entry for demand
 misses. A probe parks no load.
 

@@ -169,6 +169,7 @@ module slice_loader #(
   logic             select_warp_go;
 
   // Next-line prefetch
+  logic             prefetch_queue;
   logic             prefetch_valid;
   logic [40:0]      prefetch_line;
 
@@ -539,10 +540,14 @@ module slice_loader #(
   end
 
   // Hold one next-line prefetch
+  // The line is loaded only with its valid, so a probe that waits from before
+  // prefetch_enable fell keeps its own line.
+  assign prefetch_queue = hit_alloc && hit_kind != KIND_PREFETCH && prefetch_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_valid <= 1'b0;
-    end else if (hit_alloc && hit_kind != KIND_PREFETCH && prefetch_enable) begin
+    end else if (prefetch_queue) begin
       prefetch_valid <= 1'b1;
     end else if (select_go && select_kind == KIND_PREFETCH) begin
       prefetch_valid <= 1'b0;
@@ -552,7 +557,7 @@ module slice_loader #(
   assign hit_following_line = hit_address[43:3] + 41'd1;
 
   always_ff @(posedge clk) begin
-    if (hit_alloc && hit_kind != KIND_PREFETCH) begin
+    if (prefetch_queue) begin
       prefetch_line <= hit_following_line;
     end
   end
