@@ -119,6 +119,7 @@ module brail_ifu_tb;
   // Verdict
 
   int errors = 0;
+  int error_limit = 20;
   int cycle = 0;
   bit trace = 0;
   int reg_cycle = 0;
@@ -130,7 +131,7 @@ module brail_ifu_tb;
     if (scramble) return;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
       $finish;

@@ -1096,10 +1096,81 @@
   // ------------------------------------------------------------------
   // Core reset
 
+  // Wait until STATUS shows no control set queued or in transfer
+  task automatic wait_control_idle(input string what);
+    logic [31:0] value;
+    for (int poll = 0; poll < 20; poll++) begin
+      csr_read_register(REG_STATUS, value);
+      if (value[10] === 1'b0) return;
+    end
+    fail($sformatf("%s: STATUS still shows a control set in transfer", what));
+  endtask
+
+  // Follow the queued launches after a core reset, checking the first offer and every launch
+  task automatic check_launches_after_reset(input int first_slice, input logic [8:0] control, input string what);
+    bit offered;
+    offered = 0;
+    for (int count = 0; count < 400; count++) begin
+      @(posedge clk_core);
+      if (launch_ready && !core_in_reset()) begin
+        if (!offered && int'(launch_slice) != first_slice) begin
+          fail($sformatf("%s: first offer after the core reset names slice %0d, expected slice %0d", what, launch_slice, first_slice));
+        end
+        offered = 1;
+        if (launch_valid && !control[launch_slice]) begin
+          fail($sformatf("%s: launch to slice %0d, which CONTROL %h disables", what, launch_slice, control));
+        end
+      end
+      if (launch_queue.size() == 0) return;
+    end
+    fail($sformatf("%s: %0d launches still waiting 400 cycles after the core reset", what, launch_queue.size()));
+  endtask
+
+  // Write CONTROL 1FE, pull rst_core_n low offset_ns after its csr_req rose, and write 1FD during the reset.
+  // Only the later value may ever be in effect after the reset, so the first launch goes to slice 0 and none to slice 1.
+  task automatic control_write_in_core_reset(input real offset_ns, input quad_address_t entry);
+    string what;
+    bit written;
+    what = $sformatf("rst_core_n %0.2f ns after csr_req of CONTROL %h", offset_ns, 9'h1FE);
+    wait_quiet(4000, what);
+    wait_control_idle(what);
+    memory_late = 0;
+    written = 0;
+
+    // Place csr_req of the first write two clk_reg cycles after this edge
+    @(negedge clk_reg);
+    fork
+      begin
+        @(negedge clk_reg);
+        write_control(9'h1FE);
+        while (rst_core_n) @(negedge clk_reg);
+        write_control(9'h1FD);
+        written = 1;
+      end
+      begin
+        #(2.0 * reg_period_ns + offset_ns);
+        rst_core_n = 0;
+        repeat (40) @(posedge clk_core);
+        wait (written);
+        #(0.3);
+        rst_core_n = 1;
+      end
+    join
+
+    // Hold launch_valid high for two launches
+    launch_queue.push_back(entry);
+    launch_queue.push_back(entry);
+    check_launches_after_reset(0, 9'h1FD, what);
+    csr_expect(REG_CONTROL, '1, 32'h1FD, what);
+  endtask
+
   task automatic run_reset_core();
     logic [8:0] value;
     int released;
     int first_offer;
+    int failed;
+    int steps;
+    quad_address_t entry;
     garbage_in_reset = 1;
     engines_plain();
     for (int offset = 0; offset < 48; offset++) begin
@@ -1124,6 +1195,29 @@
       else csr_expect(REG_CONTROL, '1, {23'b0, value}, "CONTROL after a core reset in its transfer");
       burst_and_drain("launches after a core reset");
     end
+
+    // Sweep the core reset in quarter clk_core steps from 2.5 ns before csr_req to 27.5 ns after. The register side
+    // raises its request to the core 2.5 clk_reg cycles after csr_req, so this spans three clk_reg cycles either side.
+    $display("cycle %0d: CONTROL written during a core reset that cuts the transfer of the write before it", cycle);
+    entry = allocate(4, 0, 0);
+    write_clause(entry, 3, 8'h0, 8'h0, 2, 32'h0);
+    steps = int'(6.0 * reg_period_ns / (core_period_ns / 4.0)) + 1;
+    failed = 0;
+    for (int step = 0; step < steps; step++) begin
+      int errors_before;
+      real offset_ns;
+      offset_ns = (step - 9) * core_period_ns / 4.0;
+      if (step % 24 == 0) $display("cycle %0d: trial %0d of %0d, rst_core_n %0.2f ns after csr_req rises", cycle, step + 1, steps, offset_ns);
+
+      // Give each trial its own error limit, so that the count of failing trials is whole
+      errors_before = errors;
+      error_limit = errors + 20;
+      control_write_in_core_reset(offset_ns, entry);
+      if (errors != errors_before) failed++;
+    end
+    error_limit = 20;
+    $display("cycle %0d: %0d of %0d trials failed", cycle, failed, steps);
+    if (failed != 0) fail($sformatf("CONTROL %h was not the first value in effect after the core reset in %0d of %0d trials", 9'h1FD, failed, steps));
 
     // Launch a warp 0 to 6 cycles before rst_core_n falls, which must not issue after the reset
     for (int offset = 0; offset <= 6; offset++) begin
@@ -1212,10 +1306,49 @@
   // ------------------------------------------------------------------
   // Register reset, and both together
 
+  // Pull rst_core_n low offset_ns after rst_reg_n rises, for 60 clk_core cycles, and enable one slice while the core
+  // is in reset. A negative offset starts the core reset inside the register reset.
+  task automatic control_write_after_register_reset(input real offset_ns, input int slice, input quad_address_t entry);
+    string what;
+    logic [8:0] value;
+    bit written;
+    value = 9'h100 | 9'(1 << slice);
+    what = $sformatf("rst_core_n %0.2f ns after rst_reg_n rose, CONTROL %h", offset_ns, value);
+    wait_quiet(4000, what);
+    wait_control_idle(what);
+    memory_late = 0;
+    written = 0;
+    fork
+      pulse_reg_reset(REG_RESET_CYCLES);
+      begin
+        @(negedge rst_reg_n);
+        #(REG_RESET_CYCLES * reg_period_ns + offset_ns);
+        rst_core_n = 0;
+        repeat (60) @(posedge clk_core);
+        wait (written);
+        #(0.3);
+        rst_core_n = 1;
+      end
+      begin
+        @(negedge rst_reg_n);
+        wait (rst_reg_n && !rst_core_n);
+        write_control(value);
+        written = 1;
+      end
+    join
+
+    // Hold launch_valid high for one launch
+    launch_queue.push_back(entry);
+    check_launches_after_reset(slice, value, what);
+    csr_expect(REG_CONTROL, '1, {23'b0, value}, what);
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] value;
     logic [31:0] unused;
     bit completed;
+    int failed;
+    quad_address_t entry;
     engines_plain();
     garbage_in_reset = 1;
 
@@ -1255,6 +1388,25 @@
       csr_expect(REG_CONTROL, '1, CONTROL_RESET, "CONTROL after a register reset");
       burst_and_drain("launches after a register reset");
     end
+
+    // Sweep the core reset in quarter clk_reg steps from 5 clk_reg cycles before rst_reg_n rises to 8 after
+    $display("cycle %0d: CONTROL written during a core reset near the end of a register reset", cycle);
+    entry = allocate(4, 0, 0);
+    write_clause(entry, 3, 8'h0, 8'h0, 2, 32'h0);
+    failed = 0;
+    for (int step = -20; step <= 32; step++) begin
+      int errors_before;
+      real offset_ns;
+      offset_ns = step * reg_period_ns / 4.0;
+      if ((step + 20) % 16 == 0) $display("cycle %0d: trial %0d of 53, rst_core_n %0.2f ns after rst_reg_n rises", cycle, step + 21, offset_ns);
+      errors_before = errors;
+      error_limit = errors + 20;
+      control_write_after_register_reset(offset_ns, 1 + (step + 20) % 7, entry);
+      if (errors != errors_before) failed++;
+    end
+    error_limit = 20;
+    $display("cycle %0d: %0d of 53 trials failed", cycle, failed);
+    if (failed != 0) fail($sformatf("the value written during the core reset was not the first in effect in %0d of 53 trials", failed));
 
     $display("cycle %0d: access right after a register reset", cycle);
     pulse_reg_reset(REG_RESET_CYCLES);
