@@ -86,8 +86,28 @@ $(TOP)/6_repair.odb: $(call deps,$(TOP)/5_cts.odb flow/brail_ifu/repair.tcl $(TO
 $(TOP)/7_groute.odb: $(call deps,$(TOP)/6_repair.odb flow/brail_ifu/groute.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/7_groute.log flow/brail_ifu/groute.tcl
 
+# The routed layout takes the current netlist as an ECO by default
+# The top of commit 09379cf, laid out on the RTL before the repairs that follow it, is built in build/eco_base from
+# that commit's own files, and rtl_eco.tcl makes the current netlist's logic change on its routed database.
+# TOP_LAYOUT=new routes the current netlist's own placement instead.
+TOP_LAYOUT ?= eco
+TOP_ECO_COMMIT := 09379cf
+TOP_ECO_BASE := build/eco_base/build/brail_ifu
+ifeq ($(TOP_LAYOUT),eco)
+$(TOP)/8_route.odb: $(call deps,flow/brail_ifu/rtl_eco.tcl $(TOP_CORNERS)) $(TOP_ECO_BASE)/9_eco.odb $(TOP)/synth.v $(SLICE_CONTENT)
+	cp $(TOP_ECO_BASE)/floorplan.vars $(TOP_ECO_BASE)/7_groute.guide $(TOP)/
+	ECO_BASE_DB=$(TOP_ECO_BASE)/9_eco.odb ECO_BASE_GUIDE=$(TOP_ECO_BASE)/7_groute.guide \
+	  $(TOP_ROUTE_FLOW) -log $(TOP)/8_route.log flow/brail_ifu/rtl_eco.tcl
+else
 $(TOP)/8_route.odb: $(call deps,$(TOP)/7_groute.odb flow/brail_ifu/route.tcl flow/brail_ifu/detours.tcl $(TOP_CORNERS))
 	$(TOP_ROUTE_FLOW) -log $(TOP)/8_route.log flow/brail_ifu/route.tcl
+endif
+
+$(TOP_ECO_BASE)/9_eco.odb:
+	rm -rf build/eco_base
+	mkdir -p build/eco_base/build
+	git archive $(TOP_ECO_COMMIT) | tar -x -C build/eco_base
+	$(MAKE) -C build/eco_base build/brail_ifu/9_eco.odb THREADS=$(THREADS) > build/eco_base.log 2>&1 || { tail -20 build/eco_base.log; exit 1; }
 
 $(TOP)/9_eco.odb: $(call deps,$(TOP)/8_route.odb flow/brail_ifu/eco.tcl flow/brail_ifu/detours.tcl flow/brail_ifu/clock_chains.tcl $(TOP_CORNERS)) \
   $(call content,build/ifu_slice/ifu_slice_slow_spread.txt)
