@@ -325,18 +325,6 @@ module brail_ifu_tb;
     end
   endfunction
 
-  // Prefetches already queued in the block may still leave for a while after bit 8 clears
-  localparam int PREFETCH_DRAIN_CYCLES = 200;
-  int prefetch_off_cycle = 0;
-  logic prefetch_allowed_before = 1;
-
-  always @(posedge clk_core) begin
-    logic [8:0] allowed;
-    allowed = control_allowed();
-    if (prefetch_allowed_before && !allowed[8]) prefetch_off_cycle = cycle;
-    prefetch_allowed_before <= allowed[8];
-  end
-
   always @(posedge clk_core) begin
     while (control_pending.size() != 0 && control_pending[0].deadline <= $realtime) begin
       control_stable = control_pending[0].value;
@@ -961,6 +949,73 @@ module brail_ifu_tb;
     if (!rst_core_n) count_reset();
   end
 
+  // Lines each slice may have looked up while prefetch was enabled
+  // Only a demand miss met with bit 8 set queues a probe, so a prefetch request sent while the bit is clear must
+  // name the line after one of these. The demand request's own cycle says nothing, because a request can wait
+  // well after its lookup. The loader can reach a warp's clause at the issue port, the clauses of the quadwords
+  // already picked behind it, and one successor more.
+  localparam int PICKED_AHEAD_QUADS = STALE_LIMIT + 2;
+  bit probe_origin[SLICES][line_address_t];
+  quad_address_t reach_header[SLICES][SLOTS];
+  bit reach_known[SLICES][SLOTS];
+
+  function automatic void add_clause_lines(int slice, Cursor clause);
+    line_address_t line;
+    line_address_t last;
+    quad_address_t last_quad;
+    last_quad = clause.header_address + quad_address_t'(clause.count);
+    line = clause.header_address[43:3];
+    last = last_quad[43:3];
+    for (int step = 0; step < 3; step++) begin
+      probe_origin[slice][line] = 1;
+      if (line == last) break;
+      line++;
+    end
+  endfunction
+
+  // Walk a warp's path one clause at a time, past the picked quadwords and two clauses more
+  function automatic void add_reach(int slice, Cursor path);
+    Cursor walker;
+    int ahead;
+    int spare;
+    walker = path.copy();
+    ahead = 0;
+    spare = 3;
+    for (int step = 0; step < 64 && !walker.done && spare > 0; step++) begin
+      add_clause_lines(slice, walker);
+      if (step > 0) ahead += walker.quads();
+      if (ahead >= PICKED_AHEAD_QUADS) spare--;
+      walker.index = walker.quads() - 1;
+      walker.advance();
+    end
+  endfunction
+
+  // Walk again whenever a warp reaches a new clause, and after prefetch is enabled again
+  always @(posedge clk_core) begin
+    logic [8:0] allowed;
+    allowed = control_allowed();
+    if (!rst_core_n) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        probe_origin[slice].delete();
+        for (int slot = 0; slot < SLOTS; slot++) reach_known[slice][slot] = 0;
+      end
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          Warp warp;
+          warp = warps[slice][slot];
+          if (!allowed[8] || !warp.active || warp.path.done) begin
+            reach_known[slice][slot] = 0;
+          end else if (!reach_known[slice][slot] || reach_header[slice][slot] != warp.path.header_address) begin
+            add_reach(slice, warp.path);
+            reach_known[slice][slot] = 1;
+            reach_header[slice][slot] = warp.path.header_address;
+          end
+        end
+      end
+    end
+  end
+
   always @(posedge clk_core) begin
     bit up;
     logic [8:0] allowed;
@@ -1039,8 +1094,9 @@ module brail_ifu_tb;
         if (fill_req_prefetch && !line_has_code(fill_req_addr - 41'd1)) begin
           fail($sformatf("slice %0d prefetched line %h, which follows no code", slice, fill_req_addr));
         end
-        if (fill_req_prefetch && !allowed[8] && cycle - prefetch_off_cycle > PREFETCH_DRAIN_CYCLES) begin
-          fail($sformatf("prefetch request %0d cycles after prefetch was disabled", cycle - prefetch_off_cycle));
+        if (fill_req_prefetch && !allowed[8] && !probe_origin[slice].exists(fill_req_addr - 41'd1)) begin
+          fail($sformatf("slice %0d prefetched line %h with prefetch disabled, but no warp of the slice could look up line %h while it was enabled",
+                         slice, fill_req_addr, fill_req_addr - 41'd1));
         end
         outstanding.push_back(request);
         requests_from[slice]++;
