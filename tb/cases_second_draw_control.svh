@@ -147,6 +147,110 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Next-line probe across a prefetch disable
+
+  bit late_probe_watch = 0;
+  int late_probes[line_address_t];
+
+  always @(posedge clk_core) begin
+    if (late_probe_watch && fill_req_valid && fill_req_ready && fill_req_prefetch && fill_req_tag[5:3] == 3'd0) begin
+      if (late_probes.exists(fill_req_addr)) late_probes[fill_req_addr]++;
+    end
+  end
+
+  // Let looping warps keep slice 0's select stage busy while a warp misses on cold line X, so that the probe of
+  // X + 1 waits. Prefetch is disabled delay cycles after that launch, and once the value is in effect a warp
+  // misses on cold line Y. Y + 1 must not be prefetched. The probe of X + 1 may still leave.
+  task automatic probe_across_disable(input int loops, input int delay, output bit first_sent, output bit second_sent);
+    quad_address_t programs[$];
+    quad_address_t finish;
+    quad_address_t first;
+    quad_address_t second;
+    line_address_t first_next;
+    line_address_t second_next;
+    int first_slot;
+    int second_slot;
+    int since;
+    write_control(9'h101);
+    settle_control();
+
+    // Write the loops, an ending clause in the first loop's line and a clause in each cold line
+    // The ending clause must hit, because a miss of its own after the disable would also take the waiting probe.
+    for (int index = 0; index < loops; index++) begin
+      quad_address_t loop;
+      loop = allocate(8, 0, 0);
+      write_clause(loop, index % 3, 8'h0, 8'h0, 1, 32'h0);
+      programs.push_back(loop);
+    end
+    finish = programs[0] + 44'd4;
+    write_clause(finish, 1, 8'h0, 8'h0, 2, 32'h0);
+    first = allocate(16, 0, 0) + 44'd1;
+    write_clause(first, 3, 8'h0, 8'h0, 2, 32'h0);
+    second = allocate(16, 0, 0) + 44'd1;
+    write_clause(second, 3, 8'h0, 8'h0, 2, 32'h0);
+    first_next = first[43:3] + 41'd1;
+    second_next = second[43:3] + 41'd1;
+    late_probes.delete();
+    late_probes[first_next] = 0;
+    late_probes[second_next] = 0;
+    late_probe_watch = 1;
+
+    // Start the loops, then miss on X and disable prefetch behind it
+    launch_burst(programs, "looping warps");
+    since = cycle;
+    for (int slot = 0; slot < loops; slot++) begin
+      while (warps[0][slot].taken < 4 && cycle - since < 400) @(posedge clk_core);
+    end
+    launch_queue.push_back(first);
+    wait_launched(100, "warp on cold line X");
+    first_slot = last_launch_slot;
+    wait_cycles(delay);
+    write_control(9'h001);
+    settle_control();
+
+    // Miss on Y with prefetch off, then end the loops
+    launch_queue.push_back(second);
+    wait_launched(100, "warp on cold line Y");
+    second_slot = last_launch_slot;
+    wait_ended(0, first_slot, since, 2000, "warp on cold line X");
+    wait_ended(0, second_slot, since, 2000, "warp on cold line Y");
+    for (int slot = 0; slot < loops; slot++) queue_redirect(0, slot, finish);
+    wait_quiet(4000, "loops beside a prefetch disable");
+    late_probe_watch = 0;
+
+    first_sent = late_probes[first_next] != 0;
+    second_sent = late_probes[second_next] != 0;
+    if (second_sent) begin
+      fail($sformatf("slice 0: line %h prefetched after a demand miss on line %h met with prefetch disabled (%0d loops, disable %0d cycles after the launch on line %h)",
+                     second_next, second[43:3], loops, delay, first[43:3]));
+    end
+  endtask
+
+  // Sweep the number of loops and the delay of the disable
+  task automatic run_probe_across_disable();
+    int first_sent;
+    int second_sent;
+    int rounds;
+    rounds = 0;
+    first_sent = 0;
+    second_sent = 0;
+    for (int loops = 2; loops <= 4; loops++) begin
+      $display("cycle %0d: %0d looping warps, prefetch disabled 8 to 24 cycles after the miss", cycle, loops);
+      for (int delay = 8; delay <= 24; delay += 4) begin
+        bit first;
+        bit second;
+        probe_across_disable(loops, delay, first, second);
+        rounds++;
+        first_sent += first;
+        second_sent += second;
+      end
+    end
+    $display("cycle %0d: %0d rounds, line X + 1 prefetched in %0d and line Y + 1 in %0d", cycle, rounds, first_sent, second_sent);
+    write_control(9'h1FF);
+    settle_control();
+  endtask
+
+  // ------------------------------------------------------------------
   // Wake order of warps of mixed generations
 
   bit mixed_watch = 0;
@@ -279,6 +383,8 @@
     fill_behind_waiting_hit();
     $display("cycle %0d: next-line probe behind a busy loader", cycle);
     probe_behind_busy_loader();
+    $display("cycle %0d: next-line probe of a miss met before prefetch is disabled, and a miss after it", cycle);
+    run_probe_across_disable();
     write_control(9'h1FF);
     settle_control();
   endtask
