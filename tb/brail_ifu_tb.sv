@@ -1463,8 +1463,10 @@ module brail_ifu_tb;
   // Stop a run that hangs
   initial begin
     int limit;
-    // Give the registers run room to carry a counter into its upper half
-    if (!$value$plusargs("watchdog=%d", limit)) limit = $test$plusargs("test=registers") ? 640000 : 120000;
+    // Give the registers run room to carry a counter into its upper half, and reset_core room for its reset sweeps
+    if (!$value$plusargs("watchdog=%d", limit)) begin
+      limit = $test$plusargs("test=registers") ? 640000 : $test$plusargs("test=reset_core") ? 200000 : 120000;
+    end
     #(limit * 1.111);
     fail($sformatf("watchdog: run did not end within %0d cycles", limit));
     finish_run();

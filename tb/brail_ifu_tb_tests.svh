@@ -1164,6 +1164,118 @@
     csr_expect(REG_CONTROL, '1, 32'h1FD, what);
   endtask
 
+  // The interface gives no bound for a command sent again after a core reset. A command still busy 80 clk_reg cycles
+  // after rst_core_n rose is taken as hung, about four times the longest seen.
+  localparam int COMMAND_AFTER_RESET_REG_CYCLES = 80;
+
+  // Pull rst_core_n low offset_ns after csr_req of a command write, for its minimum length
+  task automatic command_write_in_core_reset(input logic [7:0] address, input real offset_ns);
+    @(negedge clk_reg);
+    fork
+      begin
+        repeat (3) @(negedge clk_reg);
+        csr_write_register(address, 32'h1);
+      end
+      begin
+        #(4.0 * reg_period_ns + offset_ns);
+        rst_core_n = 0;
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        #(0.3);
+        rst_core_n = 1;
+      end
+    join
+  endtask
+
+  // Poll a command register from the end of a core reset until bit 0 reads low, and give the time taken
+  task automatic command_done_after_reset(input logic [7:0] address, input string what, output real waited_ns);
+    logic [31:0] value;
+    real released;
+    released = $realtime;
+    value = 32'h1;
+    while (value[0] !== 1'b0 && $realtime - released < COMMAND_AFTER_RESET_REG_CYCLES * reg_period_ns) csr_read_register(address, value);
+    waited_ns = $realtime - released;
+    if (value[0] !== 1'b0) fail($sformatf("%s: register %h still reads busy %0.1f ns after rst_core_n rose", what, address, waited_ns));
+  endtask
+
+  // Run one warp so that the core's counters differ from their reset values, then cut a SNAPSHOT with a core reset.
+  // With STATUS bit 9 clear the copy must hold the counts since the reset, and with it set the counts from before.
+  task automatic snapshot_in_core_reset(input real offset_ns, input quad_address_t entry, inout real longest_ns, inout int stale_copies);
+    string what;
+    int slice;
+    int counts_before[3];
+    int counts_after[3];
+    int expected[3];
+    logic [31:0] status;
+    logic [31:0] value;
+    real waited_ns;
+    what = $sformatf("rst_core_n %0.2f ns after csr_req of SNAPSHOT", offset_ns);
+    launch_single(entry, what);
+    wait_quiet(4000, what);
+    slice = 0;
+    for (int index = 1; index < SLICES; index++) if (taken_count[index] > taken_count[slice]) slice = index;
+    counts_before = '{taken_count[slice], requests_from[slice], fills_to[slice]};
+    if (counts_before[0] == 0) fail($sformatf("%s: the warp issued nothing", what));
+
+    command_write_in_core_reset(REG_SNAPSHOT, offset_ns);
+    command_done_after_reset(REG_SNAPSHOT, what, waited_ns);
+    if (waited_ns > longest_ns) longest_ns = waited_ns;
+
+    // Compare the copy with the side of the reset that STATUS bit 9 names
+    counts_after = '{taken_count[slice], requests_from[slice], fills_to[slice]};
+    csr_read_register(REG_STATUS, status);
+    stale_copies += status[9];
+    expected = status[9] ? counts_before : counts_after;
+    for (int counter = 0; counter < 3; counter++) begin
+      csr_read_register(REG_ISSUED + 8'(4 * slice + counter), value);
+      if (value !== expected[counter]) begin
+        fail($sformatf("%s: STATUS %h, register %h reads %0d, expected %0d from %s the reset (%0d before, %0d after)", what,
+                       status, REG_ISSUED + 8'(4 * slice + counter), value, expected[counter], status[9] ? "before" : "after",
+                       counts_before[counter], counts_after[counter]));
+      end
+    end
+  endtask
+
+  // Cut an INVALIDATE with a core reset, then fetch a warp
+  task automatic invalidate_in_core_reset(input real offset_ns, input quad_address_t entry, inout real longest_ns);
+    string what;
+    real waited_ns;
+    what = $sformatf("rst_core_n %0.2f ns after csr_req of INVALIDATE", offset_ns);
+    wait_quiet(4000, what);
+    command_write_in_core_reset(REG_INVALIDATE, offset_ns);
+    command_done_after_reset(REG_INVALIDATE, what, waited_ns);
+    if (waited_ns > longest_ns) longest_ns = waited_ns;
+    launch_single(entry, what);
+    wait_quiet(4000, what);
+  endtask
+
+  // Sweep rst_core_n's fall in half clk_core steps from 3 clk_reg cycles before csr_req of a command write, over span_ns
+  task automatic sweep_command_in_core_reset(input logic [7:0] address, input string name, input real span_ns, input quad_address_t entry);
+    int steps;
+    int failed;
+    int stale_copies;
+    real longest_ns;
+    steps = int'(span_ns / (core_period_ns / 2.0)) + 1;
+    failed = 0;
+    stale_copies = 0;
+    longest_ns = 0.0;
+    $display("cycle %0d: %s written while a core reset cuts its transfer", cycle, name);
+    for (int step = 0; step < steps; step++) begin
+      int errors_before;
+      real offset_ns;
+      offset_ns = step * core_period_ns / 2.0 - 3.0 * reg_period_ns;
+      if (step % 16 == 0) $display("cycle %0d: trial %0d of %0d, rst_core_n %0.2f ns after csr_req rises", cycle, step + 1, steps, offset_ns);
+      errors_before = errors;
+      error_limit = errors + 20;
+      if (address == REG_SNAPSHOT) snapshot_in_core_reset(offset_ns, entry, longest_ns, stale_copies);
+      else invalidate_in_core_reset(offset_ns, entry, longest_ns);
+      if (errors != errors_before) failed++;
+    end
+    error_limit = errors + 20;
+    $display("cycle %0d: %0d of %0d trials failed, %s done at most %0.1f ns after rst_core_n rose", cycle, failed, steps, name, longest_ns);
+    if (address == REG_SNAPSHOT) $display("cycle %0d: %0d snapshots completed before the reset, with STATUS bit 9 set", cycle, stale_copies);
+    if (failed != 0) fail($sformatf("%s cut by a core reset failed in %0d of %0d trials", name, failed, steps));
+  endtask
+
   task automatic run_reset_core();
     logic [8:0] value;
     int released;
@@ -1215,9 +1327,19 @@
       control_write_in_core_reset(offset_ns, entry);
       if (errors != errors_before) failed++;
     end
-    error_limit = 20;
+
+    // Keep the limit open, so that the two sweeps below also count their failing trials
+    error_limit = errors + 20;
     $display("cycle %0d: %0d of %0d trials failed", cycle, failed, steps);
     if (failed != 0) fail($sformatf("CONTROL %h was not the first value in effect after the core reset in %0d of %0d trials", 9'h1FD, failed, steps));
+
+    // Sweep the core reset across a SNAPSHOT and an INVALIDATE. The window opens 3 clk_reg cycles before csr_req so
+    // that some writes land in the reset, and runs 9 ns further for the invalidate because its done comes back later.
+    sweep_command_in_core_reset(REG_SNAPSHOT, "SNAPSHOT", 3.0 * reg_period_ns + 27.5, entry);
+    sweep_command_in_core_reset(REG_INVALIDATE, "INVALIDATE", 3.0 * reg_period_ns + 36.5, entry);
+
+    // Restore the error limit
+    error_limit = 20;
 
     // Launch a warp 0 to 6 cycles before rst_core_n falls, which must not issue after the reset
     for (int offset = 0; offset <= 6; offset++) begin
