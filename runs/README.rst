@@ -502,6 +502,36 @@ records beside this file give the cause and the fix for each decision.
      - not run
      - not read
      - not read
+   * - repair-new-1 to 5
+     - brail_ifu
+     - detailed route (1 and 4 stopped), flat clock report (2, 3 and 5)
+     - see record
+     - see record
+     - -3.6 to -8.9 (flat, 2, 3 and 5)
+     - 3 (1), not read
+     - 3,700 to 4,400 (1 and 4), 0 (2, 3 and 5)
+     - not read
+     - not read
+   * - repair-signoff-1
+     - ifu_slice
+     - sign-off, PASS
+     - +45.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 21,144
+     - 3,050
+   * - repair-signoff-1
+     - brail_ifu
+     - sign-off, PASS; flat timing, PASS; flat clock report, FAIL
+     - TOP_WNS (flat +36.4)
+     - 0
+     - TOP_HOLD (flat +9.8)
+     - 0
+     - 0
+     - TOP_CELLS
+     - TOP_AREA
 
 Records
 -------
@@ -704,3 +734,15 @@ Records
   track alone (probe 35) and three ECO rules against the insertion delay
   (probes 37 to 39) were taken back. Record Spare cells, section Top,
   third series.
+- ``repair-new-1`` to ``repair-new-5``: the top laid out anew from
+  synthesis on the repaired netlist (1 to 4) and, for 5, on the netlist
+  before the repairs: the flow as it stands (1), with a copy of each clock
+  gate whose registers part by over 100 um (2), with the slices' chains
+  aimed by their registers' late mean as well (3), with the tree builder's
+  own gate copies (4), and the late-mean aim alone (5). None was kept. Run
+  record "RTL repairs of the loader and the register block".
+- ``repair-signoff-1``: the slice laid out anew on the repaired RTL and the
+  top of commit 09379cf with the register block's change made as an ECO,
+  signed off with ``signoff run --record`` at commit 2ea549d, followed by
+  ``make checks flat-timing clock-report``. Same record.
+
