@@ -69,7 +69,7 @@ messages.
    * - the testbench's prefetch window
      - the fill request monitor now passes a prefetch request with bit 8
        clear only if it follows a line that the slice could look up while
-       the bit was set (commit 1d6fb86 of the testbench)
+       the bit was set (commit 0a22a1a)
      - all twelve runs passed the new check on the RTL before the mends;
        the case above made it fail
      - \-
