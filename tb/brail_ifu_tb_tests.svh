@@ -894,6 +894,9 @@
              cycle, redirects_sent, redirects_with_release, stale_seen, stale_most);
     if (redirects_with_release == 0) fail("no redirect met a release of its warp in the same cycle");
     redirect_permille = 0;
+
+    $display("cycle %0d: a chain of short clauses while the other warps are redirected", cycle);
+    chain_among_redirects();
     check_counters("redirect");
   endtask
 

@@ -167,6 +167,167 @@
   endtask
 
   // ------------------------------------------------------------------
+  // A chain of short clauses among constant redirects
+
+  localparam int CHAIN_CLAUSES = 120;
+  localparam int CHAIN_SLICES = 4;
+
+  // A warp with clear slots waits for the issue pick behind at most seven others, and each of its short
+  // clauses needs one load. The bound leaves room for many loads of the other warps ahead of each of its own,
+  // so only a select order that keeps passing the warp over misses it.
+  localparam int CHAIN_WAIT_BOUND_CYCLES = 200;
+
+  // Keep redirecting the looping warps of one slice, at most one a cycle
+  // A warp becomes due once it has taken its marked quadword, and the warps take turns from the one after the
+  // last redirected. Each goes to one of the loops at random.
+  bit churning[CHAIN_SLICES];
+
+  task automatic churn_redirects(input int slice, input int chain_slot, input quad_address_t targets[$]);
+    int last;
+    last = chain_slot;
+    while (churning[slice]) begin
+      @(posedge clk_core);
+      if (redirect_queue[slice].size() != 0 || !churning[slice]) continue;
+      for (int step = 1; step < SLOTS; step++) begin
+        int slot;
+        Warp warp;
+        slot = (last + step) % SLOTS;
+        warp = warps[slice][slot];
+        if (slot == chain_slot || !warp.active || warp.redirect_pending || warp.taken == 0) continue;
+        queue_redirect(slice, slot, targets[random_source.below(targets.size())]);
+        last = slot;
+        break;
+      end
+    end
+  endtask
+
+  // Run a chain of 120 clauses of 0 to 3 instructions in slot 2s + 1 of slices s = 0 to 3, from cached lines,
+  // while the seven other warps of the slice loop on clauses of 0 to 2 instructions and are redirected among
+  // those loops. The chain's warp must never wait longer than the bound for its next quadword. A slice that
+  // misses the bound stops its redirects, so that the chain can end. Four slices keep the run short, because
+  // the testbench walks a redirected loop a long way ahead.
+  task automatic chain_among_redirects();
+    quad_address_t loops[$];
+    quad_address_t chain;
+    quad_address_t finish;
+    quad_address_t at;
+    quad_address_t programs[$];
+    int longest;
+    int stopped;
+    engines_plain();
+    write_control(9'h100 | 9'((1 << CHAIN_SLICES) - 1));
+    settle_control();
+
+    // Lay out the chain from set 8, then seven loops and an ending clause in the two lines after it
+    // The chain's 38 lines fill sets 8 to 13 twice and the loops take sets 14 and 15, so that every line stays
+    // in the L0.
+    chain = ((upper_free + 44'h1000) & ~44'hFF) + 44'h40;
+    at = chain;
+    for (int index = 0; index < CHAIN_CLAUSES; index++) begin
+      bit last;
+      last = index == CHAIN_CLAUSES - 1;
+      write_clause(at, index % 4, 8'h0, 8'h0, last ? 2 : 0, 32'h0);
+      at += quad_address_t'(1 + index % 4);
+    end
+    at = (at + 44'd7) & ~44'h7;
+    for (int index = 0; index < SLOTS - 1; index++) begin
+      loops.push_back(at);
+      write_clause(at, index % 3, 8'h0, 8'h0, 1, 32'h0);
+      at += quad_address_t'(1 + index % 3);
+    end
+    finish = at;
+    write_clause(finish, 1, 8'h0, 8'h0, 2, 32'h0);
+    upper_free = at + 44'h100;
+
+    // Warm the loops and the chain in every slice
+    for (int index = 0; index < CHAIN_SLICES * (SLOTS - 1); index++) programs.push_back(loops[index / CHAIN_SLICES]);
+    launch_burst(programs, "warm the loops");
+    for (int slice = 0; slice < CHAIN_SLICES; slice++) begin
+      for (int slot = 0; slot < SLOTS - 1; slot++) queue_redirect(slice, slot, finish);
+    end
+    wait_quiet(4000, "warm the loops");
+    programs.delete();
+    for (int slice = 0; slice < CHAIN_SLICES; slice++) programs.push_back(chain);
+    launch_burst(programs, "warm the chain");
+    wait_quiet(8000, "warm the chain");
+
+    longest = 0;
+    stopped = 0;
+    begin
+      bit missed[CHAIN_SLICES];
+      int waited[CHAIN_SLICES];
+      bit busy;
+
+      // Give slot 2s + 1 of slice s the chain and the other slots the loops
+      programs.delete();
+      for (int index = 0; index < CHAIN_SLICES * SLOTS; index++) begin
+        int slice;
+        int slot;
+        slice = index % CHAIN_SLICES;
+        slot = index / CHAIN_SLICES;
+        programs.push_back(slot == 2 * slice + 1 ? chain : loops[slot % (SLOTS - 1)]);
+      end
+      launch_burst(programs, "a chain among loops");
+      for (int slice = 0; slice < CHAIN_SLICES; slice++) begin
+        automatic int which = slice;
+        churning[slice] = 1;
+        fork
+          churn_redirects(which, 2 * which + 1, loops);
+        join_none
+      end
+
+      // Watch each chain until it ends
+      for (int slice = 0; slice < CHAIN_SLICES; slice++) begin
+        missed[slice] = 0;
+        waited[slice] = 0;
+      end
+      busy = 1;
+      while (busy) begin
+        @(posedge clk_core);
+        busy = 0;
+        for (int slice = 0; slice < CHAIN_SLICES; slice++) begin
+          Warp warp;
+          int wait_now;
+          warp = warps[slice][2 * slice + 1];
+          if (warp.ended) continue;
+          busy = 1;
+          wait_now = cycle - warp.progress_cycle;
+          if (wait_now > waited[slice]) waited[slice] = wait_now;
+          if (!missed[slice] && wait_now > CHAIN_WAIT_BOUND_CYCLES) begin
+            missed[slice] = 1;
+            churning[slice] = 0;
+            stopped++;
+            fail($sformatf("slice %0d warp %0d: no quadword of its chain for %0d cycles after %0d quadwords, with the other warps redirected",
+                           slice, 2 * slice + 1, wait_now, warp.taken));
+          end
+        end
+      end
+
+      // End the loops, each after the marked quadword of its last redirect
+      for (int slice = 0; slice < CHAIN_SLICES; slice++) churning[slice] = 0;
+      wait_cycles(2);
+      for (int slice = 0; slice < CHAIN_SLICES; slice++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          redirect_t request;
+          if (slot == 2 * slice + 1) continue;
+          request.slot = slot;
+          request.pc = finish;
+          request.after_marked = 1;
+          request.after_end = 0;
+          request.gap = 0;
+          redirect_queue[slice].push_back(request);
+        end
+        if (!missed[slice] && waited[slice] > longest) longest = waited[slice];
+      end
+      wait_quiet(8000, "a chain among loops");
+    end
+    $display("cycle %0d: %0d chains of %0d clauses among redirected loops, %0d waited over %0d cycles, the others at most %0d cycles",
+             cycle, CHAIN_SLICES, CHAIN_CLAUSES, stopped, CHAIN_WAIT_BOUND_CYCLES, longest);
+    write_control(9'h1FF);
+    settle_control();
+  endtask
+
+  // ------------------------------------------------------------------
   // A redirect after issue_end and before release_end
 
   localparam int BESIDE_NONE = 0;
