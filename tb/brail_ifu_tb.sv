@@ -956,6 +956,7 @@ module brail_ifu_tb;
   // already picked behind it, and one successor more.
   localparam int PICKED_AHEAD_QUADS = STALE_LIMIT + 2;
   bit probe_origin[SLICES][line_address_t];
+  bit walked_from[SLICES][quad_address_t];
   quad_address_t reach_header[SLICES][SLOTS];
   bit reach_known[SLICES][SLOTS];
 
@@ -990,13 +991,15 @@ module brail_ifu_tb;
     end
   endfunction
 
-  // Walk again whenever a warp reaches a new clause, and after prefetch is enabled again
+  // Walk again whenever a warp reaches a clause not walked from before
+  // Code is never rewritten, so a walk from one header always reaches the same lines.
   always @(posedge clk_core) begin
     logic [8:0] allowed;
     allowed = control_allowed();
     if (!rst_core_n) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         probe_origin[slice].delete();
+        walked_from[slice].delete();
         for (int slot = 0; slot < SLOTS; slot++) reach_known[slice][slot] = 0;
       end
     end else begin
@@ -1007,7 +1010,8 @@ module brail_ifu_tb;
           if (!allowed[8] || !warp.active || warp.path.done) begin
             reach_known[slice][slot] = 0;
           end else if (!reach_known[slice][slot] || reach_header[slice][slot] != warp.path.header_address) begin
-            add_reach(slice, warp.path);
+            if (!walked_from[slice].exists(warp.path.header_address)) add_reach(slice, warp.path);
+            walked_from[slice][warp.path.header_address] = 1;
             reach_known[slice][slot] = 1;
             reach_header[slice][slot] = warp.path.header_address;
           end
