@@ -53,9 +53,13 @@ messages.
        the reset cannot be told from one sent again
      - commit c1410d3, as above
    * - successor wait behind redirects
-     - no testbench case at commit 2ea549d (see Open)
-     - a stimulus outside the testbench, on a slice with six warps, saw the
-       chain warp stop in 8 of 36 trials before the mend and in none after
+     - a chain of 120 short clauses on each of slices 0 to 3 while the
+       other seven warps loop and are redirected as soon as they take their
+       marked quadword (``redirect``, commit 30c8be9, after run
+       repair-signoff-1)
+     - every chain waited over the testbench's bound of 200 cycles, for
+       example "slice 0 warp 1: no quadword of its chain for 201 cycles
+       after 72 quadwords"; after the mend the longest wait was 38 cycles
      - commit 551de8d: a launch or successor class that a higher class
        passes becomes due and goes ahead of redirects, with a pointer per
        class; a waiting load is passed by at most 23 other loads at 8 warps
@@ -238,10 +242,14 @@ yet. This was not a clean-clone build, and the ``--release`` runs and
 Open
 ----
 
-The successor-wait defect had no testbench case when this record's runs
-were made, so its mend rests on the stimulus outside the testbench and on
-the bound derived in the specification (Prefetcher). Its case is the next
-testbench change.
+The successor-wait case landed after run repair-signoff-1 and ran in CI on
+commit d552391 (bench, coverage and mutants of both levels passed, with the
+same survivors), not in that run. Its bound of 200 cycles is the testbench's
+own choice: at the top, with eight warps a slice, no chain stopped for good
+on the RTL before the mend (waits reached 273 to 470 cycles), so the case
+catches the long wait and not the lasting stop that a slice with six warps
+showed. A stimulus outside the testbench, at six warps, saw a chain stop in
+8 of 36 trials before the mend and in none after.
 
 
 The flat clock report still fails at SS: 614.0 ps of insertion against the
