@@ -149,10 +149,11 @@ of a successor clause that is already resident leaves at most 4 cycles after
 its predecessor's last quadword (a gap of at most 3 idle cycles). In the full
 load workload every slice issues an instruction quadword in at least 98% of
 the cycles. That workload holds ``issue_ready`` high and keeps every slice
-launching from a pool of four programs of three to five sequential clauses
-with ``count`` 8 to 15, headers at every line offset and a quarter of the
-clauses setting or waiting on a dependency slot, with every eighth launch a
-new program of one to three clauses with ``count`` 4 to 10 that makes each
+launching from a pool of four programs, which lie together so that no L0 set
+holds more than two of their lines, of three to five sequential clauses with
+``count`` 8 to 15, headers at every line offset and a quarter of the clauses
+setting or waiting on a dependency slot, with every eighth launch a new
+program of one to three clauses with ``count`` 4 to 10 that makes each
 slice's miss stream (fills return in 8 to 24 cycles).
 
 Redirect port
