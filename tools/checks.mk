@@ -59,9 +59,9 @@ check-slvt:
 	python3 scripts/check_slvt.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST)
 
 # Count the spare groups of both final layouts by region, each unconnected
-check-spares:
+# Each against the plan of the placement that its layout comes from
+check-spares: build/ifu_slice/final.def $(TOP)/final_spare_plan.tsv
 	status=0; \
-	for level in ifu_slice brail_ifu; do \
-	  python3 scripts/spares.py build/$$level/final.def --plan build/$$level/spare_plan.tsv --lef $(SC_LEF) || status=1; \
-	done; \
+	python3 scripts/spares.py build/ifu_slice/final.def --plan build/ifu_slice/spare_plan.tsv --lef $(SC_LEF) || status=1; \
+	python3 scripts/spares.py $(TOP)/final.def --plan $(TOP)/final_spare_plan.tsv --lef $(SC_LEF) || status=1; \
 	exit $$status

@@ -103,6 +103,16 @@ $(TOP)/8_route.odb: $(call deps,$(TOP)/7_groute.odb flow/brail_ifu/route.tcl flo
 	$(TOP_ROUTE_FLOW) -log $(TOP)/8_route.log flow/brail_ifu/route.tcl
 endif
 
+# The final layout's spare groups are those placed by the layout it was routed from: commit 09379cf's placement
+# for the ECO, the current placement otherwise. The spare check reads that placement's plan.
+ifeq ($(TOP_LAYOUT),eco)
+TOP_SPARE_PLAN := $(TOP_ECO_BASE)/spare_plan.tsv
+else
+TOP_SPARE_PLAN := $(TOP)/spare_plan.tsv
+endif
+$(TOP)/final_spare_plan.tsv: $(TOP)/final.def
+	cp $(TOP_SPARE_PLAN) $@
+
 $(TOP_ECO_BASE)/9_eco.odb:
 	rm -rf build/eco_base
 	mkdir -p build/eco_base/build
