@@ -202,6 +202,130 @@ proc delay_early_leaves {} {
   puts [format "Top clock leaves delayed: %d, against the slices' latest register at %.1f ps" $delayed $latest]
 }
 
+# Bring the latest registers under the insertion delay aim
+# The flat clock report of run repair-signoff-1 read 614.0 ps of insertion delay at SS against the limit of 600 ps, at
+# six of the launch unit's registers, which its gate in the north strip reaches through three BUFx8 stages down the
+# column east of S7 (224 um), and 610.1 ps at slice 3's registers. This extraction put the same registers at 595.5 ps
+# and 602.9 ps: sign-off's extraction reads the top's registers about 18.5 ps and the slices' about 7 ps later. The
+# aim here is therefore 572 ps, so that the flat report can read up to 590.5 ps for the top's registers.
+# The slices' registers all came later than the top's (571.2 to 602.9 ps against a mean near 550 ps), behind chains
+# of BUFx2 stages in RVT that were tuned on the placement estimate. Each slice whose latest register is past the aim
+# has its stages swapped to the LVT BUFx2, which has the same outline and pins, so no wire changes; on this layout that
+# took 13 to 19 ps off each slice's pin. Taking whole stages off instead (24 to 40 ps each, runs spares-probe-37 and
+# 38) moved the mean register arrival, from which flat timing counts the port budgets, so far that an input's hold
+# failed at FF.
+# Among the top's registers, the clock buffers on the paths of the registers past the aim are sized up to BUFx16f from
+# the leaves up, one level a round, until those registers come under the aim. A buffer is sized only where every
+# register it clocks arrives within 25 ps of the aim, so that no early register moves. Sized all at once, the paths'
+# buffers overshot: four BUFx4 levels of the launch unit's gated tree took 15 of its registers from 564 to 518 ps.
+# Chain stages stay as they are, since they are there to delay.
+set insertion_aim 572.0
+set insertion_floor 25.0
+proc latest_slice_register {slice} { return [lindex [slice_registers $slice] 1] }
+proc speed_late_slices {} {
+  global insertion_aim
+  set block [ord::get_db_block]
+  set fast [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+  set swapped 0
+  foreach slice [lsort [dict keys [slice_clock_arrivals]]] {
+    set latest [latest_slice_register $slice]
+    if {$latest <= $insertion_aim} continue
+    set stages {}
+    foreach stage [chain_of [$block findInst $slice]] {
+      if {[[$stage getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
+      if {[replace_cell [get_cells [$stage getName]] $fast]} { lappend stages [$stage getName]; incr swapped }
+    }
+    puts [format "  %s: latest register at %.1f ps, %d chain stages to LVT" $slice $latest [llength $stages]]
+  }
+  puts "Slice chain stages swapped to LVT: $swapped"
+}
+proc clock_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} { return "" }
+  return [get_cells -of_objects $driver]
+}
+proc registers_below {inst} {
+  set found {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      set found [concat $found [registers_below $load]]
+    } else {
+      lappend found [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+proc late_top_registers {} {
+  global insertion_aim
+  set arrivals [dict create]
+  set late {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "ifu_slice"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] $arrival
+    if {$arrival > $insertion_aim} { lappend late $pin }
+  }
+  return [list $arrivals $late]
+}
+proc speed_late_branches {} {
+  global insertion_aim insertion_floor
+  set block [ord::get_db_block]
+  set fast [lindex [get_lib_cells */BUFx16f_ASAP7_75t_L] 0]
+  set sized 0
+  for {set level 1} {$level <= 6} {incr level} {
+    lassign [late_top_registers] arrivals late
+    puts [format "Top registers past the aim of %.1f ps, level %d: %d" $insertion_aim $level [llength $late]]
+    if {![llength $late]} break
+    # The lowest buffer on each late register's path that can still be sized
+    set candidates [dict create]
+    foreach pin $late {
+      set driver [clock_driver $pin]
+      while {$driver ne ""} {
+        set name [get_full_name $driver]
+        if {![regexp {^BUFx([0-9]+)} [get_property $driver ref_name] -> drive] || [string match clk_chain_* $name]} break
+        if {$drive < 16} {
+          dict set candidates $name 1
+          break
+        }
+        set driver [clock_driver [get_pins $name/A]]
+      }
+    }
+    set chosen {}
+    foreach name [dict keys $candidates] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      # A load that is not a timed register, such as a gate's clock pin, leaves the buffer as it is
+      set values {}
+      set other ""
+      foreach pin [registers_below $inst] {
+        if {[dict exists $arrivals $pin]} { lappend values [dict get $arrivals $pin] } else { set other $pin }
+      }
+      if {$other ne "" || ![llength $values]} {
+        puts "  $name ($master): clocks $other, which is not a timed register, left"
+        continue
+      }
+      set earliest [tcl::mathfunc::min {*}$values]
+      if {$earliest < $insertion_aim - $insertion_floor} {
+        puts [format "  %s (%s): clocks a register at %.1f ps, left" $name $master $earliest]
+        continue
+      }
+      lappend chosen [list $name $master [llength $values] $earliest [tcl::mathfunc::max {*}$values]]
+    }
+    if {![llength $chosen]} break
+    foreach entry $chosen {
+      lassign $entry name master count earliest latest
+      replace_cell [get_cells $name] $fast
+      incr sized
+      puts [format "  %s: %s to BUFx16f, %d registers at %.1f to %.1f ps" $name $master $count $earliest $latest]
+    }
+  }
+  puts "Clock buffers sized up: $sized"
+}
+
 # Size up the drivers of the nets near or over a slew limit
 # Repaired before the route, the layout of top-route-11 still had 24 pins over the limit in sign-off, most of them
 # within 0.02 ns of it, on nets driven by small buffers (the scan enable's port buffer among them). Only the driver of
@@ -361,6 +485,9 @@ proc repair_and_route {round} {
   if {$round == 1} {
     report_slice_clocks "before the ECO"
     report_flat_skew "before the ECO"
+    speed_late_slices
+    speed_late_branches
+    report_flat_skew "after the insertion changes"
     retune_slice_chains
     delay_early_leaves
   }
