@@ -671,5 +671,11 @@ first routed tops. Each names the run or check that answers it.
        three rows above S3 and S4 the tree's leaves reach those slices'
        pins, the ECO converges in one round, and with the notch's corner
        blocked on M5 the top with spares gives SIGNOFF PASS
-       (spares-probe-36). It stays open because the flat clock report
-       reads 617.1 ps of insertion at SS against 600 ps
+       (spares-probe-36). Its flat clock report read 617.1 ps of
+       insertion at SS against 600 ps. On the repaired RTL the top's timing
+       ECO brings the latest registers under the limit with LVT chain
+       stages and larger buffers, and ``make signoff`` in a clean clone
+       passes with spares at both levels: both levels give SIGNOFF PASS,
+       and the flat clock report reads 591.4 ps (clean-build-2, run record
+       "Insertion delay ECO and a clean-clone sign-off"). No release has
+       been cut from these layouts

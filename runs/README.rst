@@ -525,13 +525,33 @@ records beside this file give the cause and the fix for each decision.
    * - repair-signoff-1
      - brail_ifu
      - sign-off, PASS; flat timing, PASS; flat clock report, FAIL
-     - TOP_WNS (flat +36.4)
+     - +54.5 (flat +36.4)
      - 0
-     - TOP_HOLD (flat +9.8)
+     - +10.7 (flat +9.8)
      - 0
      - 0
-     - TOP_CELLS
-     - TOP_AREA
+     - 23,600
+     - 3,866
+   * - clock-eco-1, clean-build-2
+     - ifu_slice
+     - sign-off, PASS
+     - +45.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 21,144
+     - 3,050
+   * - clock-eco-1, clean-build-2
+     - brail_ifu
+     - sign-off, PASS; checks, flat timing and flat clock report, PASS
+     - +41.3 (flat +36.3)
+     - 0
+     - +10.7 (flat +5.5)
+     - 0
+     - 0
+     - 23,614
+     - 3,871
 
 Records
 -------
@@ -745,4 +765,13 @@ Records
   top of commit 09379cf with the register block's change made as an ECO,
   signed off with ``signoff run --record`` at commit 2ea549d, followed by
   ``make checks flat-timing clock-report``. Same record.
+- ``clock-eco-1``: the top's timing ECO with the insertion delay step
+  (commit 563ecf6), both levels signed off with ``signoff run --record``
+  on the working build at 4 threads, followed by ``make checks
+  flat-timing clock-report``. The flat clock report reads 591.4 ps of
+  insertion and 47.8 ps of skew at SS. Record Insertion delay ECO and a
+  clean-clone sign-off.
+- ``clean-build-2``: ``make signoff THREADS=8`` in a clean clone of commit
+  563ecf6, which exited 0 in 80 minutes with both levels at SIGNOFF PASS,
+  on layouts byte for byte those of clock-eco-1. Same record.
 

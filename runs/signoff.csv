@@ -2,19 +2,19 @@ name,figure,value
 brail_ifu,bench_cycles,6719
 brail_ifu,bench_issue_rate_pct,100
 brail_ifu,bench_successor_gap_cycles,1
-brail_ifu,cell_area_um2,3865.74
+brail_ifu,cell_area_um2,3870.98
 brail_ifu,core_area_um2,115075
 brail_ifu,die_area_um2,115453
 brail_ifu,excepted_endpoints,10882
 brail_ifu,exceptions,30
-brail_ifu,hold_slack_ns,0.010728
+brail_ifu,hold_slack_ns,0.010742
 brail_ifu,max_delays_ns,16.111
 brail_ifu,period_ns,1.111
-brail_ifu,power_mw,418.856
-brail_ifu,setup_slack_ns,0.054512
+brail_ifu,power_mw,418.863
+brail_ifu,setup_slack_ns,0.04132
 brail_ifu,synth_cells,13615
 brail_ifu,timed_endpoints,44579
-brail_ifu,wire_length_um,458878
+brail_ifu,wire_length_um,458983
 ifu_slice,bench_cycles,6719
 ifu_slice,bench_issue_rate_pct,100
 ifu_slice,bench_successor_gap_cycles,1
