@@ -203,22 +203,18 @@ proc delay_early_leaves {} {
 }
 
 # Bring the latest registers under the insertion delay aim
-# The flat clock report of run repair-signoff-1 read 614.0 ps of insertion delay at SS against the limit of 600 ps, at
-# six of the launch unit's registers, which its gate in the north strip reaches through three BUFx8 stages down the
-# column east of S7 (224 um), and 610.1 ps at slice 3's registers. This extraction put the same registers at 595.5 ps
-# and 602.9 ps: sign-off's extraction reads the top's registers about 18.5 ps and the slices' about 7 ps later. The
-# aim here is therefore 572 ps, so that the flat report can read up to 590.5 ps for the top's registers.
-# The slices' registers all came later than the top's (571.2 to 602.9 ps against a mean near 550 ps), behind chains
-# of BUFx2 stages in RVT that were tuned on the placement estimate. Each slice whose latest register is past the aim
-# has its stages swapped to the LVT BUFx2, which has the same outline and pins, so no wire changes; on this layout that
-# took 13 to 19 ps off each slice's pin. Taking whole stages off instead (24 to 40 ps each, runs spares-probe-37 and
-# 38) moved the mean register arrival, from which flat timing counts the port budgets, so far that an input's hold
-# failed at FF.
+# The specification caps clk_core insertion at 600 ps at SS for every register of the flat design. Sign-off's
+# extraction reads the top's registers up to about 18.5 ps, and the slices' about 7 ps, later than this one, so the
+# aim here is 572 ps.
+# A slice's registers come at its pin's arrival plus the spread inside it, behind a chain of BUFx2 stages. Each slice
+# whose latest register lies past the aim has its RVT stages swapped to the LVT BUFx2, which has the same outline and
+# pins, so no wire changes; a swap moves a slice by a fraction of a stage. Whole stages are not taken off here, since
+# each moves a slice by 24 to 40 ps, and with it the mean register arrival from which flat timing counts the port
+# budgets, and so the inputs' hold at FF.
 # Among the top's registers, the clock buffers on the paths of the registers past the aim are sized up to BUFx16f from
-# the leaves up, one level a round, until those registers come under the aim. A buffer is sized only where every
-# register it clocks arrives within 25 ps of the aim, so that no early register moves. Sized all at once, the paths'
-# buffers overshot: four BUFx4 levels of the launch unit's gated tree took 15 of its registers from 564 to 518 ps.
-# Chain stages stay as they are, since they are there to delay.
+# the leaves up, one level a round, until those registers come under the aim, since a whole path sized at once moves
+# its registers far past it. A buffer is sized only where every register it clocks arrives within 25 ps of the aim,
+# so that no early register moves. Chain stages stay as they are, since they are there to delay.
 set insertion_aim 572.0
 set insertion_floor 25.0
 proc latest_slice_register {slice} { return [lindex [slice_registers $slice] 1] }
